@@ -1,0 +1,489 @@
+Bancroft-RAS specification
+==========================
+
+Bancroft-RAS is the warped stripe rasterizer of the laser direct imaging
+controller. It takes trapezoids that the host has fractured and clipped to
+8-scanline bands of a 128x128-pixel tile, paints their 4-bit area coverage
+into a double-buffered tile, moves every 8-pixel group by the offset that the
+calibration mesh gives at that place, and sends the finished tile to the
+modulator serializer at 8 pixels per cycle, weighted by the stripe-overlap
+ramp. It is one flat block (`bancroft_ras`) in IHP SG13G2, clocked at
+115 MHz (8.70 ns), with twelve two-port 512x32 SRAMs.
+
+This document is the plan of record: the data formats, the arithmetic, the
+units and their pipeline, the floorplan and the clocking. What you see at the
+ports and registers, and the order of events where requests meet, is given in
+the interface description (doc/interface.rst). The reference model in model/
+computes the exact pixel stream from this document.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   trap stream -> trap_ingress (T0, T1) -> lane_dispatch -> span_lane x N
+                                                |              |
+   mesh stream -> mesh_ingress (M0, M1) -> row registers -> node select
+                                                               |
+                                                          warp_lane x N
+                                                               |
+                                      bank_crossbar -> tile_bank x 8 (B0..B7)
+                                                               |
+                                            tile_drain -> pixel stream
+   register ring <-> config_ring (clk_ring) <-> core configuration and status
+
+========================  ==========  ============================================
+Unit                      Instances   Job
+========================  ==========  ============================================
+`trap_ingress`            1           Input skid buffer, 512-record queue in T0
+                                      (bits 31:0) and T1 (bits 63:32), and a FIFO
+                                      of four per-tile record counts
+`mesh_ingress`            1           Input skid buffer, mesh double buffer in M0
+                                      and M1, three row registers of pair sums
+`lane_dispatch`           1           Hands records to free lanes in order, tags
+                                      them with tile buffer and band, and asks for
+                                      row loads
+`span_lane`               NUM_LANES   Steps both edges of one record and emits one
+                                      8-pixel coverage group per cycle
+`warp_lane`               NUM_LANES   Interpolates, rounds and clamps the offset,
+                                      shifts the group into one or two words,
+                                      merges spill words and drops words outside
+                                      the tile
+`bank_crossbar`           1           Two-entry skid buffer per lane, per-bank
+                                      rotating arbitration, registered stall
+`tile_bank`               8           Read-modify-write with nibble-wise maximum
+                                      and same-address forwarding, drain read and
+                                      clear
+`tile_drain`              1           Raster-order read, ramp weighting, output
+                                      FIFO and pixel stream register
+`tile_control`            1           Ownership and swap of the two tile buffers,
+                                      clear after reset
+`config_ring`             1           Register ring on `clk_ring`, held
+                                      configuration, update and status handshakes
+========================  ==========  ============================================
+
+Wrappers, one module each: `sram_2p_512x32` (BIST inputs tied off, `A_DLY`
+and `B_DLY` tied to 1, byte masks all ones), `clock_gate` (sg13g2_slgcp_1,
+test enable from `scan_en`), `sync_cell` (two-flop synchronizer) and
+`reset_sync` (asynchronous assert, release after two edges, bypassed by
+`test_mode`).
+
+`NUM_LANES` is 4 (see Sizing). Every value from 3 to 5 builds.
+
+Coordinates and the guard band
+------------------------------
+
+Tile pixels run from 0 to 127 in x (columns) and y (scanlines). The host clips
+each tile's trapezoids to the tile grown by a guard band of 8 pixels, so
+records carry signed coordinates from -8 to 135 in both axes. A band is 8
+scanlines, band `b` holding scanlines `8b` to `8b+7`, and the guard band
+gives bands -1 to 16. Only pixels that land inside 0 to 127 after the warp are
+kept, so content that the warp moves across a tile seam is painted by the
+neighbouring tile, whose guard band holds it.
+
+A tile word holds 8 pixels of one scanline, pixel `k` (column `8wx+k`) in
+bits `4k+3:4k`. Word columns `wx` run from -1 to 16 in the guard band and from
+0 to 15 inside the tile.
+
+Trapezoid record
+----------------
+
+A record is one 64-bit beat of the trapezoid stream. Coordinates in x are in
+1/16 pixel.
+
+=========  ============  =====================================================
+Bits       Field         Meaning
+=========  ============  =====================================================
+8:0        `y_top`       First scanline, signed, -8 to 135
+11:9       `rows_m1`     Number of scanlines minus one, 0 to 7
+24:12      `x_left`      Left edge on the first scanline, signed, 1/16 pixel
+37:25      `x_right`     Right edge on the first scanline, signed, 1/16 pixel
+49:38      `dx_left`     Left edge step per scanline, signed, 1/16 pixel
+61:50      `dx_right`    Right edge step per scanline, signed, 1/16 pixel
+62         reserved      Sent as 0 and ignored
+63         `null`        1 for a record that paints nothing
+=========  ============  =====================================================
+
+The band of a record is `y_top >>> 3` (arithmetic shift). A record is
+malformed when `y_top` lies outside -8 to 135, or when it leaves its band,
+that is when `(y_top & 7) + rows_m1 > 7`. A malformed record paints nothing
+and increments the `malformed_records` status counter. A null record paints
+nothing and is not counted as malformed. An empty tile is sent as one null
+record with `trap_tlast` set.
+
+Records of one tile may come in any band order. Ascending bands run fastest,
+because the next band's mesh row is prefetched (see Lane dispatch).
+
+Coverage
+--------
+
+Scanline `r` of a record (0 to `rows_m1`) is scanline `y = y_top + r`, with
+the edges
+
+.. code-block:: text
+
+   xl = x_left  + r * dx_left
+   xr = x_right + r * dx_right
+
+computed exactly (16-bit signed arithmetic cannot overflow here). The coverage
+of pixel column `p` on that scanline is the covered length of the pixel's
+16 subpixels:
+
+.. code-block:: text
+
+   c(p) = clamp(min(xr, 16p + 16) - max(xl, 16p), 0, 16)
+   nibble(p) = min(c(p), 15)
+
+The scanline is emitted as groups `wx` from `floor(max(xl, -128) / 128)` to
+`floor((min(xr, 2176) - 1) / 128)`. A scanline with `min(xr, 2176) <=
+max(xl, -128)` emits no group. Each group carries the 8 nibbles of columns
+`8wx` to `8wx+7`, its scanline `y` and its word column `wx`. The count of
+emitted groups, times 8, is the record's group pixels.
+
+Mesh and warp
+-------------
+
+The calibration mesh has 19x19 nodes, node `(i, j)` at `x = 8j - 8`,
+`y = 8i - 8`. A node is one 32-bit beat of the mesh stream: `dx` in bits 15:0
+and `dy` in bits 31:16, signed, in 1/256 pixel. Nodes come in row-major order
+(`i` outer), 361 beats a tile, and `mesh_tlast` marks the last. A mesh whose
+`mesh_tlast` comes before the 361st beat leaves the remaining nodes undefined;
+beats after the 361st and before `mesh_tlast` are discarded. Both cases
+increment the `mesh_errors` counter.
+
+A group at scanline `y` and word column `wx` lies in band `b = y >>> 3` at row
+`r = y & 7`. Its centre lies midway between node columns `c = wx + 1` and
+`c + 1`, so the x weight is exactly one half, and the y weight is `r/8`
+between node rows `b + 1` and `b + 2`. For each axis separately:
+
+.. code-block:: text
+
+   ST = N[b+1][c] + N[b+1][c+1]          (17 bits, signed)
+   SB = N[b+2][c] + N[b+2][c+1]
+   total = (8 - r) * ST + r * SB          (21 bits, signed)
+   shift = (total + 2048) >>> 12          (round half up to whole pixels)
+   shift = clamp(shift, -8, 8)
+
+A group whose `sx` or `sy` was clamped increments the `clamped_groups`
+counter. The warp never moves content by more than 8 pixels, which is the
+width of the guard band.
+
+The group's pixel `k` lands on column `8wx + k + sx` of scanline `y + sy`.
+With `base = wx + (sx >>> 3)` and `s = sx & 7`, pixels 0 to `7-s` go to
+nibbles `s` to 7 of word `base`, and for `s > 0` pixels `8-s` to 7 go to
+nibbles 0 to `s-1` of word `base + 1`. Other nibbles of those words are zero.
+A word is kept when `0 <= y + sy <= 127` and `0 <= word <= 15`.
+
+Tile content
+------------
+
+Once every record of a tile has been painted, each pixel holds the maximum of
+the nibbles that landed on it, or 0 where none did. The order in which
+records, groups and words are painted does not change the result.
+
+Drain and ramp weights
+----------------------
+
+The finished tile is sent in raster order, one word a beat: scanline 0 to 127,
+word column 0 to 15 within each. Beat pixel `k` of word `wx` is column
+`x = 8wx + k`, and its output nibble is
+
+.. code-block:: text
+
+   out = (v * w(x) + 8) >> 4
+
+where `v` is the tile pixel and `w(x)` the ramp weight of column `x`: the
+left ramp `wl[x]` for columns 0 to 15, the right ramp `wr[x - 112]` for
+columns 112 to 127, and 16 elsewhere. A weight field of 17 to 31 acts as 16.
+Weight 16 passes the pixel unchanged. `pix_tlast` marks the 2,048th beat of
+each tile.
+
+Register ring
+-------------
+
+The ring is a 272-bit shift chain on `clk_ring`. While `ring_shift` is high,
+each rising edge moves the chain one place towards `ring_data_out`, which is
+chain bit 0, and enters `ring_data_in` at bit 271. You therefore shift bit 0
+in first and read bit 0 out first. With `ring_shift` low, `ring_capture` loads
+the chain from the held configuration and the status snapshot, and
+`ring_update` copies chain bits 159:0 into the held configuration and starts
+a transfer to the core. Only one of the three acts in a cycle, in the order
+shift, capture, update.
+
+==========  ====================  ======  =============================================
+Bits        Field                 Reset   Meaning
+==========  ====================  ======  =============================================
+5i+4:5i     `wl[i]`, i = 0..15    16      Ramp weight of column i
+80+5i+4:    `wr[i]`, i = 0..15    16      Ramp weight of column 112+i
+80+5i
+175:160     `tiles_drained`       0       Tiles sent on the pixel stream, wraps
+183:176     `malformed_records`   0       Malformed records, saturates at 255
+191:184     `clamped_groups`      0       Groups with a clamped offset, saturates
+199:192     `mesh_errors`         0       Meshes of wrong length, saturates
+200         `update_pending`      0       An update waits for a tile boundary
+207:201     reserved              0
+239:208     `fill_groups`         0       Groups emitted by the span lanes, wraps
+271:240     `fill_cycles`         0       Cycles in which the fill owns a tile buffer
+                                          and has records waiting, wraps
+==========  ====================  ======  =============================================
+
+Bits 271:160 are status: they are read-only, loaded by `ring_capture` and
+ignored by `ring_update`. The status counters are in the core domain, count
+from a core reset, and reach the ring as a snapshot at most 2 us old.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The held configuration crosses to the core by a four-phase handshake through
+`sync_cell`, with the data held stable while the request is high.
+
+1. On `ring_update` the ring loads the held configuration. If no transfer is
+   in progress it raises the request on the next edge.
+2. The core sees the request after its synchronizer, captures the data and
+   watches the request for 6 more `clk_core` cycles. If the request falls in
+   that window, the capture is discarded. Otherwise the core copies it into
+   its pending register, sets `update_pending` and raises the acknowledge.
+3. The ring drops the request on seeing the acknowledge. The core drops the
+   acknowledge on seeing the request low.
+
+An update that arrives while a request is high changes the held data and
+drops the request on the same edge. The ring then keeps the request low for
+at least 4 `clk_ring` cycles and until it sees the acknowledge low, and
+requests again. A capture that overlapped the change sees the request fall
+inside its window and is discarded, so the last update always arrives whole.
+There is no least spacing of `ring_update` pulses for correctness: pulses may
+come in consecutive `clk_ring` cycles, and each replaces the held data. An
+update is delivered on its own, not replaced by the next, when the next comes
+at least 12 `clk_ring` cycles later.
+
+The pending update becomes the active configuration when the drain starts its
+next tile, or at once while the drain has no tile. A newer update replaces a
+pending one.
+
+Status snapshot
+~~~~~~~~~~~~~~~
+
+The core holds a 112-bit snapshot of its status counters and raises a request.
+The ring captures it after its synchronizer, checks that the request stays
+high for 4 more `clk_ring` cycles, stores it, and acknowledges. The core then
+takes a new snapshot once the handshake has completed. `ring_capture` loads the
+last stored snapshot.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and release through
+`reset_sync` after two edges of their own clock. Each must be held low for at
+least 200 ns (four `clk_ring` periods). That length lets the other domain see
+the handshake signals of the reset domain low for at least one full cycle of
+its own clock.
+
+Core reset alone (`rst_core_n`)
+   Every core register returns to its reset value at once: queues, count FIFO,
+   mesh buffers, lanes, crossbar, banks' pipelines, drain and status counters.
+   `pix_tvalid` falls at once, so a tile in flight is cut off. After the
+   release the core clears both tile buffers (512 cycles), with `trap_tready`,
+   `mesh_tready` and `pix_tvalid` low. The core also requests the ring's held
+   configuration again, which arrives within about 50 cycles, long before the
+   clear ends, so the first tile after a core reset uses the configuration
+   that the ring holds. The host restarts both streams at a tile boundary.
+
+Ring reset alone (`rst_ring_n`)
+   The chain, the held configuration (weights 16), the stored status snapshot
+   and `ring_data_out` return to reset. A transfer in flight is dropped: the
+   core discards a capture whose request falls in its window. The core keeps
+   its active and pending configuration and goes on painting. A later core
+   reset then fetches the ring's reset values.
+
+Both resets
+   Everything returns to reset, and the core starts with weights of 16.
+
+No stream port accepts a beat while its logic is in reset or in the clear
+after reset.
+
+Lane dispatch
+-------------
+
+The dispatcher takes the next tile's record count from the count FIFO and
+waits until the tile's mesh is complete in its buffer and `tile_control` has
+given it a free tile buffer. It loads the two mesh rows of the first record's
+band and prefetches the next row, then hands records to free lanes in queue
+order, one a cycle.
+
+The three row registers hold node rows in rotation (row `i` in register
+`i mod 3`), as pair sums `S[c] = N[c] + N[c+1]` for `c` = 0 to 17, for `dx` and
+`dy`: 18 x 34 bits a register. A row load reads 19 nodes over port B of the
+mesh buffer and takes 21 cycles. With rows `B+1` to `B+3` loaded, lanes may
+work on band `B` and band `B+1` at once. When the last lane of band `B` is
+done, row `B+1`'s register is loaded with row `B+4`. A record of any other
+band waits until every lane is idle, then its two rows are loaded. The node
+selector of each lane sits beside the row registers and sends only the four
+selected pair sums to its lane.
+
+Once every record of the tile is dispatched and the lanes, crossbar and banks
+have no write of the tile left, the tile buffer is handed to the drain and the
+mesh buffer is released to the mesh stream.
+
+Pipeline
+--------
+
+Cycle 1 is the cycle in which a lane's group register is loaded. A write
+"happens" in the cycle whose closing edge the macro samples.
+
+=======  =========================================================================
+Cycle    Step
+=======  =========================================================================
+1        Span lane emits the group (scanline, word column, 8 nibbles)
+2        Node select beside the row registers, pair sums registered
+3        Interpolation `(8-r)*ST + r*SB` for both axes, registered
+4        Round and clamp, shift into words, merge with the previous spill word,
+         drop words outside the tile, request into the crossbar skid buffer
+5        Crossbar arbitrates, grant register loaded
+6        Grant register drives the bank's port A; the macro samples the read
+7        SRAM read, `DOUT` registered beside the macro
+8        Merge with forwarding drives port B; the macro samples the write
+9        The spill word of a straddling group, which waits one cycle for the next
+         group's first word, is written here
+=======  =========================================================================
+
+The span lane to bank write limit of 9 cycles is met exactly by the spill word
+of back-to-back straddling groups, so the pipeline has no spare cycle. Any
+transport stage that placement calls for must replace one of the stages above.
+
+The drain takes 5 cycles from read address to pixel output: address register
+(1), SRAM read and `DOUT` register (2), bank-to-drain register (3), ramp
+multiply (4) and pixel stream register (5).
+
+Bank map and slots
+------------------
+
+Word `(y, wx)` of tile buffer `f` lives in bank `wx mod 8` at address
+`{f, y[6:0], wx[3]}`. A group that straddles two words writes two neighbouring
+banks, so it never conflicts with itself.
+
+Each bank has one port A access (a fill read or a drain read) and one port B
+access (a merge write or a clear) each cycle. The drain reads one word a cycle
+in raster order, so it takes banks 0 to 7 in turn and leaves 7 fill slots a
+cycle. Its clear of a word follows its read by two cycles, in the port B slot
+that the missing fill read leaves free. The drain and the fill never touch the
+same tile buffer.
+
+The read-modify-write reads on port A in cycle 6 and writes on port B in
+cycle 8. Because the macros leave simultaneous access to one address from both
+ports undefined, a port A read whose address equals the port B write on the
+same edge is dropped (`A_MEN` low). The merge takes the newest in-flight value
+of the word in place of the read data: the write of the previous cycle first,
+then the write of the cycle before. The forwarding selects are computed a
+cycle ahead, so the loop from the registered read data through the maximum to
+the port B data has one compare-free level of muxing.
+
+Arbitration
+-----------
+
+Each warp lane sends at most two words a cycle: the first word of its group
+(merged with the previous group's spill word when they address the same word)
+and the previous spill word when it was not merged. Each bank grants one of the
+up to `2 x NUM_LANES` words addressed to it, skipping the bank that the drain
+holds, with a rotating priority that moves past the winner. The two words of a
+lane's request are granted separately. A lane whose request is not completely
+granted is stalled by a registered stall, which reaches every stage of that
+lane one cycle later; the two-entry skid buffer takes the one request that was
+already on its way. Requests of different lanes to one word are merged in
+either order, with the same result.
+
+Throughput
+----------
+
+Four lanes peak at 32 group pixels a cycle. Without merging, every straddling
+group needs two writes. With the spill words merged, a lane on a run of `W`
+groups needs `W + 1` writes, so four lanes on runs of 4 groups need 5 of the 7
+slots that the drain leaves. The drain needs 2,048 cycles a tile, so the fill
+must paint a tile in fewer cycles, and the testbench measures both figures on
+the sustained workload below.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The workload is eight tiles. Each tile has 8 full-height records (8
+scanlines) in every band from -1 to 16, with widths drawn from 2 to 6 groups
+and random subpixel edges and slopes, about 36,900 group pixels a tile, and a
+smooth mesh with offsets up to 5 pixels, so most groups straddle. The fill
+figure is the `fill_groups` count times 8 over the `fill_cycles` count, and
+must be at least 20. The drain figure is the number of pixels sent divided by
+the cycles from the first beat of the run to the last, with `pix_tready` held
+high, and must be at least 8.
+
+Clocks, modes and scan
+----------------------
+
+===========  =========  ===========  ==============================================
+Clock        Function   Scan shift   Domain
+===========  =========  ===========  ==============================================
+`clk_core`   8.70 ns    50 ns        Everything except the ring
+`clk_ring`   50 ns      50 ns        Chain, held configuration, status store
+===========  =========  ===========  ==============================================
+
+The clocks are asynchronous. Crossings are the two handshakes (request and
+acknowledge through `sync_cell`, data held stable), the refetch request of the
+core and the two resets.
+
+In mode `func`, `scan_en` and `test_mode` are 0. In mode `shift`, both are 1:
+the resets are held inactive by `reset_sync`'s bypass, the clock gates are
+open, and the eight `clk_core` chains and one `clk_ring` chain shift from
+`scan_in[8:0]` to `scan_out[8:0]`. Chains are balanced in length and stitched
+by location, so they need no lockup latch, and none ends on a synchronizer's
+first stage. The RTL ties `scan_out` low; scan is inserted in layout.
+
+Clock gates (`clock_gate`) stop the row registers, the configuration
+registers and the status snapshot between loads.
+
+Floorplan
+---------
+
+The outline is a rectangle with its northeast corner notched for the DDR and
+fetch block, by 40% of the width and 35% of the height. The first outline is
+3,150 x 1,620 um with a notch of 1,260 x 570 um, so the inner corner lies at
+(1,890, 1,050) um.
+
+The width follows from the bank rows. Four macros of 685.49 um with three
+gaps of 60 um span 2,921.96 um, and the southeast corridor of 210 um must stay
+clear of macros and halos, so the die is 2,921.96 + 20 (halo) + 208 = 3,150 um
+wide. The height follows from two bank rows (2 x 219.77 um), the 150 um bank
+channel, the middle band of 440 um for the crossbar and lanes, and the north
+arm of 570 um, which holds two macro rows (439.54 um) and their shared 110 um
+channel. The area left by macros and halos is about 2.1 mm², which at 50%
+utilization takes about 1.0 mm² of placed cells.
+
+=====================  ====================================================
+Region                 Contents
+=====================  ====================================================
+South edge, y 0-220    B0 to B3 from x = 0, flipped (FS) so that their pins
+                       face north, with 60 um gaps
+Bank channel, 150 um   Read registers, merge and forwarding of all eight
+                       banks, and the drain's read path (halos 10 um)
+y 370-590              B4 to B7 unflipped (N), pins facing the channel
+Southeast corridor     x 2,940 to 3,150: the drain and its output registers,
+                       between the pixel pins of both revisions
+Middle band            Crossbar and arbiter at its south side, centred; lanes
+y 610-1,050            0 to 3 from west to east
+North arm              T0 and M0 (N) on the north edge, T1 and M1 (FS) below
+                       them, facing a shared channel that opens east into a
+                       corridor at the inner corner
+=====================  ====================================================
+
+The trapezoid and mesh streams enter on the notch's south edge, the pixel
+stream leaves on the east edge below the notch, and the ring, clocks, resets
+and test ports are on the west edge. Revision B moves the pixel stream to the
+east half of the south edge, at the foot of the southeast corridor.
+
+The power grid has Metal1 rails, Metal5 horizontal straps that also cross
+every macro and join its Metal4 supply pins, and TopMetal1 vertical straps,
+which are the block's supply pins. Signals route on Metal1 to Metal5, and
+TopMetal2 belongs to the top. The block's share of the static IR drop is 3% per
+rail, fed where the top's TopMetal2 straps cross the TopMetal1 straps.
+
+Sizing
+------
+
+The planned size is about 30,000 cells. The measured cell count of each lane
+count tried, and the fill figure that it gave, are kept in the run records.
