@@ -13,7 +13,7 @@ ramp. It is one flat block (`bancroft_ras`) in IHP SG13G2, clocked at
 This document is the plan of record: the data formats, the arithmetic, the
 units and their pipeline, the floorplan and the clocking. What you see at the
 ports and registers, and the order of events where requests meet, is given in
-the interface description (doc/interface.rst). The reference model in model/
+the interface description. The reference model in model/
 computes the exact pixel stream from this document.
 
 Data flow
@@ -147,9 +147,10 @@ The calibration mesh has 19x19 nodes, node `(i, j)` at `x = 8j - 8`,
 `y = 8i - 8`. A node is one 32-bit beat of the mesh stream: `dx` in bits 15:0
 and `dy` in bits 31:16, signed, in 1/256 pixel. Nodes come in row-major order
 (`i` outer), 361 beats a tile, and `mesh_tlast` marks the last. A mesh whose
-`mesh_tlast` comes before the 361st beat leaves the remaining nodes undefined;
-beats after the 361st and before `mesh_tlast` are discarded. Both cases
-increment the `mesh_errors` counter.
+`mesh_tlast` comes before the 361st beat leaves the remaining nodes as the
+buffer last held them, so the pixels of that tile are undefined. Beats after
+the 361st and before `mesh_tlast` are discarded, and that tile is painted
+normally. Both cases increment the `mesh_errors` counter.
 
 A group at scanline `y` and word column `wx` lies in band `b = y >>> 3` at row
 `r = y & 7`. Its centre lies midway between node columns `c = wx + 1` and
@@ -251,14 +252,31 @@ drops the request on the same edge. The ring then keeps the request low for
 at least 4 `clk_ring` cycles and until it sees the acknowledge low, and
 requests again. A capture that overlapped the change sees the request fall
 inside its window and is discarded, so the last update always arrives whole.
-There is no least spacing of `ring_update` pulses for correctness: pulses may
+An update that arrives after the request has fallen but before the
+handshake has completed is sent once the handshake completes. There is no
+least spacing of `ring_update` pulses for correctness: pulses may
 come in consecutive `clk_ring` cycles, and each replaces the held data. An
 update is delivered on its own, not replaced by the next, when the next comes
 at least 12 `clk_ring` cycles later.
 
 The pending update becomes the active configuration when the drain starts its
 next tile, or at once while the drain has no tile. A newer update replaces a
-pending one.
+pending one. An update that becomes pending in the cycle in which the drain
+starts a tile applies to that tile or to the next, and no tile mixes two
+configurations.
+
+Refetch after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core's fetch request is a level that resets high and falls when the core
+commits a transfer. The ring synchronizes it and starts a transfer of its held
+configuration on its rising edge. If a transfer is already in progress, the
+held data is sent again after it. With both clocks running and the ring out of
+reset, the refetch completes within 20 `clk_ring` cycles (1 us), well before
+the 512-cycle clear (4.45 us) ends. The first tile after a core reset
+therefore uses the ring's held configuration, unless the ring is itself in
+reset or updates keep arriving less than 12 `clk_ring` cycles apart, in which
+case it uses the weights of 16 or an earlier update.
 
 Status snapshot
 ~~~~~~~~~~~~~~~
@@ -304,11 +322,18 @@ after reset.
 Lane dispatch
 -------------
 
-The dispatcher takes the next tile's record count from the count FIFO and
-waits until the tile's mesh is complete in its buffer and `tile_control` has
-given it a free tile buffer. It loads the two mesh rows of the first record's
-band and prefetches the next row, then hands records to free lanes in queue
-order, one a cycle.
+The dispatcher opens a tile when the tile's first record is in the queue,
+the tile's mesh is complete in its buffer and `tile_control` has given it a
+free tile buffer. It does not wait for the tile's end, so a tile may hold any
+number of records up to 65,535 and more than the queue's 512. It loads the two
+mesh rows of the first record's band and prefetches the next row, then hands
+records to free lanes in queue order, one a cycle. When `trap_tlast` is
+accepted, the tile's record count enters the count FIFO, and the tile closes
+once that many records have been dispatched. The FIFO holds the ends of four
+tiles, counting the open one, and `trap_tready` falls while it is full.
+
+The queue reads a record only after the cycle in which it was written, so
+its two ports never address one word on the same edge.
 
 The three row registers hold node rows in rotation (row `i` in register
 `i mod 3`), as pair sums `S[c] = N[c] + N[c+1]` for `c` = 0 to 17, for `dx` and
@@ -323,6 +348,12 @@ selected pair sums to its lane.
 Once every record of the tile is dispatched and the lanes, crossbar and banks
 have no write of the tile left, the tile buffer is handed to the drain and the
 mesh buffer is released to the mesh stream.
+
+The `fill_cycles` counter counts the cycles from a tile's opening to its
+hand-off in which the queue holds a record of the tile or the tile's end has
+been received, so cycles in which the host has not yet sent the next record
+are left out. The `fill_groups` counter counts every group that a span lane
+emits.
 
 Pipeline
 --------
@@ -410,8 +441,9 @@ and random subpixel edges and slopes, about 36,900 group pixels a tile, and a
 smooth mesh with offsets up to 5 pixels, so most groups straddle. The fill
 figure is the `fill_groups` count times 8 over the `fill_cycles` count, and
 must be at least 20. The drain figure is the number of pixels sent divided by
-the cycles from the first beat of the run to the last, with `pix_tready` held
-high, and must be at least 8.
+the cycles from the first beat of the run to the last, both counted, with
+`pix_tready` held high, and must be at least 8. The `tiles_drained` counter
+counts each accepted beat with `pix_tlast`.
 
 Clocks, modes and scan
 ----------------------
@@ -428,8 +460,8 @@ acknowledge through `sync_cell`, data held stable), the refetch request of the
 core and the two resets.
 
 In mode `func`, `scan_en` and `test_mode` are 0. In mode `shift`, both are 1:
-the resets are held inactive by `reset_sync`'s bypass, the clock gates are
-open, and the eight `clk_core` chains and one `clk_ring` chain shift from
+`reset_sync` passes each reset pin straight through, so the tester holds both
+resets high, the clock gates are open, and the eight `clk_core` chains and one `clk_ring` chain shift from
 `scan_in[8:0]` to `scan_out[8:0]`. Chains are balanced in length and stitched
 by location, so they need no lockup latch, and none ends on a synchronizer's
 first stage. The RTL ties `scan_out` low; scan is inserted in layout.
@@ -485,5 +517,8 @@ rail, fed where the top's TopMetal2 straps cross the TopMetal1 straps.
 Sizing
 ------
 
-The planned size is about 30,000 cells. The measured cell count of each lane
-count tried, and the fill figure that it gave, are kept in the run records.
+The planned size is about 30,000 cells. `NUM_LANES` is chosen among the lane
+counts whose measured fill figure reaches 20 group pixels a cycle, and among
+those the one whose synthesized cell count lies nearest 30,000. The measured
+cell count of each lane count tried, and the fill figure that it gave, are
+kept in the run records.
