@@ -1,0 +1,7 @@
+# Floorplan hook
+
+# Block the macro halos and the notch
+source $::env(FLOORPLAN_DIR)/blockages.tcl
+
+# Swap flops for scan flops, ahead of the power grid
+source flow/scan_replace.tcl

@@ -1,0 +1,4 @@
+# Global placement hook
+
+# Stitch the scan chains by the first placement
+source flow/scan_stitch.tcl

@@ -1,0 +1,4 @@
+# Database to DEF
+
+read_db $::env(DB_IN)
+write_def $::env(DEF_OUT)
