@@ -336,12 +336,13 @@ The queue reads a record only after the cycle in which it was written, so
 its two ports never address one word on the same edge.
 
 The three row registers hold node rows in rotation (row `i` in register
-`i mod 3`), as pair sums `S[c] = N[c] + N[c+1]` for `c` = 0 to 17, for `dx` and
+`i mod 3`, each tagged with the row it holds), as pair sums `S[c] = N[c] + N[c+1]` for `c` = 0 to 17, for `dx` and
 `dy`: 18 x 34 bits a register. A row load reads 19 nodes over port B of the
 mesh buffer and takes 21 cycles. With rows `B+1` to `B+3` loaded, lanes may
 work on band `B` and band `B+1` at once. When the last lane of band `B` is
 done, row `B+1`'s register is loaded with row `B+4`. A record of any other
-band waits until every lane is idle, then its two rows are loaded. The node
+band waits until its two rows are present, and a missing row is loaded as
+soon as no lane reads the register that it replaces. The node
 selector of each lane sits beside the row registers and sends only the four
 selected pair sums to its lane.
 
@@ -378,7 +379,11 @@ Cycle    Step
 =======  =========================================================================
 
 The span lane to bank write limit of 9 cycles is met exactly by the spill word
-of back-to-back straddling groups, so the pipeline has no spare cycle. Any
+of back-to-back straddling groups, so the pipeline has no spare cycle. When an
+unmerged spill word and the next group's first word address the same bank
+(the groups' `sy` differ), the spill word waits one cycle more and goes out
+beside the following first word, which lies in the neighbouring bank. That
+wait is bank contention, outside the limit, which holds without contention. Any
 transport stage that placement calls for must replace one of the stages above.
 
 The drain takes 5 cycles from read address to pixel output: address register

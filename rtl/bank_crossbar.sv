@@ -1,0 +1,287 @@
+// Bank crossbar and arbiter
+
+module bank_crossbar #(
+  parameter int NUM_LANES = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic [NUM_LANES-1:0]    req_valid,
+  input  logic [NUM_LANES-1:0]    req_w0_valid,
+  input  logic [NUM_LANES*3-1:0]  req_w0_bank,
+  input  logic [NUM_LANES*9-1:0]  req_w0_addr,
+  input  logic [NUM_LANES*32-1:0] req_w0_data,
+  input  logic [NUM_LANES-1:0]    req_w1_valid,
+  input  logic [NUM_LANES*3-1:0]  req_w1_bank,
+  input  logic [NUM_LANES*9-1:0]  req_w1_addr,
+  input  logic [NUM_LANES*32-1:0] req_w1_data,
+  output logic [NUM_LANES-1:0]    lane_stall,
+
+  input  logic                    drain_hold_valid,
+  input  logic [2:0]              drain_hold_bank,
+
+  output logic [7:0]              fill_valid,
+  output logic [8*9-1:0]          fill_addr,
+  output logic [8*32-1:0]         fill_data,
+
+  output logic                    crossbar_busy
+);
+
+  localparam int WORDS = 2 * NUM_LANES;
+
+  // Words are numbered 2*lane + slot, slot 0 being w0
+  logic [WORDS-1:0] incoming_valid;
+  logic [2:0]       incoming_bank [WORDS];
+  logic [8:0]       incoming_addr [WORDS];
+  logic [31:0]      incoming_data [WORDS];
+
+  logic [WORDS-1:0] head_pending_q;
+  logic [2:0]       head_bank_q [WORDS];
+  logic [8:0]       head_addr_q [WORDS];
+  logic [31:0]      head_data_q [WORDS];
+  logic [WORDS-1:0] spare_pending_q;
+  logic [2:0]       spare_bank_q [WORDS];
+  logic [8:0]       spare_addr_q [WORDS];
+  logic [31:0]      spare_data_q [WORDS];
+
+  logic [NUM_LANES-1:0] head_full;
+  logic [NUM_LANES-1:0] spare_full;
+  logic [NUM_LANES-1:0] head_done;
+  logic [NUM_LANES-1:0] head_load_incoming;
+  logic [NUM_LANES-1:0] head_load_spare;
+  logic [NUM_LANES-1:0] spare_load;
+
+  logic [WORDS-1:0] candidate_valid;
+  logic [2:0]       candidate_bank [WORDS];
+  logic [8:0]       candidate_addr [WORDS];
+  logic [31:0]      candidate_data [WORDS];
+
+  logic [7:0]       bank_held;
+  logic [WORDS-1:0] bank_request [8];
+  logic [WORDS-1:0] priority_mask_q [8];
+  logic [WORDS-1:0] priority_mask_next [8];
+  logic [WORDS-1:0] masked_request [8];
+  logic [WORDS-1:0] chosen_request [8];
+  logic [WORDS-1:0] grant [8];
+  logic [7:0]       grant_any;
+  logic [8:0]       grant_addr [8];
+  logic [31:0]      grant_data [8];
+  logic [WORDS-1:0] granted;
+  logic [WORDS-1:0] remaining;
+
+  logic [WORDS-1:0] head_pending_next;
+  logic [WORDS-1:0] spare_pending_next;
+  logic [NUM_LANES-1:0] stall_next;
+
+  // Unpack the lane requests, ignoring any offered under stall
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      incoming_valid[2*lane] = req_valid[lane] & req_w0_valid[lane] & ~lane_stall[lane];
+      incoming_bank[2*lane] = req_w0_bank[3*lane +: 3];
+      incoming_addr[2*lane] = req_w0_addr[9*lane +: 9];
+      incoming_data[2*lane] = req_w0_data[32*lane +: 32];
+      incoming_valid[2*lane+1] = req_valid[lane] & req_w1_valid[lane] & ~lane_stall[lane];
+      incoming_bank[2*lane+1] = req_w1_bank[3*lane +: 3];
+      incoming_addr[2*lane+1] = req_w1_addr[9*lane +: 9];
+      incoming_data[2*lane+1] = req_w1_data[32*lane +: 32];
+    end
+  end
+
+  // Offer the oldest request of each lane
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      head_full[lane] = head_pending_q[2*lane] | head_pending_q[2*lane+1];
+      spare_full[lane] = spare_pending_q[2*lane] | spare_pending_q[2*lane+1];
+    end
+    for (int word = 0; word < WORDS; word++) begin
+      if (head_full[word/2]) begin
+        candidate_valid[word] = head_pending_q[word];
+        candidate_bank[word] = head_bank_q[word];
+        candidate_addr[word] = head_addr_q[word];
+        candidate_data[word] = head_data_q[word];
+      end else begin
+        candidate_valid[word] = incoming_valid[word];
+        candidate_bank[word] = incoming_bank[word];
+        candidate_addr[word] = incoming_addr[word];
+        candidate_data[word] = incoming_data[word];
+      end
+    end
+  end
+
+  // Sort the words by bank, leaving out the drain's bank
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_held[bank] = drain_hold_valid & (drain_hold_bank == 3'(bank));
+      for (int word = 0; word < WORDS; word++) begin
+        bank_request[bank][word] = candidate_valid[word] & (candidate_bank[word] == 3'(bank)) & ~bank_held[bank];
+      end
+    end
+  end
+
+  // Grant the first word at or after the priority pointer
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      masked_request[bank] = bank_request[bank] & priority_mask_q[bank];
+      if (masked_request[bank] != '0) begin
+        chosen_request[bank] = masked_request[bank];
+      end else begin
+        chosen_request[bank] = bank_request[bank];
+      end
+      grant_any[bank] = 1'b0;
+      for (int word = 0; word < WORDS; word++) begin
+        grant[bank][word] = chosen_request[bank][word] & ~grant_any[bank];
+        grant_any[bank] = grant_any[bank] | chosen_request[bank][word];
+      end
+    end
+  end
+
+  // Select the granted word for each bank
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      grant_addr[bank] = '0;
+      grant_data[bank] = '0;
+      for (int word = 0; word < WORDS; word++) begin
+        grant_addr[bank] = grant_addr[bank] | ({9{grant[bank][word]}} & candidate_addr[word]);
+        grant_data[bank] = grant_data[bank] | ({32{grant[bank][word]}} & candidate_data[word]);
+      end
+    end
+  end
+
+  // Find the words left over
+  always_comb begin
+    granted = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      granted = granted | grant[bank];
+    end
+    remaining = candidate_valid & ~granted;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      head_done[lane] = ~remaining[2*lane] & ~remaining[2*lane+1];
+    end
+  end
+
+  // Advance the skid buffer of each lane
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      head_load_incoming[lane] = ~head_full[lane] | (head_done[lane] & ~spare_full[lane]);
+      head_load_spare[lane] = head_full[lane] & head_done[lane] & spare_full[lane];
+      spare_load[lane] = head_full[lane] & ~head_done[lane] & ~spare_full[lane];
+      for (int slot = 0; slot < 2; slot++) begin
+        if (head_load_spare[lane]) begin
+          head_pending_next[2*lane+slot] = spare_pending_q[2*lane+slot];
+        end else if (head_full[lane] & head_done[lane]) begin
+          head_pending_next[2*lane+slot] = incoming_valid[2*lane+slot];
+        end else begin
+          head_pending_next[2*lane+slot] = remaining[2*lane+slot];
+        end
+        if (spare_load[lane]) begin
+          spare_pending_next[2*lane+slot] = incoming_valid[2*lane+slot];
+        end else if (head_full[lane] & ~head_done[lane]) begin
+          spare_pending_next[2*lane+slot] = spare_pending_q[2*lane+slot];
+        end else begin
+          spare_pending_next[2*lane+slot] = 1'b0;
+        end
+      end
+      stall_next[lane] = spare_pending_next[2*lane] | spare_pending_next[2*lane+1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_pending_q <= '0;
+      spare_pending_q <= '0;
+      lane_stall <= '0;
+    end else begin
+      head_pending_q <= head_pending_next;
+      spare_pending_q <= spare_pending_next;
+      lane_stall <= stall_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int word = 0; word < WORDS; word++) begin
+        head_bank_q[word] <= '0;
+        head_addr_q[word] <= '0;
+        head_data_q[word] <= '0;
+        spare_bank_q[word] <= '0;
+        spare_addr_q[word] <= '0;
+        spare_data_q[word] <= '0;
+      end
+    end else begin
+      for (int word = 0; word < WORDS; word++) begin
+        if (head_load_spare[word/2]) begin
+          head_bank_q[word] <= spare_bank_q[word];
+          head_addr_q[word] <= spare_addr_q[word];
+          head_data_q[word] <= spare_data_q[word];
+        end else if (head_load_incoming[word/2]) begin
+          head_bank_q[word] <= incoming_bank[word];
+          head_addr_q[word] <= incoming_addr[word];
+          head_data_q[word] <= incoming_data[word];
+        end
+        if (spare_load[word/2]) begin
+          spare_bank_q[word] <= incoming_bank[word];
+          spare_addr_q[word] <= incoming_addr[word];
+          spare_data_q[word] <= incoming_data[word];
+        end
+      end
+    end
+  end
+
+  // Move each bank's priority past its winner
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      priority_mask_next[bank][0] = 1'b0;
+      for (int word = 1; word < WORDS; word++) begin
+        priority_mask_next[bank][word] = priority_mask_next[bank][word-1] | grant[bank][word-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        priority_mask_q[bank] <= '0;
+      end
+    end else begin
+      for (int bank = 0; bank < 8; bank++) begin
+        if (grant_any[bank]) begin
+          priority_mask_q[bank] <= priority_mask_next[bank];
+        end
+      end
+    end
+  end
+
+  // Load the grant registers, which drive the banks directly
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_valid <= '0;
+      fill_addr <= '0;
+      fill_data <= '0;
+    end else begin
+      for (int bank = 0; bank < 8; bank++) begin
+        fill_valid[bank] <= grant_any[bank];
+        if (grant_any[bank]) begin
+          fill_addr[9*bank +: 9] <= grant_addr[bank];
+          fill_data[32*bank +: 32] <= grant_data[bank];
+        end
+      end
+    end
+  end
+
+  // Flag words still held here
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crossbar_busy <= 1'b0;
+    end else begin
+      crossbar_busy <= (|head_pending_next) | (|grant_any);
+    end
+  end
+
+  // Check that every accepted request carries a word
+  /* verilator lint_off SYNCASYNCNET */
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : gen_check
+    assert property (@(posedge clk) disable iff (!rst_n) !req_valid[lane] || lane_stall[lane] || req_w0_valid[lane] || req_w1_valid[lane]);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

@@ -1,0 +1,66 @@
+// Two-port 512x32 SRAM wrapper
+
+module sram_2p_512x32 (
+  input  logic        clk,
+  input  logic        a_en,
+  input  logic        a_write,
+  input  logic [8:0]  a_addr,
+  input  logic [31:0] a_wdata,
+  output logic [31:0] a_rdata,
+  input  logic        b_en,
+  input  logic        b_write,
+  input  logic [8:0]  b_addr,
+  input  logic [31:0] b_wdata,
+  output logic [31:0] b_rdata
+);
+
+  // Decode port controls
+  logic a_write_enable;
+  logic a_read_enable;
+  logic b_write_enable;
+  logic b_read_enable;
+
+  assign a_write_enable = a_en & a_write;
+  assign a_read_enable = a_en & ~a_write;
+  assign b_write_enable = b_en & b_write;
+  assign b_read_enable = b_en & ~b_write;
+
+  // Tie off byte masks, delay select and BIST
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (a_en),
+    .A_WEN       (a_write_enable),
+    .A_REN       (a_read_enable),
+    .A_ADDR      (a_addr),
+    .A_DIN       (a_wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_rdata),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (b_en),
+    .B_WEN       (b_write_enable),
+    .B_REN       (b_read_enable),
+    .B_ADDR      (b_addr),
+    .B_DIN       (b_wdata),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_rdata),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (9'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+endmodule
