@@ -90,8 +90,11 @@ paint fastest. A malformed record paints nothing and counts in
 `malformed_records`.
 
 `trap_tready` is low while the core is in reset or in the clear after reset,
-while the queue holds 512 records, and while the count FIFO holds the ends
-of four tiles, the tile being painted included.
+while the queue holds 512 records, and while the count FIFO holds four tile
+ends. A tile's end leaves the FIFO when the tile's painting ends, so the tile
+being painted keeps its place. One further record waits in the input register
+beyond the queue, so with painting stopped up to five tile ends are accepted
+ahead of it.
 
 Mesh stream
 ~~~~~~~~~~~
@@ -138,8 +141,9 @@ painted, you can therefore run ahead as follows:
 * The mesh stream can deliver the whole mesh of tile n+1. The mesh of tile
   n+2 waits at the port until painting of tile n ends.
 * The trapezoid stream can deliver the records of tiles n+1 onwards until the
-  queue holds 512 records or the ends of four tiles, counting tile n (tiles
-  n+1 to n+3 at most).
+  queue holds 512 records or four tile ends, counting tile n's own end while
+  it is painted, plus one record in the input register (tiles n+1 to n+4
+  while tile n is painted, n+1 to n+5 once it is painted).
 * Painting runs at most one tile ahead of the tile on the pixel stream. When
   `pix_tready` stays low, painting stops after one tile, and both input
   streams stop when their buffers are full.
