@@ -34,22 +34,19 @@ module bank_crossbar #(
   logic [2:0]       incoming_bank [WORDS];
   logic [8:0]       incoming_addr [WORDS];
   logic [31:0]      incoming_data [WORDS];
+  logic [NUM_LANES-1:0] incoming_any;
 
-  logic [WORDS-1:0] head_pending_q;
-  logic [2:0]       head_bank_q [WORDS];
-  logic [8:0]       head_addr_q [WORDS];
-  logic [31:0]      head_data_q [WORDS];
-  logic [WORDS-1:0] spare_pending_q;
-  logic [2:0]       spare_bank_q [WORDS];
-  logic [8:0]       spare_addr_q [WORDS];
-  logic [31:0]      spare_data_q [WORDS];
+  logic [WORDS-1:0] entry_pending_q [2];
+  logic [WORDS-1:0] entry_pending_next [2];
+  logic [2:0]       entry_bank_q [2][WORDS];
+  logic [8:0]       entry_addr_q [2][WORDS];
+  logic [31:0]      entry_data_q [2][WORDS];
+  logic [NUM_LANES-1:0] read_pointer_q;
+  logic [NUM_LANES-1:0] write_pointer_q;
 
   logic [NUM_LANES-1:0] head_full;
-  logic [NUM_LANES-1:0] spare_full;
   logic [NUM_LANES-1:0] head_done;
-  logic [NUM_LANES-1:0] head_load_incoming;
-  logic [NUM_LANES-1:0] head_load_spare;
-  logic [NUM_LANES-1:0] spare_load;
+  logic [NUM_LANES-1:0] incoming_kept;
 
   logic [WORDS-1:0] candidate_valid;
   logic [2:0]       candidate_bank [WORDS];
@@ -68,9 +65,6 @@ module bank_crossbar #(
   logic [31:0]      grant_data [8];
   logic [WORDS-1:0] granted;
   logic [WORDS-1:0] remaining;
-
-  logic [WORDS-1:0] head_pending_next;
-  logic [WORDS-1:0] spare_pending_next;
   logic [NUM_LANES-1:0] stall_next;
 
   // Unpack the lane requests, ignoring any offered under stall
@@ -84,21 +78,21 @@ module bank_crossbar #(
       incoming_bank[2*lane+1] = req_w1_bank[3*lane +: 3];
       incoming_addr[2*lane+1] = req_w1_addr[9*lane +: 9];
       incoming_data[2*lane+1] = req_w1_data[32*lane +: 32];
+      incoming_any[lane] = incoming_valid[2*lane] | incoming_valid[2*lane+1];
     end
   end
 
-  // Offer the oldest request of each lane
+  // Offer the oldest request of each lane, or the new one when the skid buffer is empty
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      head_full[lane] = head_pending_q[2*lane] | head_pending_q[2*lane+1];
-      spare_full[lane] = spare_pending_q[2*lane] | spare_pending_q[2*lane+1];
+      head_full[lane] = entry_pending_q[read_pointer_q[lane]][2*lane] | entry_pending_q[read_pointer_q[lane]][2*lane+1];
     end
     for (int word = 0; word < WORDS; word++) begin
       if (head_full[word/2]) begin
-        candidate_valid[word] = head_pending_q[word];
-        candidate_bank[word] = head_bank_q[word];
-        candidate_addr[word] = head_addr_q[word];
-        candidate_data[word] = head_data_q[word];
+        candidate_valid[word] = entry_pending_q[read_pointer_q[word/2]][word];
+        candidate_bank[word] = entry_bank_q[read_pointer_q[word/2]][word];
+        candidate_addr[word] = entry_addr_q[read_pointer_q[word/2]][word];
+        candidate_data[word] = entry_data_q[read_pointer_q[word/2]][word];
       end else begin
         candidate_valid[word] = incoming_valid[word];
         candidate_bank[word] = incoming_bank[word];
@@ -159,69 +153,64 @@ module bank_crossbar #(
     end
   end
 
-  // Advance the skid buffer of each lane
+  // Keep a new request that was not granted whole, and retire the head once it is
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      head_load_incoming[lane] = ~head_full[lane] | (head_done[lane] & ~spare_full[lane]);
-      head_load_spare[lane] = head_full[lane] & head_done[lane] & spare_full[lane];
-      spare_load[lane] = head_full[lane] & ~head_done[lane] & ~spare_full[lane];
-      for (int slot = 0; slot < 2; slot++) begin
-        if (head_load_spare[lane]) begin
-          head_pending_next[2*lane+slot] = spare_pending_q[2*lane+slot];
-        end else if (head_full[lane] & head_done[lane]) begin
-          head_pending_next[2*lane+slot] = incoming_valid[2*lane+slot];
-        end else begin
-          head_pending_next[2*lane+slot] = remaining[2*lane+slot];
-        end
-        if (spare_load[lane]) begin
-          spare_pending_next[2*lane+slot] = incoming_valid[2*lane+slot];
-        end else if (head_full[lane] & ~head_done[lane]) begin
-          spare_pending_next[2*lane+slot] = spare_pending_q[2*lane+slot];
-        end else begin
-          spare_pending_next[2*lane+slot] = 1'b0;
+      incoming_kept[lane] = incoming_any[lane] & (head_full[lane] | ~head_done[lane]);
+      for (int entry = 0; entry < 2; entry++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          entry_pending_next[entry][2*lane+slot] = entry_pending_q[entry][2*lane+slot];
+          if (head_full[lane] && read_pointer_q[lane] == 1'(entry)) begin
+            entry_pending_next[entry][2*lane+slot] = remaining[2*lane+slot];
+          end
+          if (incoming_kept[lane] && write_pointer_q[lane] == 1'(entry)) begin
+            if (head_full[lane]) begin
+              entry_pending_next[entry][2*lane+slot] = incoming_valid[2*lane+slot];
+            end else begin
+              entry_pending_next[entry][2*lane+slot] = remaining[2*lane+slot];
+            end
+          end
         end
       end
-      stall_next[lane] = spare_pending_next[2*lane] | spare_pending_next[2*lane+1];
+      stall_next[lane] = (entry_pending_next[0][2*lane] | entry_pending_next[0][2*lane+1]) & (entry_pending_next[1][2*lane] | entry_pending_next[1][2*lane+1]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_pending_q <= '0;
-      spare_pending_q <= '0;
+      entry_pending_q[0] <= '0;
+      entry_pending_q[1] <= '0;
+      read_pointer_q <= '0;
+      write_pointer_q <= '0;
       lane_stall <= '0;
     end else begin
-      head_pending_q <= head_pending_next;
-      spare_pending_q <= spare_pending_next;
+      entry_pending_q[0] <= entry_pending_next[0];
+      entry_pending_q[1] <= entry_pending_next[1];
+      read_pointer_q <= read_pointer_q ^ (head_full & head_done);
+      write_pointer_q <= write_pointer_q ^ incoming_kept;
       lane_stall <= stall_next;
     end
   end
 
+  // Write each accepted request into the free entry
+  // The load enables ignore the grants, so the arbiter drives only the pending bits and pointers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int word = 0; word < WORDS; word++) begin
-        head_bank_q[word] <= '0;
-        head_addr_q[word] <= '0;
-        head_data_q[word] <= '0;
-        spare_bank_q[word] <= '0;
-        spare_addr_q[word] <= '0;
-        spare_data_q[word] <= '0;
+      for (int entry = 0; entry < 2; entry++) begin
+        for (int word = 0; word < WORDS; word++) begin
+          entry_bank_q[entry][word] <= '0;
+          entry_addr_q[entry][word] <= '0;
+          entry_data_q[entry][word] <= '0;
+        end
       end
     end else begin
-      for (int word = 0; word < WORDS; word++) begin
-        if (head_load_spare[word/2]) begin
-          head_bank_q[word] <= spare_bank_q[word];
-          head_addr_q[word] <= spare_addr_q[word];
-          head_data_q[word] <= spare_data_q[word];
-        end else if (head_load_incoming[word/2]) begin
-          head_bank_q[word] <= incoming_bank[word];
-          head_addr_q[word] <= incoming_addr[word];
-          head_data_q[word] <= incoming_data[word];
-        end
-        if (spare_load[word/2]) begin
-          spare_bank_q[word] <= incoming_bank[word];
-          spare_addr_q[word] <= incoming_addr[word];
-          spare_data_q[word] <= incoming_data[word];
+      for (int entry = 0; entry < 2; entry++) begin
+        for (int word = 0; word < WORDS; word++) begin
+          if (incoming_any[word/2] && write_pointer_q[word/2] == 1'(entry)) begin
+            entry_bank_q[entry][word] <= incoming_bank[word];
+            entry_addr_q[entry][word] <= incoming_addr[word];
+            entry_data_q[entry][word] <= incoming_data[word];
+          end
         end
       end
     end
@@ -268,12 +257,13 @@ module bank_crossbar #(
     end
   end
 
-  // Flag words still held here
+  // Flag words held next cycle
+  // A word pending or arriving now is either still pending or in a grant register next cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       crossbar_busy <= 1'b0;
     end else begin
-      crossbar_busy <= (|head_pending_next) | (|grant_any);
+      crossbar_busy <= (|entry_pending_q[0]) | (|entry_pending_q[1]) | (|incoming_valid);
     end
   end
 

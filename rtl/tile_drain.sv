@@ -303,8 +303,10 @@ module tile_drain (
       {pix_tlast, pix_tdata} <= fifo_entry_q[fifo_read_q];
     end else if (pixel_bypass) begin
       pix_tvalid <= product_valid_q;
-      pix_tdata <= product_data_q;
-      pix_tlast <= product_last_q;
+      if (product_valid_q) begin
+        pix_tdata <= product_data_q;
+        pix_tlast <= product_last_q;
+      end
     end
   end
 
