@@ -1,4 +1,4 @@
-# Flow through synthesis, floorplan and placement
+# Flow from synthesis to GDS
 
 FLOW_HOME ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
@@ -13,6 +13,11 @@ SHELL = /bin/bash
 
 # Settings of flow/config.mk, read once more here for synthesis
 include flow/config.mk
+
+# Options of the router's own tree builder
+# Bound the skew, because the builder otherwise spends it on timing and moves the port registers off
+# the mean arrival that the port budgets count from.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.2
 
 RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 REPORTS = $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
@@ -30,11 +35,26 @@ SYNTH_LIBS = $(PLATFORM_PATH)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONA
 SYNTH_LEFS = $(PLATFORM_PATH)/lef/sg13g2_tech.lef $(PLATFORM_PATH)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 MACRO_LEF = $(ADDITIONAL_LEFS)
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl flow/config.mk
-FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SDC) flow/config.mk flow/floorplan.py flow/floorplan_hook.tcl \
-  flow/scan_replace.tcl flow/tracks.tcl flow/pdn.tcl flow/write_def.tcl $(HASHES)/synth.sha
-PLACE_INPUTS = flow/config.mk flow/place_hook.tcl flow/scan_stitch.tcl flow/check_place.tcl \
+# Settings read up to placement: flow/config.mk above its clock tree section
+# Later stages hash the values of their own settings, so that a change to routing starts at routing.
+FRONT_CONFIG = <(sed '/^\# Clock tree$$/,$$d' flow/config.mk)
+CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_ARGS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+  SRAM_HOLD_UNCERTAINTY CORNERS
+GRT_SETTINGS = HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MAX_REPAIR_ANTENNAS_ITER_GRT ANTENNA_DIODE \
+  ANTENNA_RATIO_MARGIN GLOBAL_ROUTE_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ROUTE_SETTINGS = SKIP_ANTENNA_REPAIR_POST_DRT DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION FILL_CELLS
+FINISH_SETTINGS = USE_FILL ADDITIONAL_GDS GDS_ALLOW_EMPTY EXTRACTION_RULES SLOW_CAP_SCALE FAST_CAP_SCALE
+settings = $(foreach name,$(1),$(name)=$($(name)))
+
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl $(FRONT_CONFIG)
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SDC) $(FRONT_CONFIG) flow/floorplan.py flow/floorplan_hook.tcl \
+  flow/regions.tcl flow/scan_replace.tcl flow/tracks.tcl flow/pdn.tcl flow/write_def.tcl $(HASHES)/synth.sha
+PLACE_INPUTS = $(FRONT_CONFIG) flow/place_hook.tcl flow/scan_stitch.tcl flow/check_place.tcl \
   flow/write_def.tcl $(HASHES)/floorplan.sha
+CTS_INPUTS = $(FLOW_SDC) flow/cts_hook.tcl $(HASHES)/place.sha
+GRT_INPUTS = flow/global_route_hook.tcl flow/antenna_hook.tcl $(HASHES)/cts.sha
+ROUTE_INPUTS = $(HASHES)/grt.sha
+FINISH_INPUTS = flow/report_timing.tcl flow/extract.tcl $(HASHES)/route.sha
 
 # Stage stamps follow the content of their inputs, not their dates
 # Each .sha file is rewritten only when the hash of the inputs and settings changes.
@@ -44,12 +64,30 @@ define content_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
 endef
 
+# Report timing of a stage at the slow and the fast corner, one corner a session
+# The arguments are the database, the wires (placement, global_route or extraction) and the report.
+# With extraction each corner also leaves its SPEF beside the database.
+define report_timing
+	REPORT_LIBS="$(SLOW_LIBS)" REPORT_CORNER=slow REPORT_DB=$(1) REPORT_WIRES=$(2) PLATFORM_DIR=$(PLATFORM_PATH) \
+	  EXTRACT_RULES=$(EXTRACTION_RULES) EXTRACT_CAP_SCALE=$(SLOW_CAP_SCALE) EXTRACT_SPEF=$(basename $(1))_slow.spef \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/report_timing.tcl > $(3) 2>&1
+	REPORT_LIBS="$(FAST_LIBS)" REPORT_CORNER=fast REPORT_DB=$(1) REPORT_WIRES=$(2) PLATFORM_DIR=$(PLATFORM_PATH) \
+	  EXTRACT_RULES=$(EXTRACTION_RULES) EXTRACT_CAP_SCALE=$(FAST_CAP_SCALE) EXTRACT_SPEF=$(basename $(1))_fast.spef \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/report_timing.tcl >> $(3) 2>&1
+	@grep -E "^(report_timing:|worst slack|tns)" $(3)
+endef
+
 # Time each stage into the stage table
 define timed
 	@start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(STAGE_TIMES)
 endef
 
-.PHONY: synth floorplan place picture congestion channel-density clean-flow FORCE
+SLOW_LIBS = $(PLATFORM_PATH)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+FAST_LIBS = $(PLATFORM_PATH)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+TYP_LIBS = $(PLATFORM_PATH)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
+.PHONY: synth floorplan place cts grt route final gds views picture picture-route pixel-study congestion \
+  channel-density clean-flow FORCE
 
 $(HASHES)/synth.sha: FORCE
 	$(call content_hash,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(SYNTH_RESETS) $(SYNTH_PARAMETERS) $(SYNTH_LIBS))
@@ -60,9 +98,26 @@ $(HASHES)/floorplan.sha: FORCE | $(RESULTS)/1_synth.odb
 $(HASHES)/place.sha: FORCE | $(RESULTS)/2_floorplan.def
 	$(call content_hash,$(PLACE_INPUTS),)
 
+$(HASHES)/cts.sha: FORCE | $(RESULTS)/3_place.def
+	$(call content_hash,$(CTS_INPUTS),$(call settings,$(CTS_SETTINGS)))
+
+$(HASHES)/grt.sha: FORCE | $(RESULTS)/4_cts.odb
+	$(call content_hash,$(GRT_INPUTS),$(call settings,$(GRT_SETTINGS)))
+
+$(HASHES)/route.sha: FORCE | $(RESULTS)/5_1_grt.odb
+	$(call content_hash,$(ROUTE_INPUTS),$(call settings,$(ROUTE_SETTINGS)))
+
+$(HASHES)/final.sha: FORCE | $(RESULTS)/5_route.odb
+	$(call content_hash,$(FINISH_INPUTS),$(call settings,$(FINISH_SETTINGS)))
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.def
+gds: $(RESULTS)/6_final.gds
 
 # Synthesis, then the flow's own database of the netlist
 $(RESULTS)/1_synth.odb: $(HASHES)/synth.sha
@@ -98,12 +153,81 @@ $(RESULTS)/3_place.def: $(HASHES)/place.sha
 	  FLOORPLAN_DIR=$(FLOORPLAN_DIR) $(PNR) -exit flow/report_place.tcl > $(REPORTS)/place_report.txt 2>&1
 	@grep -E "^(report_place|channel_density|worst slack|tns)" $(REPORTS)/place_report.txt
 
+# Clock tree, with timing repair in its hook
+$(RESULTS)/4_cts.odb: $(HASHES)/cts.sha
+	$(call timed,clock_tree,$(ORFS) do-cts)
+	$(call report_timing,$@,placement,$(REPORTS)/cts_timing.txt)
+	@grep -E "CTS-0901|CTS-091[12]|RSZ-0032" $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/4_1_cts.log
+
+# Pixel stream timing under revision B's budget, with the pins where each revision puts them
+pixel-study: $(RESULTS)/4_cts.odb
+	STUDY_LIBS="$(SLOW_LIBS)" STUDY_DB=$< CONSTRAINTS_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_PATH) \
+	  FLOORPLAN_DIR=$(FLOORPLAN_DIR) $(PNR) -exit flow/pixel_study.tcl > $(REPORTS)/pixel_study.txt 2>&1
+	@grep "^pixel_study:" $(REPORTS)/pixel_study.txt
+
+# Global route with repair and antenna diodes, then its congestion report
+# The router stops where the wires cannot fit. Overflow over the adjusted capacity is printed, to be
+# judged before detailed routing.
+$(RESULTS)/5_1_grt.odb: $(HASHES)/grt.sha
+	$(call timed,global_route,$(ORFS) do-5_1_grt)
+	@sed -n '/GRT-0096/,/wirelength/p' $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/5_1_grt.log | tail -20
+	$(call report_timing,$@,global_route,$(REPORTS)/grt_timing.txt)
+
+# Detailed route and fill cells
+$(RESULTS)/5_route.odb: $(HASHES)/route.sha
+	$(call timed,detailed_route,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@grep -E "DRT-9[0-9]+.*violation|Number of violations|violations" \
+	  $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/5_2_route.log | tail -3
+
+# Final database, DEF, netlist and parasitics, then the timing from extracted wires
+$(RESULTS)/6_final.def: $(HASHES)/final.sha
+	$(call timed,final_report,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call report_timing,$(RESULTS)/6_final.odb,extraction,$(REPORTS)/final_timing.txt)
+
+# GDS streamed from the final DEF by KLayout, with the SRAM layout merged
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(call timed,gds,$(ORFS) do-gds)
+
+# Hand-off views: abstract, timing model and SPEF of each corner, netlist, constraints, GDS and pin order
+# Each corner's model is written in a session of its own, because with several corners loaded the fast
+# model takes the slow clock-to-output.
+VIEWS = $(FLOW_BUILD)/views
+VIEW_SDC = $(VIEWS)/$(DESIGN_NAME).views.sdc
+
+views: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	sed '/set_driving_cell/d' constraints/$(DESIGN_NAME).func.sdc > $(VIEW_SDC)
+	$(foreach corner,slow typ fast,$(call view_corner,$(corner)))
+	VIEW_DIR=$(VIEWS) VIEW_DB=$(RESULTS)/6_final.odb $(PNR) -exit flow/abstract.tcl > $(FLOW_BUILD)/logs/views_abstract.log 2>&1
+	@grep "^views:" $(FLOW_BUILD)/logs/views_abstract.log
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp constraints/$(DESIGN_NAME).func.sdc constraints/$(DESIGN_NAME).shift.sdc $(VIEWS)/
+	@ls -l $(VIEWS)
+
+define view_corner
+	VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_LIBS="$($(call upper,$(1))_LIBS)" VIEW_DB=$(RESULTS)/6_final.odb \
+	  VIEW_SDC=$(VIEW_SDC) EXTRACT_RULES=$(EXTRACTION_RULES) EXTRACT_CAP_SCALE=$($(call upper,$(1))_CAP_SCALE) \
+	  EXTRACT_SPEF=$(VIEWS)/$(DESIGN_NAME)_$(1).spef $(PNR) -threads $(NUM_CORES) -exit flow/views.tcl \
+	  > $(FLOW_BUILD)/logs/views_$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views_$(1).log; exit 1; }
+	@grep "^views:" $(FLOW_BUILD)/logs/views_$(1).log
+
+endef
+upper = $(shell echo $(1) | tr a-z A-Z)
+
 # Layout picture and congestion map of the placement, drawn by OpenROAD
 picture: $(RESULTS)/3_place.def
 	@mkdir -p $(FLOW_BUILD)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$(FLOW_BUILD)/pictures \
 	  $(OPENROAD) -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
 	@grep "^picture:" $(FLOW_BUILD)/logs/picture.log
+
+# Routed layout picture
+picture-route: $(RESULTS)/6_final.def
+	@mkdir -p $(FLOW_BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$(FLOW_BUILD)/pictures/routed.png \
+	  $(OPENROAD) -exit flow/picture_route.tcl > $(FLOW_BUILD)/logs/picture_route.log 2>&1
+	@grep "^picture:" $(FLOW_BUILD)/logs/picture_route.log
 
 # Global-route congestion of the placement
 congestion: $(RESULTS)/3_place.def
@@ -117,4 +241,4 @@ channel-density: $(RESULTS)/3_place.def
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \
-	  $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(HASHES) $(STAGE_TIMES)
+	  $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/views $(FLOW_BUILD)/pictures $(HASHES) $(STAGE_TIMES)
