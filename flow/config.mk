@@ -9,9 +9,10 @@ FLOW_SDC ?= constraints/bancroft_ras.flow.sdc
 export WORK_HOME = $(FLOW_BUILD)
 export FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
 export SDC_FILE = $(FLOW_SDC)
+export CONSTRAINTS_SDC = $(FLOW_SDC)
 
 # SRAM views
-SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
+export SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
@@ -56,3 +57,39 @@ export POST_GLOBAL_PLACE_TCL = flow/place_hook.tcl
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree
+# Leaves hold eight sinks at most, the fanout limit of the library.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_hook.tcl
+
+# Repair after the tree and at global route
+# Repair setup with margin, because the crossbar's arbitration paths read about 0.3 ns worse after
+# extraction than at global route. The SRAM clock pins take a hold uncertainty of 0.15 ns in place of
+# the clocks' 0.05 ns, which gives the SRAM inputs 0.1 ns more hold margin than the registers.
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.03
+export SRAM_HOLD_UNCERTAINTY = 0.15
+
+# Global route
+# The flow's own antenna repair is left out, because the hook repairs with a ratio margin.
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_hook.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/antenna_hook.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 30
+
+# Detailed route
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Fill, with no decap cells, which break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Extraction for the final reports and views
+# The kit's rules are nominal. The slow corner is timed with 12% more capacitance and the fast one
+# with 12% less, as the sign-off's extraction does.
+EXTRACTION_RULES = $(FLOW_HOME)/platforms/$(PLATFORM)/IHP_rcx_patterns.rules
+SLOW_CAP_SCALE = 1.12
+TYP_CAP_SCALE = 1.0
+FAST_CAP_SCALE = 0.88

@@ -207,6 +207,12 @@ def write_blockages(fp, args, path):
         for role, (_, _, _, lx, ly, ux, uy) in sorted(boxes.items()):
             box = [max(lx - halo, 0), max(ly - halo, 0), min(ux + halo, w), min(uy + halo, h)]
             out.write(f"odb::dbBlockage_create $block {' '.join(f'[to_dbu {fmt(v)}]' for v in box)}\n")
+        out.write("\n# Keep logic out of the gaps between the upper banks and between the north arm's macros\n")
+        out.write("# Every wire from the middle band to the bank channel or the arm's channel passes through these gaps,\n"
+                  "# and cells placed there overflowed their mouths. The blockages are soft, so repair buffers may still go in.\n")
+        for left, right in [("B4", "B5"), ("B5", "B6"), ("B6", "B7"), ("M1", "T1"), ("M0", "T0")]:
+            gap = [boxes[left][5] + halo, boxes[left][4], boxes[right][3] - halo, boxes[left][6]]
+            out.write(f"[odb::dbBlockage_create $block {' '.join(f'[to_dbu {fmt(v)}]' for v in gap)}] setSoft\n")
         out.write("\n# Keep placement and every routing layer out of the notch\n")
         out.write("# The obstruction stands 1 um off the notch edges to leave spacing for the stream pins.\n")
         notch = [fp["arm_width"], fp["inner_y"], w, h]
@@ -218,6 +224,41 @@ def write_blockages(fp, args, path):
         out.write("foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {\n")
         out.write("  odb::dbObstruction_create $block [$tech findLayer $layer] "
                   f"{' '.join(f'[to_dbu {fmt(v)}]' for v in keep_out)}\n}}\n")
+
+
+def transport_boxes(fp):
+    """Box in the middle band over the way down to each bank column: the gap east of it, or the corridor."""
+    boxes = macro_boxes(fp)
+    width, height = fp["bank_gap"], 180.0
+    y = fp["band_y"]
+    result = {}
+    for column in range(4):
+        x = boxes[f"B{column + 4}"][5] if column < 3 else fp["corridor_x"]
+        result[column] = [x, y, x + width, y + height]
+    return result
+
+
+def landing_boxes(fp):
+    """Box in the bank channel at the foot of each column's way down, between the read strips."""
+    transport = transport_boxes(fp)
+    reads = read_boxes(fp)
+    reach = 30.0
+    result = {}
+    for column, (x0, _, x1, _) in transport.items():
+        result[column] = [x0 - reach, reads[column][3], x1 + reach, reads[column + 4][1]]
+    return result
+
+
+def read_boxes(fp):
+    """Strip of a few rows along the pin edge of each bank, inside the channel."""
+    boxes = macro_boxes(fp)
+    _, y0, _, y1 = fp["channel_box"]
+    depth = 3 * fp["site"][1] + 1.0
+    result = {}
+    for bank in range(8):
+        x0, x1 = boxes[f"B{bank}"][3], boxes[f"B{bank}"][5]
+        result[bank] = [x0, y0, x1, y0 + depth] if bank < 4 else [x0, y1 - depth, x1, y1]
+    return result
 
 
 def write_pins(fp, path):
@@ -268,6 +309,18 @@ def write_plan(fp, path):
         out.write("set plan_corridor {" + " ".join(fmt(v) for v in
                   [fp["corridor_x"], 0, w, fp["inner_y"]]) + "}\n")
         out.write("set plan_channel {" + " ".join(fmt(v) for v in fp["channel_box"]) + "}\n")
+        out.write("set plan_transport {\n")
+        for column, box in transport_boxes(fp).items():
+            out.write(f"  {column} {{{' '.join(fmt(v) for v in box)}}}\n")
+        out.write("}\n")
+        out.write("set plan_landing {\n")
+        for column, box in landing_boxes(fp).items():
+            out.write(f"  {column} {{{' '.join(fmt(v) for v in box)}}}\n")
+        out.write("}\n")
+        out.write("set plan_read {\n")
+        for bank, box in read_boxes(fp).items():
+            out.write(f"  {bank} {{{' '.join(fmt(v) for v in box)}}}\n")
+        out.write("}\n")
         out.write(f"set plan_halo {fmt(fp['halo'])}\n")
         out.write(f"set plan_master {MACRO_MASTER}\n")
         out.write("set plan_macros {\n")
@@ -295,6 +348,9 @@ def main():
                         for role, b in macro_boxes(fp).items()}
     record["roles"] = dict(MACRO_ROLES)
     record["corridor_box"] = [fp["corridor_x"], 0.0, fp["die_width"], fp["inner_y"]]
+    record["transport_boxes"] = transport_boxes(fp)
+    record["read_boxes"] = read_boxes(fp)
+    record["landing_boxes"] = landing_boxes(fp)
     record["pins"] = {edge: [pin[0] for pin in group] for edge, _, group in pins}
     with open(os.path.join(args.out, "floorplan.json"), "w") as out:
         json.dump(record, out, indent=1)

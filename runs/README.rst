@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. The table holds
+the layout runs. Slack is at the slow corner with the flow's parasitics of the
+stage reached (extracted for the routed runs), hold at the fast corner, and
+overflow in tracks over the global router's adjusted capacity.
+
+====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
+Run   Change                                  Stage reached   WNS (ns)  TNS      Hold      Overflow  DRC    Cell area
+====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
+02a   First clock tree and global route       global route    +0.372    0        +0.094    2,102              1.117 mm2
+02b   Crossbar outputs over the gaps          global route    -0.112    -1.602   +0.085    760
+02c   Read registers along the macros         global route    +0.119    0        +0.057    83
+02d   Fetch registers at the gap feet         global route    +0.483    0        +0.071    301
+02e   Soft blockages in the north arm's gaps  global route    +0.014    0        +0.085    62
+03    Setup margin 0.3 ns, RTL of 2c018cf    sign-off        +0.507    0        +0.082    9         0      1.125 mm2
+====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
+
+Run 03's slack and hold are sign-off's, in the functional mode. Its DRC count is
+the kit's deck in sign-off.
