@@ -4,14 +4,15 @@
 
 include tools/flow.mk
 include tools/equiv.mk
+include tools/sim.mk
 
 SIGNOFF_CONFIG = signoff/bancroft_ras.toml
 SIGNOFF_THREADS ?= 8
 CI_BUILD = build/ci
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: bench model-check signoff signoff-run scan-sim xsim clock-arrival utilization ci ci-function ci-flow ci-early \
-  ci-floorplan clean
+.PHONY: bench model-check signoff signoff-run scan-sim scan-sim-selftest xsim xsim-selftest clock-arrival \
+  utilization ci ci-function ci-flow ci-early ci-floorplan clean
 
 # Reference model self-test and the case files against the model
 model-check:
@@ -35,15 +36,46 @@ signoff: gds
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
-# Scan shift through every chain, and four-state simulation after reset
+# Scan shift through every chain of the routed netlist
+# The chain order is followed through the netlist first, then every chain shifts a flush and a PRBS31
+# stream. Both run, and the target fails if either does.
+SIM_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.txt
+SCAN_DIR ?= $(SIM_BUILD)/scan_shift
+
 scan-sim:
-	@echo "scan-sim: the scan shift simulation is not written yet"; exit 1
+	@for file in $(SIM_NETLIST) $(SCAN_CHAINS); do \
+	  [ -f $$file ] || { echo "scan-sim: $$file is missing, run make gds first"; exit 1; }; \
+	done
+	@mkdir -p $(SCAN_DIR); failed=""; \
+	echo "scan-sim: chain order of $(SIM_NETLIST)"; \
+	$(PYTHON) scripts/check_scan_order.py $(SIM_NETLIST) $(SCAN_CHAINS) | tee $(SCAN_DIR)/order.log || failed="$$failed order"; \
+	echo "scan-sim: shifting every chain"; \
+	$(call simulate,scan_shift_tb,tests/scan_shift_tb.sv $(SIM_NETLIST),$(SCAN_DIR),+chains=$(SCAN_CHAINS)) \
+	  || failed="$$failed shift"; \
+	grep -q "^scan_shift_tb: 9 passed, 0 failed$$" $(SCAN_DIR)/sim.log || failed="$$failed shift"; \
+	if [ -n "$$failed" ]; then echo "scan-sim: FAIL:$$failed"; exit 1; fi; \
+	echo "scan-sim: pass"
+
+scan-sim-selftest:
+	SIM_BUILD=$(SIM_BUILD) tests/scan_sim_selftest.sh $(SIM_NETLIST) $(SCAN_CHAINS)
+
+# Four-state simulation of the routed netlist from X through both resets
+XSIM_DIR ?= $(SIM_BUILD)/reset_xsim
+XSIM_PLUSARGS ?=
 
 xsim:
-	@echo "xsim: the four-state simulation is not written yet"; exit 1
+	@[ -f $(SIM_NETLIST) ] || { echo "xsim: $(SIM_NETLIST) is missing, run make gds first"; exit 1; }
+	@$(call simulate,reset_xsim_tb,tests/reset_xsim_tb.sv $(SIM_NETLIST),$(XSIM_DIR),$(XSIM_PLUSARGS))
+	@grep -q "^reset_xsim_tb: 6 passed, 0 failed$$" $(XSIM_DIR)/sim.log || { echo "xsim: FAIL"; exit 1; }
+	@echo "xsim: pass"
+
+xsim-selftest:
+	SIM_BUILD=$(SIM_BUILD) tests/xsim_selftest.sh $(SIM_NETLIST)
 
 # Latest clock arrival at every register and macro clock pin, from the slow corner's extraction
 clock-arrival: $(RESULTS)/6_final.def
@@ -51,16 +83,16 @@ clock-arrival: $(RESULTS)/6_final.def
 	  CLOCK_SDC=constraints/$(DESIGN_NAME).func.sdc CLOCK_SPEF=$(RESULTS)/6_final_slow.spef \
 	  CLOCK_REPORT=$(REPORTS)/clock_arrival.txt $(OPENROAD) -threads $(NUM_CORES) -exit scripts/clock_arrival.tcl
 
-# Utilization and the other floorplan targets on the routed layout
-utilization: $(RESULTS)/6_final.def
-	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/6_final.def
+# Utilization and the other floorplan targets, on the placement that CI also checks
+utilization: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 
 # Continuous integration: function, flow through placement, equivalence, early sign-off, floorplan
 ci: model-check ci-function ci-flow equiv ci-early ci-floorplan
 	@echo "ci: all steps passed"
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(CI_BUILD)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(CI_BUILD)/function
 
 ci-flow: place
 
