@@ -57,10 +57,10 @@ set_input_delay {*}$core_clock -max 20.0 [get_ports rst_core_n]
 set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$ring_clock -max 20.0 [get_ports rst_ring_n]
 set_input_delay {*}$ring_clock -min 0.0 [get_ports rst_ring_n]
-# The tester holds both resets released while it shifts, and test mode hands each pin to every flop of its
-# domain. Bound them like the functional resets and drop their removal check, which no shift cycle exercises.
-set_max_delay 8.7 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+# Hold both resets released for the whole shift, as the tester does (specification, Clocks, modes and
+# scan). Test mode hands each pin straight to every flop of its domain, so a reset edge would clear the
+# chains, and no shift cycle has one to time.
+set_case_analysis 1 [get_ports {rst_core_n rst_ring_n}]
 
 # Crossings between clk_core and clk_ring
 # No chain crosses between the clocks, which the tester may run from separate sources. The functional
