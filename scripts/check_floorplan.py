@@ -31,6 +31,7 @@ def parse_args():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--config", default="flow/config.mk", help="flow settings")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and the SRAM)")
     parser.add_argument("--tolerance", type=float, default=0.05,
                         help="allowed distance of the utilization from its target, as a fraction")
@@ -214,12 +215,36 @@ def outline_edges(points):
     return edges
 
 
+def read_pending(path):
+    """Rows of the pending list that name an item of this check, as floorplan_ITEM."""
+    rows = {}
+    if os.path.exists(path):
+        for line in open(path):
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith("floorplan_"):
+                rows[fields[0][len("floorplan_"):]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = pending
+        self.seen = set()
 
     def result(self, ok, name, text):
+        self.seen.add(name)
+        if not ok and name in self.pending:
+            print(f"check_floorplan: OPEN {name}: {text} (pending: {self.pending[name]})", flush=True)
+            self.open += 1
+            return
+        if ok and name in self.pending:
+            print(f"check_floorplan: FAIL {name}: {text}, but the pending row floorplan_{name} has nothing "
+                  "failing under it: remove the row", flush=True)
+            self.failed += 1
+            return
         print(f"check_floorplan: {'pass' if ok else 'FAIL'} {name}: {text}", flush=True)
         if ok:
             self.passed += 1
@@ -229,7 +254,7 @@ class Report:
 
 def main():
     args = parse_args()
-    report = Report()
+    report = Report(read_pending(args.pending))
 
     # Read the settings, views and the placed design
     config = read_config(args.config)
@@ -468,7 +493,10 @@ def main():
                   f"clk_core chains {min(core_lengths)} to {max(core_lengths)} flops (spread {spread}, "
                   f"at most {args.chain_spread}), clk_ring chain {ring_length} (at most {max(core_lengths)})")
 
-    print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
+    for name in sorted(set(report.pending) - report.seen):
+        print(f"check_floorplan: FAIL the pending row floorplan_{name} names no item of this check", flush=True)
+        report.failed += 1
+    print(f"check_floorplan: {report.passed} passed, {report.open} open, {report.failed} failed")
     sys.exit(1 if report.failed else 0)
 
 

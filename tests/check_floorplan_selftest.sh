@@ -17,7 +17,7 @@ failed=0
 # Run the check on one DEF and keep its report
 run_check() {
   python3 scripts/check_floorplan.py "$1" > "$2" 2>&1 || true
-  if ! grep -q "^check_floorplan: [0-9]* passed, [0-9]* failed" "$2"; then
+  if ! grep -q "^check_floorplan: [0-9]* passed, .*[0-9]* failed" "$2"; then
     echo "selftest: the check did not finish on $1"
     cat "$2"
     exit 1
