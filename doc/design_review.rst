@@ -5,7 +5,7 @@ The plan of Bancroft-RAS was reviewed against the hand-off sheet before design
 work. Rows R1 to R12 are the findings of that plan review, and rows S1 to S4
 are the cases of the second review of the plan. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that
-covers it, with whether that has run.
+covers it, with its result.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +27,9 @@ covers it, with whether that has run.
        group separately and rotates its priority past the winner
        (specification, sections Arbitration and Throughput). The cycle model
        then gave 21.1 to 28.1.
-     - Fill figure of the workload run, and the straddle case (rectangles
-       side by side at x = 0, 32, 64 and 96, and stacked at one x). Not yet
-       run.
+     - The workload run gives a fill figure of 22.8 group pixels a cycle, and
+       the straddle run (rectangles side by side at x = 0, 32, 64 and 96, and
+       stacked at one x) passes against the model.
    * - R2
      - A lane is a few thousand cells, so taking the lane count nearest
        30,000 cells can pick 3 lanes. These peak at 24 pixels a cycle and gave
@@ -37,8 +37,8 @@ covers it, with whether that has run.
      - medium
      - The lane count is chosen among the counts whose measured fill figure
        reaches 20, and then nearest 30,000 cells.
-     - Cell count of the first synthesis and the fill figure of each lane
-       count tried, in the run records. Not yet run.
+     - Three lanes gave 18.9 and 39,156 cells, four 22.8 and 46,269, five
+       25.2 and 54,001 (run record Lane count trial). Four lanes are kept.
    * - R3
      - A write to word 5 of bank 5 is granted in cycle c, the drain holds
        bank 5 in c+1, and a second write to word 5 is granted in c+2. Its
@@ -50,9 +50,8 @@ covers it, with whether that has run.
        the same edge, and the merge takes the newest in-flight value of the
        word, forwarded from one or two cycles back (specification, section
        Bank map and slots).
-     - The overlap case, in which the drain's slot forces the two-cycle gap,
-       and an assertion that the two ports of a macro never address one word
-       in one cycle. Not yet run.
+     - The overlap run passes against the model, and the bank's assertion
+       that the two ports never address one word held in every run.
    * - R4
      - A uniform `dy` of +2 moves scanlines 126 and 127 out of a tile, and
        nothing fills scanlines 0 and 1 of the next, so a trace crossing the
@@ -63,9 +62,9 @@ covers it, with whether that has run.
        has 19x19 nodes, the warp keeps only words inside the tile, and
        offsets are clamped to 8 pixels (specification, sections Coordinates
        and the guard band, and Mesh and warp).
-     - The seam case (`dy` of +2, then -2, and `dx` at the stripe edges)
-       against the model, with a check that the trace is continuous across
-       the seam. Not yet run.
+     - The seam run (`dy` of +2, then -2, and `dx` at the stripe edges)
+       passes against the model, with the trace found continuous across the
+       seam.
    * - R5
      - A ramp is programmed, then `rst_core_n` pulses while the ring stays
        up. The core returns to weights of 16 and nothing reloads it. A
@@ -74,8 +73,9 @@ covers it, with whether that has run.
      - high
      - When its reset ends, the core fetches the ring's held configuration
        again (specification, section Resets).
-     - Each reset alone in mid-traffic with a programmed ramp, and a
-       `ring_update` in each cycle of a core reset. Not yet run.
+     - The reset run (each reset alone in mid-traffic with a programmed ramp,
+       the next tile still weighted by it) and a `ring_update` in each of 18
+       ring cycles of a core reset pass.
    * - R6
      - `rst_ring_n` falls while an update is in transfer. For some reset
        phases the core captures data that the reset is clearing, and applies
@@ -85,8 +85,10 @@ covers it, with whether that has run.
        number of cycles after its capture, 6 `clk_core` cycles for an update
        and 4 `clk_ring` cycles for a status snapshot (specification, section
        Register ring).
-     - Each reset, alone and together, in each cycle of a transfer between
-       the clocks, from a random start state. Not yet run.
+     - The handshake run sweeps each reset, alone and together, over 262
+       offsets of a transfer, and no torn or false table became active. The
+       sweep of the status snapshot is not aligned to its handshake at the
+       ports, so it rests on the window being longer than one handshake.
    * - R7
      - `pix_tready` is held low mid-tile, so the next tile boundary is far
        away. A second `ring_update` then either reloads the held data under
@@ -98,8 +100,9 @@ covers it, with whether that has run.
        meets a transfer makes the ring drop and repeat its request, so
        updates need no least spacing (specification, section Configuration
        transfer).
-     - An update while the pixel stream is held mid-tile, and two updates in
-       consecutive `clk_ring` cycles. Not yet run.
+     - The update run: the tile held mid-tile kept its table, the next used
+       the new one, `update_pending` read 1 meanwhile, and of two updates 1
+       to 14 ring cycles apart the last always won.
    * - R8
      - T0 and T1 hold all 64 record bits. With the last 100 records of tile N
        and 300 of tile N+1 queued, the dispatcher cannot see where tile N
@@ -108,8 +111,10 @@ covers it, with whether that has run.
      - A FIFO of four per-tile record counts sits beside the queue, with
        `trap_tready` low while it is full, and a null record carries the end
        of an empty tile.
-     - The queue case (a tile's end and the next tile's start in the queue,
-       an empty tile, a full count FIFO). Not yet run.
+     - The queue run passes: a tile's end and the next tile's start in the
+       queue, an empty tile, and a full count FIFO with seven tile ends
+       accepted behind a held pixel stream, as the interface description
+       counts them.
    * - R9
      - With 20-pixel spans, a tile that covers each pixel 2.5 times is 55,296
        group pixels. A fill at 20 pixels a cycle takes 2,765 cycles, so the
@@ -120,8 +125,8 @@ covers it, with whether that has run.
        the last, tile changes included, and the workload is defined near
        37,000 group pixels a tile, so the fill ends each tile before the
        drain does (specification, section Throughput).
-     - The two figures of the workload run, and the heavy case, which must
-       show the drain figure below 8. Not yet run.
+     - The workload run gives a drain figure of 8.0, and the heavy run 7.26
+       with correct pixels.
    * - R10
      - Four banks with 70 um gaps reach 2,951.96 um, past the southeast
        corridor at 2,950 um. The 100 um bank channel keeps 60 um of rows
@@ -131,8 +136,10 @@ covers it, with whether that has run.
        is 150 um with 10 um halos on its side (specification, section
        Floorplan). Some macro inputs will need two hold delay cells, because
        one gives about 0.90 ns against a hold of 0.90 to 0.97 ns.
-     - Cell density and congestion in the channel after the first
-       placement, and the floorplan check in CI. Not yet run.
+     - Run 03 (first sign-off): the bank channel held 38.9% cell density at
+       placement, the channel's gaps needed register regions to bring global-
+       route overflow from 2,102 to 9 tracks (run record Bank gaps), and the
+       floorplan check in CI passes its corridor item.
    * - R11
      - The locked ceiling of 60,000 cells lets synthesis reach twice the
        estimate, and a 55,000-cell netlist would need 89% of the free area.
@@ -141,8 +148,8 @@ covers it, with whether that has run.
        locked figure stays a ceiling. The lane count rule of R2 and the
        outline, fixed at RTL freeze from the measured area at 50%
        utilization, hold the size.
-     - Cell count of the first synthesis against 30,000, in the run records
-       and the README. Not yet run.
+     - 46,269 synthesized cells with four lanes, 54% above the 30,000
+       estimate and below the 60,000 ceiling (run record Lane count trial).
    * - R12
      - The sign-off takes the first port entry that matches. With the locked
        limits first, revision B's 4.6 ns entry for `pix_*` is never read, and
@@ -152,9 +159,10 @@ covers it, with whether that has run.
      - Revision B's sign-off configuration includes its own limits ahead of
        the locked ones. A project script reports the latest clock arrival at
        every register and macro clock pin, and fails above 3.0 ns.
-     - A planted fault in which revision B's constraints keep revision A's
-       budgets and its sign-off fails, and the arrival script seen to fail
-       once on a bad input. Not yet run.
+     - The planted fault fails revision B's early sign-off on sdc (3.5 ns
+       where 4.3 and 4.6 ns are required), and the arrival script fails with
+       a limit of 0.1 ns and on a layout without a tree. Revision B has no
+       layout yet.
    * - S1
      - A host sends a tile's trapezoids before its mesh, and the tile has
        more than 512 records. The queue fills while painting waits for the
@@ -163,8 +171,8 @@ covers it, with whether that has run.
      - The host's ordering rule: a tile's mesh must never wait for the
        acceptance of its trapezoids (interface description, section Tile
        order).
-     - The 600-record tile of the queue case, with its mesh sent first. Not
-       yet run.
+     - The queue run's 600-record tile, with its mesh sent first, passes
+       without a deadlock.
    * - S2
      - The clock tree is frozen with revision A, where the pixel outputs
        have an external budget of 3.5 ns. Revision B's 4.6 ns leaves
@@ -175,8 +183,11 @@ covers it, with whether that has run.
        registers is limited to 3.84 ns less their clock-to-output and the
        output path to the farther of the two pin positions. The figure is
        derived from the first clock tree.
-     - Output timing of the pixel stream with the pins at both positions.
-       Open until the clock tree run.
+     - The pixel study on the clock tree of run 03: with 4.6 ns outside, the
+       pixel outputs keep 2.70 ns of slack at the east edge and 2.35 ns at
+       the south edge, and `pix_tready` 0.49 and 0.32 ns. The output
+       registers are clocked at 1.66 to 1.71 ns against a mean of 1.66 ns, so
+       no limit on their arrival was needed.
    * - S3
      - A `ring_update` during a core reset, or during the fetch of the
        configuration that follows it, is lost or arrives torn.
@@ -184,7 +195,9 @@ covers it, with whether that has run.
      - The ring drops and repeats its request when an update meets a
        transfer, and the core commits only after its 6-cycle check
        (specification, section Configuration transfer).
-     - The testbench's update-during-core-reset run. Not yet run.
+     - The update run lands a `ring_update` in each of 18 ring cycles of a
+       core reset and of the fetch after it, and the last update always
+       arrives whole.
    * - S4
      - The plan kept one of the 9 cycles from span lane to bank write for a
        transport stage. The spill word of back-to-back straddling groups
@@ -193,4 +206,6 @@ covers it, with whether that has run.
      - The spill word is written in cycle 9 and no spare stage is kept, so a
        transport stage must replace one of the existing stages
        (specification, section Pipeline).
-     - The spill case. Not yet run.
+     - The spill run passes against the model, but it checks the spill word's
+       cycle only through the pixels: the 9-cycle figure cannot be isolated
+       at the ports.

@@ -19,12 +19,6 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, released through reset_sync in their own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "test mode hands each reset pin past reset_sync to every flop of its domain, and the tester holds both released while it shifts"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
