@@ -9,7 +9,11 @@ module bancroft_ras_tb;
   localparam int CHAIN_BITS = 272;
   localparam int TRAP_DEPTH = 8192;
   localparam int MESH_DEPTH = 8192;
-  localparam int MAX_TILES = 16;
+  localparam int MAX_TILES = 32;
+  localparam int BUILT_TILES = 13;
+  localparam int BUILT_RECORDS = 128;
+  localparam int STRIPS = 24;
+  localparam int STRIP_SLACK = 16;
   localparam int EXPECT_DEPTH = MAX_TILES * TILE_BEATS;
   localparam int MAX_JOBS = 2048;
   localparam int TABLES = 3;
@@ -112,6 +116,15 @@ module bancroft_ras_tb;
   int tile_groups [MAX_TILES];
   bit tile_defined [MAX_TILES];
 
+  // Tiles that the testbench builds after the case's own
+  int clamp_tile;
+  int short_mesh_tile;
+  int bank_tile;
+  int strip_tile;
+  int built_tiles;
+  int built_trap_beats;
+  int built_mesh_beats;
+
   // Weight tables that tiles are checked against
   logic [159:0] tables [TABLES];
 
@@ -135,6 +148,7 @@ module bancroft_ras_tb;
   longint core_quiet_until;
   bit ready_pending;
   int clear_cycles_seen;
+  real reset_asserted_ns;
 
   // Trapezoid source
   int trap_job;
@@ -145,6 +159,7 @@ module bancroft_ras_tb;
   int trap_gap_percent;
   bit mesh_first;
   int trap_ends_accepted;
+  bit trap_hold;
   longint records_done_cycle [MAX_JOBS];
   int unsigned trap_random;
 
@@ -153,6 +168,7 @@ module bancroft_ras_tb;
   bit mesh_busy;
   int mesh_beat;
   bit mesh_present;
+  real mesh_end_ns;
   int mesh_flush_seen;
   int mesh_gap_percent;
   int unsigned mesh_random;
@@ -364,12 +380,65 @@ module bancroft_ras_tb;
     return 1;
   endfunction
 
+  // Built tiles share the case's memories behind its own beats
+  task automatic add_mesh(output int first, input int dx, input int dy);
+    first = built_mesh_beats;
+    for (int i = 0; i < MESH_NODES; i++)
+      mesh_mem[built_mesh_beats + i] = {3'b0, i == MESH_NODES - 1, 16'(dy), 16'(dx)};
+    built_mesh_beats += MESH_NODES;
+  endtask
+
+  task automatic begin_tile(output int tile, input int mesh_first);
+    tile = built_tiles;
+    built_tiles++;
+    tile_trap_first[tile] = built_trap_beats;
+    tile_trap_end[tile] = built_trap_beats;
+    tile_mesh_first[tile] = mesh_first;
+    tile_mesh_end[tile] = mesh_first + MESH_NODES;
+    tile_groups[tile] = 0;
+    tile_defined[tile] = 1;
+    for (int i = 0; i < TILE_BEATS; i++)
+      expect_mem[tile * TILE_BEATS + i] = {3'b0, i == TILE_BEATS - 1, 32'h0};
+  endtask
+
+  // Add a record whose edges share one slope as the new last record of a built tile
+  task automatic add_record(input int tile, input int y_top, input int rows, input int x_left, input int x_right,
+                            input int slope);
+    logic [63:0] record;
+    record = {2'b00, 12'(slope), 12'(slope), 13'(x_right), 13'(x_left), 3'(rows - 1), 9'(y_top)};
+    if (built_trap_beats > tile_trap_first[tile])
+      trap_mem[built_trap_beats - 1][64] = 1'b0;
+    trap_mem[built_trap_beats] = {4'b0001, record};
+    built_trap_beats++;
+    tile_trap_end[tile] = built_trap_beats;
+    tile_groups[tile] += record_groups(record);
+  endtask
+
+  // Expect pixels of one scanline to be 15
+  task automatic light_pixels(input int tile, input int row, input int first_column, input int last_column);
+    for (int column = first_column; column <= last_column; column++)
+      if (column >= 0 && column < 128)
+        expect_mem[tile * TILE_BEATS + 16 * row + column / 8][4 * (column % 8) +: 4] = 4'hf;
+  endtask
+
+  // Expect every pixel of a block of words to be 15
+  task automatic cover_words(input int tile, input int first_row, input int last_row, input int first_word,
+                             input int last_word);
+    for (int row = first_row; row <= last_row; row++)
+      for (int word = first_word; word <= last_word; word++)
+        expect_mem[tile * TILE_BEATS + 16 * row + word][31:0] = 32'hffff_ffff;
+  endtask
+
   task automatic load_case(input string name);
     string folder;
     int tiles;
     int mesh_tiles;
     int groups;
     int total_groups;
+    int tile;
+    int zero_mesh;
+    int far_mesh;
+    int lift_mesh;
     folder = {cases_folder, "/", name, "/"};
     case_name = name;
     foreach (info_mem[i])
@@ -396,8 +465,8 @@ module bancroft_ras_tb;
     case_clamped = int'(info_mem[5]);
     case_mesh_errors = int'(info_mem[6]);
     case_tiles = int'(info_mem[7]);
-    if (case_tiles < 1 || case_tiles >= MAX_TILES || case_trap_beats + 16 > TRAP_DEPTH ||
-        case_mesh_beats + MESH_NODES > MESH_DEPTH || int'(info_mem[2]) != case_tiles * TILE_BEATS) begin
+    if (case_tiles < 1 || case_tiles + BUILT_TILES > MAX_TILES || case_trap_beats + BUILT_RECORDS > TRAP_DEPTH ||
+        case_mesh_beats + 3 * MESH_NODES + 1 > MESH_DEPTH || int'(info_mem[2]) != case_tiles * TILE_BEATS) begin
       fail($sformatf("case %s: sizes in info.hex do not fit the testbench", name));
       finish_run();
       return;
@@ -442,21 +511,62 @@ module bancroft_ras_tb;
     for (int t = 0; t < case_tiles; t++)
       tile_defined[t] = (tile_mesh_end[t] - tile_mesh_first[t]) >= MESH_NODES;
 
-    // append a flat tile: bands 0 to 15 fully covered, zero mesh, every pixel 15
-    flat_tile = case_tiles;
-    tile_trap_first[flat_tile] = case_trap_beats;
+    // append the tiles that the runs build on
+    built_tiles = case_tiles;
+    built_trap_beats = case_trap_beats;
+    built_mesh_beats = case_mesh_beats;
+    add_mesh(zero_mesh, 0, 0);
+    add_mesh(far_mesh, 3 * 256, 9 * 256);
+    add_mesh(lift_mesh, 0, -8 * 256);
+
+    // flat tile: bands 0 to 15 fully covered, zero mesh, every pixel 15
+    begin_tile(flat_tile, zero_mesh);
     for (int band = 0; band < 16; band++)
-      trap_mem[case_trap_beats + band] = {3'b0, band == 15, 1'b0, 1'b0, 12'sd0, 12'sd0,
-                                          13'sd2048, 13'sd0, 3'd7, 9'(8 * band)};
-    tile_trap_end[flat_tile] = case_trap_beats + 16;
-    tile_groups[flat_tile] = 16 * 8 * 16;
-    tile_mesh_first[flat_tile] = case_mesh_beats;
-    for (int i = 0; i < MESH_NODES; i++)
-      mesh_mem[case_mesh_beats + i] = {3'b0, i == MESH_NODES - 1, 32'h0};
-    tile_mesh_end[flat_tile] = case_mesh_beats + MESH_NODES;
-    for (int i = 0; i < TILE_BEATS; i++)
-      expect_mem[flat_tile * TILE_BEATS + i] = {3'b0, i == TILE_BEATS - 1, 32'hffff_ffff};
-    tile_defined[flat_tile] = 1;
+      add_record(flat_tile, 8 * band, 8, 0, 2048, 0);
+    cover_words(flat_tile, 0, 127, 0, 15);
+
+    // clamped tile: 16-pixel spans stepping 16 pixels a scanline, two scanlines a record so that every lane
+    // takes some, moved 3 pixels right and 9 down, which clamps to 8. The spill word of a record's first scanline
+    // meets the first word of its second scanline in one word column.
+    begin_tile(clamp_tile, far_mesh);
+    for (int band = -1; band < 16; band++)
+      for (int pair = 0; pair < 4; pair++)
+        add_record(clamp_tile, 8 * band + 2 * pair, 2, 512 * pair, 512 * pair + 256, 256);
+    for (int row = 0; row < 128; row++)
+      light_pixels(clamp_tile, row, 16 * (row % 8) + 3, 16 * (row % 8) + 18);
+
+    // one full word in word column k, so in bank k. The record lies in band 16, whose rows need no prefetch,
+    // and the mesh moves it up 8 scanlines into the tile.
+    for (int bank = 0; bank < 8; bank++) begin
+      begin_tile(tile, lift_mesh);
+      if (bank == 0)
+        bank_tile = tile;
+      add_record(tile, 128, 1, 128 * bank, 128 * bank + 128, 0);
+      cover_words(tile, 120, 120, bank, bank);
+    end
+
+    // empty tile on a mesh of one beat
+    begin_tile(short_mesh_tile, built_mesh_beats);
+    mesh_mem[built_mesh_beats] = {4'b0001, 32'h0};
+    built_mesh_beats++;
+    tile_mesh_end[short_mesh_tile] = built_mesh_beats;
+    tile_defined[short_mesh_tile] = 0;
+    trap_mem[built_trap_beats] = {4'b0001, 1'b1, 63'h0};
+    built_trap_beats++;
+    tile_trap_end[short_mesh_tile] = built_trap_beats;
+
+    // strips in word column 6 that keep bank 6 busy, with one wide record first or fourth
+    for (int place = 0; place < 2; place++) begin
+      begin_tile(tile, zero_mesh);
+      if (place == 0)
+        strip_tile = tile;
+      for (int record = 0; record <= STRIPS; record++)
+        if (record == 3 * place)
+          add_record(tile, 0, 8, 768, 2048, 0);
+        else
+          add_record(tile, 0, 8, 768, 896, 0);
+      cover_words(tile, 0, 7, 6, 15);
+    end
 
     $display("case %s: %0d tiles, %0d records, %0d mesh beats, %0d group pixels, ramp %040h", name, case_tiles,
              case_trap_beats, case_mesh_beats, case_group_pixels, case_ramp);
@@ -509,6 +619,7 @@ module bancroft_ras_tb;
   endtask
 
   task automatic assert_resets(input bit core, input bit ring);
+    reset_asserted_ns = $realtime;
     if (core) begin
       rst_core_n = 1'b0;
       flush_jobs();
@@ -539,13 +650,37 @@ module bancroft_ras_tb;
     real ring_offset;
     core_offset = time_ns - clock_start_ns - core_period_ns / 2.0;
     core_offset = core_offset - core_period_ns * $floor(core_offset / core_period_ns);
-    ring_offset = time_ns - clock_start_ns - ring_phase_ns;
+    ring_offset = time_ns - clock_start_ns - ring_phase_ns - RING_HALF_NS;
     ring_offset = ring_offset - 2.0 * RING_HALF_NS * $floor(ring_offset / (2.0 * RING_HALF_NS));
     if (core_period_ns - core_offset < core_offset)
       core_offset = core_period_ns - core_offset;
     if (2.0 * RING_HALF_NS - ring_offset < ring_offset)
       ring_offset = 2.0 * RING_HALF_NS - ring_offset;
     return core_offset < ring_offset ? core_offset : ring_offset;
+  endfunction
+
+  // Rising edges of clk_core fall on whole periods from the first one
+  function automatic real core_edge_phase(input real time_ns);
+    real offset;
+    offset = time_ns - clock_start_ns - core_period_ns / 2.0;
+    return offset - core_period_ns * $floor(offset / core_period_ns);
+  endfunction
+
+  function automatic bit near_core_edge(input real time_ns);
+    real phase;
+    phase = core_edge_phase(time_ns);
+    return phase < 0.3 || core_period_ns - phase < 0.3;
+  endfunction
+
+  function automatic real core_edge_after(input real time_ns, input int count);
+    return time_ns - core_edge_phase(time_ns) + core_period_ns * real'(count);
+  endfunction
+
+  // Rising edges of clk_core strictly between two times that lie off the edges
+  function automatic int core_edges_between(input real from_ns, input real to_ns);
+    real first;
+    first = clock_start_ns + core_period_ns / 2.0;
+    return int'($floor((to_ns - first) / core_period_ns) - $floor((from_ns - first) / core_period_ns));
   endfunction
 
   // Hold resets for exactly the minimum length. Move the pulse off every rising edge, because a reset that
@@ -641,7 +776,7 @@ module bancroft_ras_tb;
       trap_beat = tile_trap_first[tile];
       trap_busy = 1;
     end
-    if (trap_busy && !trap_present && int'(step_random(trap_random) % 100) >= trap_gap_percent)
+    if (trap_busy && !trap_present && !trap_hold && int'(step_random(trap_random) % 100) >= trap_gap_percent)
       trap_present = 1;
     trap_tvalid <= trap_present;
     if (trap_present) begin
@@ -664,6 +799,7 @@ module bancroft_ras_tb;
       mesh_present = 0;
       mesh_beat++;
       if (mesh_beat >= tile_mesh_end[job_tile[mesh_job]]) begin
+        mesh_end_ns = $realtime;
         mesh_busy = 0;
         mesh_job++;
       end
@@ -941,12 +1077,60 @@ module bancroft_ras_tb;
       fail($sformatf("heavy tiles give a drain figure of %0.4f, expected below 8", drain_figure));
   endtask
 
+  // Send a built tile into an idle core, its mesh well ahead of its records, and measure the cycles from its last
+  // record to its first beat
+  task automatic idle_tile_latency(input int tile, output longint latency);
+    int job;
+    trap_hold = 1;
+    job = job_count;
+    push_tile(tile, 1 << TABLE_RESET);
+    wait (mesh_job > job);
+    wait_core(64);
+    trap_hold = 0;
+    wait_jobs_done();
+    latency = tile_first_cycle[job] - records_done_cycle[job];
+  endtask
+
   task automatic run_spill;
+    longint bank_latency [8];
+    longint first_latency;
+    longint fourth_latency;
+
     run_case("spill");
     $display("FIGURE spill_first_tile_latency_cycles %0d", tile_first_cycle[0] - records_done_cycle[0]);
     for (int j = 1; j < case_tiles; j++)
       $display("job %0d: first beat %0d cycles after the last record, %0d cycles after the last beat of job %0d",
                j, tile_first_cycle[j] - records_done_cycle[j], tile_first_cycle[j] - tile_first_cycle[j - 1] - (TILE_BEATS - 1), j - 1);
+
+    // a tile of one word is handed to the drain only after its write, whichever bank takes it
+    for (int bank = 0; bank < 8; bank++) begin
+      idle_tile_latency(bank_tile + bank, bank_latency[bank]);
+      $display("one word in bank %0d: first beat %0d cycles after the record", bank, bank_latency[bank]);
+    end
+    for (int bank = 1; bank < 8; bank++)
+      if (bank_latency[bank] != bank_latency[0])
+        fail($sformatf("a tile of one word in bank %0d reaches the pixel port after %0d cycles, in bank 0 after %0d",
+                       bank, bank_latency[bank], bank_latency[0]));
+
+    // the rotating priority of bank 6 serves the wide record as soon among strips from three lanes as ahead of them
+    idle_tile_latency(strip_tile, first_latency);
+    idle_tile_latency(strip_tile + 1, fourth_latency);
+    $display("wide record among %0d strips: first beat %0d cycles after the records with it first, %0d with it fourth",
+             STRIPS, first_latency, fourth_latency);
+    if (fourth_latency > first_latency + STRIP_SLACK || first_latency > fourth_latency + STRIP_SLACK)
+      fail($sformatf("the wide record among strips takes %0d cycles in fourth place and %0d in first, over %0d apart",
+                     fourth_latency, first_latency, STRIP_SLACK));
+  endtask
+
+  // A tile whose every group moves 9 scanlines down saturates clamped_groups
+  task automatic run_errors;
+    run_case("errors");
+    push_tile(clamp_tile, 1 << TABLE_RESET);
+    wait_jobs_done();
+    #2500;
+    ring_read({112'h0, case_ramp});
+    check_status(case_tiles + 1, case_group_pixels / 8 + tile_groups[clamp_tile], case_malformed,
+                 case_clamped + tile_groups[clamp_tile], case_mesh_errors);
   endtask
 
   // Check that a trace in a column window runs unbroken across the seam of two tiles
@@ -1073,11 +1257,29 @@ module bancroft_ras_tb;
     wait_jobs_done();
   endtask
 
+  // Pulse update on an idle ring, and assert the ring reset halfway between the given core edges after the request
+  // rises on the next ring edge
+  task automatic update_cut_by_ring_reset(input int edges, output logic [TABLES-1:0] accepted);
+    real rise_ns;
+    @(negedge clk_ring);
+    ring_update = 1'b1;
+    rise_ns = $realtime + 3.0 * RING_HALF_NS;
+    @(negedge clk_ring);
+    ring_update = 1'b0;
+    #(core_edge_after(rise_ns, edges) + core_period_ns / 2.0 - $realtime);
+    pulse_resets(0, 1);
+    accepted = ring_cut_tables(rise_ns, reset_asserted_ns);
+    if (core_edges_between(rise_ns, reset_asserted_ns) != edges)
+      fail($sformatf("ring reset %0.1f ns after the request rose, expected between core edges %0d and %0d",
+                     reset_asserted_ns - rise_ns, edges, edges + 1));
+  endtask
+
   // A pending update waits for the next tile, and the last of close updates wins
   task automatic run_update;
     logic [CHAIN_BITS-1:0] chain;
     logic [159:0] first_table;
     logic [159:0] last_table_bits;
+    logic [TABLES-1:0] accepted;
     int spacing;
 
     // ramp case with its own table
@@ -1102,6 +1304,12 @@ module bancroft_ras_tb;
       fail("update_pending reads 0 while an update waits behind a held tile");
     if (ring_read_chain[159:0] !== tables[TABLE_NEW])
       fail("held configuration does not read back the update");
+
+    // a ring reset inside the check window drops a second update, and the pending one stays
+    ring_shift_chain({112'h0, distinct_table(tables[TABLE_NEW], tables[TABLE_OLD])});
+    update_cut_by_ring_reset(4, accepted);
+    wait_ring_out_of_reset();
+    $display("%0t ns: second update cut by a ring reset 4 core edges after its request", $realtime);
     pix_hold = 0;
     wait_jobs_done();
     #2500;
@@ -1165,6 +1373,21 @@ module bancroft_ras_tb;
     push_tile(flat_tile, 1 << TABLE_NEW);
     wait_jobs_done();
     $display("%0t ns: update and capture on shift edges were lost", $realtime);
+
+    // ring reset 1 to 9 core edges after the request rises, drain idle
+    for (int edges = 1; edges <= 9; edges++) begin
+      tables[TABLE_OLD] = tables[TABLE_NEW];
+      tables[TABLE_NEW] = distinct_table(tables[TABLE_OLD], RESET_TABLE);
+      ring_shift_chain({112'h0, tables[TABLE_NEW]});
+      update_cut_by_ring_reset(edges, accepted);
+      wait_ring_out_of_reset();
+      push_tile(flat_tile, accepted);
+      wait_jobs_done();
+      $display("%0t ns: ring reset %0d core edges after the request: tile used the %s", $realtime, edges,
+               table_name(last_table));
+      if (last_table == TABLE_OLD)
+        tables[TABLE_NEW] = tables[TABLE_OLD];
+    end
   endtask
 
   // Resets alone and together in mid-traffic, and updates during a core reset
@@ -1275,7 +1498,54 @@ module bancroft_ras_tb;
         push_case(0, 0);
       wait_jobs_done();
     end
+
+    // test_mode bypasses the ring's reset synchronizer: the ring works with the pin high, and shifts from the
+    // first edge after the pin rises
+    $display("%0t ns: ring reset with test_mode high", $realtime);
+    @(negedge clk_ring);
+    test_mode = 1'b1;
+    ring_read({112'h0, case_ramp});
+    if (ring_read_chain[159:0] !== case_ramp)
+      fail($sformatf("test mode: the ring reads %040h, expected the held %040h", ring_read_chain[159:0], case_ramp));
+    #5;
+    assert_resets(0, 1);
+    repeat (4) @(negedge clk_ring);
+    ring_shift = 1'b1;
+    ring_data_in = 1'b0;
+    #5;
+    release_resets(0, 1);
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(posedge clk_ring);
+      #1;
+      if (ring_data_out !== (edge_count == 4))
+        fail($sformatf("test mode: ring_data_out is %b after shift edge %0d from reset, expected bit %0d of 16",
+                       ring_data_out, edge_count, edge_count));
+    end
+    @(negedge clk_ring);
+    ring_shift = 1'b0;
+    test_mode = 1'b0;
+
+    // the core kept its table through the ring reset
+    ring_write(case_ramp);
+    push_case(0, 0);
+    wait_jobs_done();
   endtask
+
+  // The table that a ring reset leaves in use when it cuts an update whose request rose on the edge after the
+  // update edge. The core takes the update only if the request is still high at the seventh core edge after the
+  // rise: two synchronizer edges, then six edges of checking. Either table passes when a time lies on an edge.
+  function automatic logic [TABLES-1:0] ring_cut_tables(input real rise_ns, input real fall_ns);
+    logic [TABLES-1:0] accepted;
+    if (fall_ns < rise_ns - 0.3)
+      accepted = 1 << TABLE_OLD;
+    else if (fall_ns < rise_ns + 0.3 || near_core_edge(rise_ns) || near_core_edge(fall_ns))
+      accepted = (1 << TABLE_OLD) | (1 << TABLE_NEW);
+    else if (core_edges_between(rise_ns, fall_ns) < 7)
+      accepted = 1 << TABLE_OLD;
+    else
+      accepted = 1 << TABLE_NEW;
+    return accepted;
+  endfunction
 
   // One reset at a given core-cycle offset from a transfer between the clocks. Kinds 1 to 3 are the core reset,
   // the ring reset and both, counted from an update edge. Kind 4 is a ring reset counted from the release of a
@@ -1288,8 +1558,11 @@ module bancroft_ras_tb;
     bit status_zero;
     bit zero_only;
     string status_word;
+    string cut_edges;
+    real request_rise_ns;
 
     tables[TABLE_NEW] = ring_written_chain[159:0];
+    request_rise_ns = 0.0;
     if (kind == 4) begin
       ring_pulse_update();
       repeat (30) @(posedge clk_ring);
@@ -1302,6 +1575,7 @@ module bancroft_ras_tb;
       // update, then a reset some core cycles before or after the update edge
       @(negedge clk_ring);
       ring_update = 1'b1;
+      request_rise_ns = $realtime + 3.0 * RING_HALF_NS;
       fork
         begin
           @(negedge clk_ring);
@@ -1324,7 +1598,7 @@ module bancroft_ras_tb;
     // a tile held valid through the clear goes in on its first edge
     case (kind)
       1: accepted = 1 << TABLE_NEW;
-      2: accepted = (1 << TABLE_OLD) | (1 << TABLE_NEW);
+      2: accepted = ring_cut_tables(request_rise_ns, reset_asserted_ns);
       3: accepted = 1 << TABLE_RESET;
       default: accepted = (1 << TABLE_NEW) | (1 << TABLE_RESET);
     endcase
@@ -1361,15 +1635,53 @@ module bancroft_ras_tb;
     #2500;
     ring_read({112'h0, held});
     snapshot = ring_read_chain;
-    $display("%0t ns: %s %0d core cycles into a transfer: tile used the %s, status read %s", $realtime,
-             reset_name(kind), offset, table_name(last_table), status_word);
+    cut_edges = "";
+    if (kind == 2)
+      cut_edges = $sformatf(" (%0d core edges after the request)",
+                            core_edges_between(request_rise_ns, reset_asserted_ns));
+    $display("%0t ns: %s %0d core cycles into a transfer%s: tile used the %s, status read %s", $realtime,
+             reset_name(kind), offset, cut_edges, table_name(last_table), status_word);
+  endtask
+
+  // A core reset shortly after a short mesh has been accepted. The ring takes at least six of its edges from a
+  // snapshot to storing it, so no snapshot that counts the mesh error is stored before the reset, and a capture
+  // soon after the reset must read zero counters. A snapshot whose transfer the reset cuts must be discarded.
+  task automatic snapshot_round(input int round);
+    real delay_ns;
+
+    trap_hold = 1;
+    wait_core(int'(step_random(main_random) % 100));
+    push_tile(short_mesh_tile, 1 << TABLE_RESET);
+    wait (mesh_job >= job_count);
+    delay_ns = 220.0 + real'(step_random(main_random) % 270) / 10.0;
+    #(delay_ns);
+    pulse_resets(1, 0);
+    trap_hold = 0;
+    if (reset_asserted_ns - mesh_end_ns >= 5.0 * 2.0 * RING_HALF_NS)
+      fail($sformatf("snapshot round %0d: the reset came %0.1f ns after the mesh, too late for the check", round,
+                     reset_asserted_ns - mesh_end_ns));
+
+    repeat (8) @(posedge clk_ring);
+    ring_read({112'h0, RESET_TABLE});
+    if (ring_read_chain[271:201] != '0 || ring_read_chain[199:160] != '0) begin
+      show_status("after the reset");
+      fail($sformatf("core reset %0.1f ns after a short mesh: the ring reads a snapshot taken after the mesh",
+                     reset_asserted_ns - mesh_end_ns));
+    end else begin
+      $display("%0t ns: core reset %0.1f ns after a short mesh, status read zero", $realtime,
+               reset_asserted_ns - mesh_end_ns);
+    end
   endtask
 
   task automatic run_handshake;
     logic [CHAIN_BITS-1:0] snapshot;
 
-    // start from counters that are in use
+    // core resets against snapshot transfers
     load_case("small");
+    for (int round = 0; round < 40; round++)
+      snapshot_round(round);
+
+    // start from counters that are in use
     tables[TABLE_OLD] = RESET_TABLE;
     push_tile(flat_tile, 1 << TABLE_RESET);
     wait_jobs_done();
@@ -1425,10 +1737,12 @@ module bancroft_ras_tb;
     trap_gap_percent = 0;
     mesh_first = 0;
     trap_ends_accepted = 0;
+    trap_hold = 0;
     mesh_job = 0;
     mesh_busy = 0;
     mesh_beat = 0;
     mesh_present = 0;
+    mesh_end_ns = 0.0;
     mesh_flush_seen = 0;
     mesh_gap_percent = 0;
     noise = 0;
@@ -1446,6 +1760,7 @@ module bancroft_ras_tb;
     pix_bad_expected = '0;
     tiles_checked = 0;
     tiles_cut = 0;
+    reset_asserted_ns = 0.0;
     last_table = -1;
     pixels_sent = 0;
     first_beat_cycle = 0;
@@ -1499,7 +1814,7 @@ module bancroft_ras_tb;
       "seam":         run_seam();
       "spill":        run_spill();
       "queue":        run_queue();
-      "errors":       run_case("errors");
+      "errors":       run_errors();
       "heavy":        run_heavy();
       "backpressure": run_backpressure();
       "update":       run_update();
