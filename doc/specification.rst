@@ -482,6 +482,15 @@ fetch block, by 40% of the width and 35% of the height. The first outline is
 3,150 x 1,620 um with a notch of 1,260 x 570 um, so the inner corner lies at
 (1,890, 1,050) um.
 
+The outline is fixed with the RTL at 3,150.24 x 1,621.62 um, notched by
+1,260.00 x 570.78 um, which is 4.389 mm² (corners on the site grid). The
+placed cell area at that freeze is 1.044 mm², scan flops included, so the
+area left by macros and halos (2.411 mm²) is filled to 43.3%. The outline that
+gives 50% at that cell area is 3,150.24 x 1,523.34 um, with the middle band
+79 um lower and the north arm's channel at 110 um. Its middle band overflowed
+the global router by 160 tracks, so the taller outline stands and the 50%
+target is open.
+
 The width follows from the bank rows. Four macros of 685.49 um with three
 gaps of 60 um span 2,921.96 um, and the southeast corridor of 210 um must stay
 clear of macros and halos, so the die is 2,921.96 + 20 (halo) + 208 = 3,150 um
