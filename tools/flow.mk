@@ -86,7 +86,7 @@ SLOW_LIBS = $(PLATFORM_PATH)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL
 FAST_LIBS = $(PLATFORM_PATH)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 TYP_LIBS = $(PLATFORM_PATH)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
-.PHONY: synth floorplan place cts grt route final gds views picture picture-route pixel-study congestion \
+.PHONY: synth floorplan place cts grt route final gds revb views picture picture-route pixel-study congestion \
   channel-density clean-flow FORCE
 
 $(HASHES)/synth.sha: FORCE
@@ -187,6 +187,31 @@ $(RESULTS)/6_final.def: $(HASHES)/final.sha
 # GDS streamed from the final DEF by KLayout, with the SRAM layout merged
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(call timed,gds,$(ORFS) do-gds)
+
+# Revision B: the pixel stream moved to the south edge by an ECO on the routed revision A database
+# The ECO reads revision A's database without remaking it, writes only its own variant folder and is
+# timed under revision B's budgets.
+REVB_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/revb
+REVB_REPORTS = $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/revb
+REVB_LOGS = $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/revb
+
+revb: $(REVB_RESULTS)/6_final.gds
+
+$(REVB_RESULTS)/6_final.def: export REVISION = B
+$(REVB_RESULTS)/6_final.def: $(RESULTS)/6_final.odb flow/eco_revb.tcl flow/global_route_hook.tcl
+	@mkdir -p $(REVB_RESULTS) $(REVB_REPORTS) $(REVB_LOGS)
+	ECO_LIBS="$(SLOW_LIBS)" ECO_DB_IN=$(RESULTS)/6_final.odb ECO_SDC=$(FLOW_SDC) ECO_RESULTS=$(REVB_RESULTS) \
+	  ECO_REPORTS=$(REVB_REPORTS) PLATFORM_DIR=$(PLATFORM_PATH) FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/eco_revb.tcl > $(REVB_LOGS)/eco.log 2>&1 \
+	  || { tail -20 $(REVB_LOGS)/eco.log; exit 1; }
+	@grep "^eco_revb:" $(REVB_LOGS)/eco.log
+	$(call report_timing,$(REVB_RESULTS)/6_final.odb,extraction,$(REVB_REPORTS)/final_timing.txt)
+
+# The final database is written with its DEF
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.def ;
+
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=revb do-gds
 
 # Hand-off views: abstract, timing model and SPEF of each corner, netlist, constraints, GDS and pin order
 # Each corner's model is written in a session of its own, because with several corners loaded the fast
