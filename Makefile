@@ -12,7 +12,8 @@ CI_BUILD = build/ci
 PLACED_DEF = $(RESULTS)/3_place.def
 
 .PHONY: bench model-check signoff signoff-run scan-sim scan-sim-selftest xsim xsim-selftest clock-arrival \
-  utilization ci ci-function ci-flow ci-early ci-floorplan clean
+  utilization signoff-revb signoff-revb-run scan-sim-revb xsim-revb clock-arrival-revb floorplan-revb \
+  ci ci-function ci-flow ci-early ci-floorplan clean
 
 # Reference model self-test and the case files against the model
 model-check:
@@ -86,6 +87,38 @@ clock-arrival: $(RESULTS)/6_final.def
 # Utilization and the other floorplan targets, on the placement that CI also checks
 utilization: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
+
+# Revision B sign-off: the ECO to GDS, then the sign-off command and the project's checks on its layout
+REVB_SIGNOFF_CONFIG = signoff/bancroft_ras_revb.toml
+REVB_SIGNOFF_OUT = build/signoff/bancroft_ras_revb
+REVB_SIGNOFF_CHECKS = signoff-revb-run scan-sim-revb xsim-revb clock-arrival-revb floorplan-revb
+
+signoff-revb: revb
+	@failed=""; \
+	for check in $(REVB_SIGNOFF_CHECKS); do \
+	  echo "signoff-revb: running $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-revb: failed:$$failed"; exit 1; fi; \
+	echo "signoff-revb: every check passed"
+
+signoff-revb-run:
+	signoff run $(REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(REVB_SIGNOFF_OUT) $(SIGNOFF_RECORD)
+
+# The ECO adds and moves no flop, so the chains of revision A's stitch report still hold
+scan-sim-revb:
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(REVB_RESULTS)/6_final.v SCAN_DIR=$(SIM_BUILD)/revb/scan_shift
+
+xsim-revb:
+	$(MAKE) --no-print-directory xsim SIM_NETLIST=$(REVB_RESULTS)/6_final.v XSIM_DIR=$(SIM_BUILD)/revb/reset_xsim
+
+clock-arrival-revb: $(REVB_RESULTS)/6_final.def
+	REVISION=B CLOCK_DEF=$< CLOCK_LEFS="$(SYNTH_LEFS)" CLOCK_LIBS="$(SLOW_LIBS)" \
+	  CLOCK_SDC=constraints/$(DESIGN_NAME).func.sdc CLOCK_SPEF=$(REVB_RESULTS)/6_final_slow.spef \
+	  CLOCK_REPORT=$(REVB_REPORTS)/clock_arrival.txt $(OPENROAD) -threads $(NUM_CORES) -exit scripts/clock_arrival.tcl
+
+floorplan-revb: $(REVB_RESULTS)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --revision B $<
 
 # Continuous integration: function, flow through placement, equivalence, early sign-off, floorplan
 ci: model-check ci-function ci-flow equiv ci-early ci-floorplan
