@@ -24,9 +24,9 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(CI_BUILD)/bench
 
-# Sign-off: the layout to GDS, then the sign-off command and the project's own checks
+# Sign-off: the layout to GDS, the sign-off command and the project's own checks, then revision B by ECO
 # Every check runs even when one before it fails, and the run fails if any of them did.
-SIGNOFF_CHECKS = signoff-run scan-sim xsim clock-arrival utilization
+SIGNOFF_CHECKS = signoff-run scan-sim xsim clock-arrival utilization signoff-revb
 
 signoff: gds
 	@failed=""; \
