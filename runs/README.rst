@@ -9,13 +9,19 @@ overflow in tracks over the global router's adjusted capacity.
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 Run   Change                                  Stage reached   WNS (ns)  TNS      Hold      Overflow  DRC    Cell area
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
+01    Lane count trial, 3 to 5 lanes          synthesis                                                             46,269 cells
 02a   First clock tree and global route       global route    +0.372    0        +0.094    2,102              1.117 mm2
 02b   Crossbar outputs over the gaps          global route    -0.112    -1.602   +0.085    760
 02c   Read registers along the macros         global route    +0.119    0        +0.057    83
 02d   Fetch registers at the gap feet         global route    +0.483    0        +0.071    301
 02e   Soft blockages in the north arm's gaps  global route    +0.014    0        +0.085    62
 03    Setup margin 0.3 ns, RTL of 2c018cf    sign-off        +0.507    0        +0.082    9         0      1.125 mm2
+04    Outline sized for 50% utilization       route           +0.042    0                  160       198    1.05 mm2
+05    Shift resets held, at 6cb121e           sign-off        +0.507    0        +0.082    9         0      1.125 mm2
+06    Revision B pins by ECO on run 03       sign-off        +0.292    0        +0.082              0      1.125 mm2
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 
-Run 03's slack and hold are sign-off's, in the functional mode. Its DRC count is
-the kit's deck in sign-off.
+The slack and hold of runs 03 and 05 are sign-off's, in the functional mode,
+and their DRC count is the kit's deck in sign-off. Run 04's DRC count is the
+router's markers. Run 06's figures are the flow's, from extracted
+wires, until its sign-off has run.
