@@ -13,7 +13,8 @@ PLACED_DEF = $(RESULTS)/3_place.def
 
 .PHONY: bench latency latency-selftest model-check signoff signoff-run scan-sim scan-sim-selftest xsim \
   xsim-selftest clock-arrival utilization signoff-revb signoff-revb-run scan-sim-revb xsim-revb \
-  clock-arrival-revb floorplan-revb handoff ci ci-function ci-flow ci-early ci-floorplan clean
+  clock-arrival-revb floorplan-revb handoff ci ci-function ci-flow ci-early ci-floorplan ci-power clean power-sources \
+  power-sources-check power-sources-selftest
 
 # Reference model self-test and the case files against the model
 model-check:
@@ -57,7 +58,7 @@ latency-selftest:
 
 # Sign-off: the layout to GDS, the sign-off command and the project's own checks, then revision B by ECO
 # Every check runs even when one before it fails, and the run fails if any of them did.
-SIGNOFF_CHECKS = signoff-run latency scan-sim xsim clock-arrival utilization signoff-revb
+SIGNOFF_CHECKS = power-sources-check signoff-run latency scan-sim xsim clock-arrival utilization signoff-revb
 
 signoff: gds
 	@failed=""; \
@@ -119,6 +120,33 @@ clock-arrival: $(RESULTS)/6_final.def
 utilization: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 
+# Supply feed points of the IR check, where the top's straps cross the block's, from the floorplan's grid
+# The file is committed because the sign-off configuration includes it. The check writes it again from
+# this build's grid and fails if any feed point differs, so that an outline change can't leave it stale.
+FLOORPLAN_DEF = $(RESULTS)/2_floorplan.def
+POWER_TOML ?= signoff/bancroft_ras.power.toml
+POWER_CHECK_DIR ?= $(CI_BUILD)/power_sources
+
+power-sources: $(FLOORPLAN_DEF)
+	$(PYTHON) scripts/power_sources.py $(FLOORPLAN_DEF) --out signoff/bancroft_ras.power.toml
+
+power-sources-check: $(FLOORPLAN_DEF)
+	@[ -f $(POWER_TOML) ] || { echo "power-sources: $(POWER_TOML) is missing"; exit 1; }
+	@mkdir -p $(POWER_CHECK_DIR)
+	$(PYTHON) scripts/power_sources.py $(FLOORPLAN_DEF) --out $(POWER_CHECK_DIR)/power.toml
+	@grep -v '^#' $(POWER_CHECK_DIR)/power.toml > $(POWER_CHECK_DIR)/expected.txt
+	@grep -v '^#' $(POWER_TOML) > $(POWER_CHECK_DIR)/committed.txt
+	@if diff $(POWER_CHECK_DIR)/committed.txt $(POWER_CHECK_DIR)/expected.txt > $(POWER_CHECK_DIR)/diff.txt; then \
+	  echo "power-sources: pass, $(POWER_TOML) matches the grid of $(FLOORPLAN_DEF)"; \
+	else \
+	  echo "power-sources: FAIL, $(POWER_TOML) differs from the grid of $(FLOORPLAN_DEF) in" \
+	    "$$(grep -c '^[<>]' $(POWER_CHECK_DIR)/diff.txt) lines; run make power-sources"; \
+	  head -6 $(POWER_CHECK_DIR)/diff.txt; exit 1; \
+	fi
+
+power-sources-selftest: $(FLOORPLAN_DEF)
+	SELFTEST_DIR=$(CI_BUILD)/power_sources_selftest tests/power_sources_selftest.sh
+
 # Revision B sign-off: the ECO to GDS, then the sign-off command and the project's checks on its layout
 REVB_SIGNOFF_CONFIG = signoff/bancroft_ras_revb.toml
 REVB_SIGNOFF_OUT = build/signoff/bancroft_ras_revb
@@ -167,7 +195,7 @@ handoff:
 	done
 
 # Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan
-ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan
+ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power
 	@echo "ci: all steps passed"
 
 ci-function:
@@ -181,5 +209,7 @@ ci-early: $(PLACED_DEF)
 ci-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
 	SELFTEST_DIR=$(CI_BUILD)/floorplan_selftest tests/check_floorplan_selftest.sh $(PLACED_DEF)
+
+ci-power: power-sources-check power-sources-selftest
 
 clean: clean-flow
