@@ -77,6 +77,9 @@ proc arrange_chain {chain index} {
 }
 
 # Put a buffer beside a scan port, since the ports were buffered before the chains existed
+# The buffer is marked do-not-touch: setup repair after the clock tree removes buffers that it
+# finds on its paths, and in run 08 it removed the buffer of scan_in[2], which left the port
+# driving a flop's scan input directly.
 proc port_buffer {port from_net to_net name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] $name]
@@ -88,6 +91,7 @@ proc port_buffer {port from_net to_net name} {
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 }
 
 proc stitch_chain {chain index} {
