@@ -118,7 +118,8 @@ Every other check passed, among them slack (setup +0.802 ns slow, hold
 die-area goal (4.7397e6 um²). The project's checks passed: latency (9 and 5
 cycles without contention), scan shift, four-state reset, clock arrival
 (latest 2.104 ns) and the floorplan check (utilization 50.2%). Both misses
-stand in signoff/pending.
+stood in signoff/pending until both were closed at their cause and run 10
+signed off (runs/10_release.rst).
 
 A third attempt of another kind was not made, because this one met the
 target and routed clean.

@@ -9,18 +9,20 @@ overflow in tracks over the global router's adjusted capacity.
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 Run   Change                                  Stage reached   WNS (ns)  TNS      Hold      Overflow  DRC    Cell area
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
-01    Lane count trial, 3 to 5 lanes          synthesis                                                             46,269 cells
-02a   First clock tree and global route       global route    +0.372    0        +0.094    2,102              1.117 mm2
+01    Lane count trial, 3 to 5 lanes          synthesis                                                     46,269 cells
+02a   First clock tree and global route       global route    +0.372    0        +0.094    2,102            1.117 mm2
 02b   Crossbar outputs over the gaps          global route    -0.112    -1.602   +0.085    760
 02c   Read registers along the macros         global route    +0.119    0        +0.057    83
 02d   Fetch registers at the gap feet         global route    +0.483    0        +0.071    301
 02e   Soft blockages in the north arm's gaps  global route    +0.014    0        +0.085    62
-03    Setup margin 0.3 ns, RTL of 2c018cf    sign-off        +0.507    0        +0.082    9         0      1.125 mm2
+03    Setup margin 0.3 ns, RTL of 2c018cf     sign-off        +0.507    0        +0.082    9         0      1.125 mm2
 04    Outline sized for 50% utilization       route           +0.042    0                  160       198    1.05 mm2
 05    Shift resets held, at 6cb121e           sign-off        +0.507    0        +0.082    9         0      1.125 mm2
-06    Revision B pins by ECO on run 03       sign-off        +0.292    0        +0.082              0      1.125 mm2
-08    Bank rows facing one core band, 50%    sign-off        +0.802    0        +0.056    94        0      1.082 mm2
-09    Revision B by ECO on run 08            sign-off        +0.345    0        +0.052              0      1.082 mm2
+06    Revision B pins by ECO on run 03        sign-off        +0.292    0        +0.082              0      1.125 mm2
+08    Bank rows facing one core band, 50%     sign-off        +0.802    0        +0.056    94        0      1.082 mm2
+09    Revision B by ECO on run 08             sign-off        +0.345    0        +0.052              0      1.082 mm2
+10    Release 1.0, revision A, at 26b894f     sign-off        +0.668    0        +0.077    99        0      1.086 mm2
+11    Release 1.0, revision B by ECO on 10    sign-off        +0.162    0        +0.078              0      1.086 mm2
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 
 The slack and hold of runs 03 and 05 are sign-off's, in the functional mode,
@@ -31,3 +33,7 @@ Run 08's slack and hold are sign-off's, which failed only `ir` (power sources
 of the earlier outline) and `electrical` (one unbuffered scan input). Run 09's
 slack and hold are the flow's from extracted wires; its sign-off failed the
 same two checks. Run 07 is the latency and mutant record and has no layout.
+Runs 10 and 11 are one `make signoff` from a clean clone of 26b894f, release
+1.0 (runs/10_release.rst). Both gave SIGNOFF PASS; their slack and hold are
+sign-off's, their DRC count the kit's deck in sign-off, and run 10's
+overflow that of its first global route.
