@@ -88,6 +88,12 @@ the four-state reset simulation, the clock arrival (latest 2.078 ns on A and
 2.079 ns on B, limit 3.0 ns) and the floorplan check (utilization 50.2% at
 placement, for revision B on A's placement).
 
+After the record was written, `signoff run --release` (the release bars,
+nothing open) ran on the same build for each revision, at 6 threads with its
+own output folder: revision A gave SIGNOFF PASS with 30 checks passed, its
+record check finding all 21 figures within their bounds of runs/signoff.csv,
+and revision B SIGNOFF PASS with 32 passed (runs/excerpts/10_release_bars.txt).
+
 Notes of the sign-off command that stand for both revisions: its DRC says
 that density was not checked, and the SRAMs are black boxes to DRC and LVS;
 the equivalence and RTL checks compare with `scan_en` at 0 and leave 72 of
