@@ -33,7 +33,10 @@ export SYNTH_PARAMETERS = NUM_LANES=4
 # Floorplan
 # The outline is sized for 50% of the area left by macros and halos, from the placed cell area of run 05
 # (scan flops and repair buffers included).
-FLOORPLAN_ARGS = --cell-area 1.044e6 --utilization 0.50
+# FLOORPLAN_ARM chooses what the north arm's spare room above the pocket holds: keep-out (no cells) or
+# ring (a fence for the configuration ring).
+FLOORPLAN_ARM ?= keep-out
+FLOORPLAN_ARGS = --cell-area 1.044e6 --utilization 0.50 --arm $(FLOORPLAN_ARM)
 -include $(FLOORPLAN_DIR)/outline.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 10 10

@@ -32,6 +32,9 @@ def parse_args():
                         help="share of the free area that cells fill")
     parser.add_argument("--outline", choices=["polygon", "rectangle"], default="polygon",
                         help="die as an L polygon, or a rectangle with the notch blocked")
+    parser.add_argument("--arm", choices=["keep-out", "ring"], default="keep-out",
+                        help="the north arm's spare room above the pocket: kept free of cells, "
+                             "or a fence for the configuration ring")
     return parser.parse_args()
 
 
@@ -235,7 +238,7 @@ def write_blockages(fp, args, path):
                   "# are cut off from the core band by the upper bank row: the placer filled it with a lane or the\n"
                   "# mesh rows. The ingress keeps the arm's channel, a pocket at the inner corner and the top strip\n"
                   "# under the stream pins.\n")
-        for box in keep_out_boxes(fp):
+        for box in keep_out_boxes(fp, args.arm):
             out.write(f"odb::dbBlockage_create $block {' '.join(f'[to_dbu {fmt(v)}]' for v in box)}\n")
         notch = [fp["arm_width"], fp["inner_y"], w, h]
         if args.outline == "rectangle":
@@ -261,18 +264,28 @@ def write_blockages(fp, args, path):
                   f"{' '.join(f'[to_dbu {fmt(v)}]' for v in keep_out)}\n}}\n")
 
 
-def keep_out_boxes(fp):
-    """Free space above the upper bank row that the ingress does not need."""
+def arm_room(fp):
+    """The north arm's spare room above the pocket at the inner corner, east of the queue's halo."""
     boxes = macro_boxes(fp)
     row = fp["site"][1]
+    strip_x = boxes["T1"][5] + fp["halo"]
+    pocket_top = ceil_to(fp["inner_y"] + 110.0, row)
+    return [strip_x, pocket_top, fp["arm_width"], fp["die_height"]]
+
+
+def keep_out_boxes(fp, arm="keep-out"):
+    """Free space above the upper bank row that the ingress does not need.
+
+    With arm = "ring" the spare room above the pocket is left out, because it is the configuration
+    ring's fence."""
+    boxes = macro_boxes(fp)
     halo = fp["halo"]
     strip_x = boxes["T1"][5] + halo
     strip_y = boxes["B4"][6] + halo
-    pocket_top = ceil_to(fp["inner_y"] + 110.0, row)
     pins_end = fp["arm_width"] + 520.0
-    return [[strip_x, pocket_top, fp["arm_width"], fp["die_height"]],
-            [0.0, strip_y, strip_x, fp["inner_y"] - halo],
-            [pins_end, strip_y, fp["die_width"], fp["inner_y"]]]
+    room = [arm_room(fp)] if arm == "keep-out" else []
+    return room + [[0.0, strip_y, strip_x, fp["inner_y"] - halo],
+                   [pins_end, strip_y, fp["die_width"], fp["inner_y"]]]
 
 
 def read_boxes(fp):
@@ -341,7 +354,7 @@ def write_pins(fp, path):
     return groups
 
 
-def write_plan(fp, path):
+def write_plan(fp, args, path):
     boxes = macro_boxes(fp)
     w, h = fp["die_width"], fp["die_height"]
     with open(path, "w") as out:
@@ -360,6 +373,8 @@ def write_plan(fp, path):
         spread = [band[0] + 50.0, band[1] + 50.0, band[2] - 50.0, band[3] - 50.0]
         out.write("set plan_band_spread {" + " ".join(fmt(v) for v in spread) + "}\n")
         out.write(f"set plan_upper_row {fmt(fp['upper_y'])}\n")
+        ring = arm_room(fp) if args.arm == "ring" else []
+        out.write("set plan_ring_fence {" + " ".join(fmt(v) for v in ring) + "}\n")
         out.write(f"set plan_halo {fmt(fp['halo'])}\n")
         out.write(f"set plan_master {MACRO_MASTER}\n")
         out.write("set plan_macros {\n")
@@ -377,7 +392,7 @@ def main():
     write_macros(fp, os.path.join(args.out, "macros.tcl"))
     write_blockages(fp, args, os.path.join(args.out, "blockages.tcl"))
     pins = write_pins(fp, os.path.join(args.out, "pins.tcl"))
-    write_plan(fp, os.path.join(args.out, "plan.tcl"))
+    write_plan(fp, args, os.path.join(args.out, "plan.tcl"))
 
     # Record the plan for the checks that follow placement
     record = dict(fp)
@@ -389,6 +404,8 @@ def main():
     record["corridor_box"] = [fp["corridor_x"], 0.0, fp["die_width"], fp["inner_y"]]
     record["read_boxes"] = read_boxes(fp)
     record["landing_box"] = landing_box(fp)
+    record["arm"] = args.arm
+    record["ring_fence"] = arm_room(fp) if args.arm == "ring" else None
     record["pins"] = {edge: [pin[0] for pin in group] for edge, _, group in pins}
     with open(os.path.join(args.out, "floorplan.json"), "w") as out:
         json.dump(record, out, indent=1)

@@ -66,3 +66,61 @@ foreach inst [$block getInsts] {
 }
 check_members record_landing $count
 puts "regions: record_landing holds $count registers of the queue's output buffer and the dispatcher"
+
+# Fence the configuration ring in the north arm's spare room, where the floorplan gives it one
+# The ring exchanges only its held configuration and status (stable while in use, and timed by the
+# 8.7 ns crossing limit rather than by a clk_core cycle) with the core band, so it is the band's unit
+# whose cut is the narrowest and least critical. Its registers, clock gates, synchronizers and reset
+# synchronizer go in by name, and the unnamed gates of synthesis by their neighbours: a gate joins when
+# most of the cells on its signal nets are the ring's. Clock, reset and scan pins are left out of the
+# vote, because their nets join cells of every unit.
+if {[llength $plan_ring_fence] == 4} {
+  set group [make_group ring_fence $plan_ring_fence $dbu]
+  set unit [dict create]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {^(u_config_ring|u_reset_sync_ring)[./]} $name]} {
+      dict set unit $inst ring
+    } elseif {[regexp {^[A-Za-z]\w*(\\?\[\d+\\?\])?[./]} $name]} {
+      dict set unit $inst other
+    } else {
+      lappend cells $inst
+    }
+  }
+  set skipped_pins {CLK RESET_B SCD SCE}
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set found [dict create]
+    foreach inst $cells {
+      if {[dict exists $unit $inst]} continue
+      set votes [dict create ring 0 other 0]
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $skipped_pins} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst && [dict exists $unit $neighbour]} {
+            dict incr votes [dict get $unit $neighbour]
+          }
+        }
+      }
+      if {[dict get $votes ring] + [dict get $votes other] > 0} {
+        dict set found $inst [expr {[dict get $votes ring] > [dict get $votes other] ? "ring" : "other"}]
+      }
+    }
+    set unit [dict merge $unit $found]
+  }
+  set count 0
+  set area 0.0
+  dict for {inst role} $unit {
+    if {$role ne "ring"} continue
+    $group addInst $inst
+    incr count
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  check_members ring_fence $count
+  puts [format "regions: ring_fence holds %d cells of the configuration ring, %.0f um2" $count $area]
+}
