@@ -7,7 +7,9 @@ are the cases of the second review of the plan. Rows M1 and M2 are the two
 mutants that survive the sign-off's mutant check, each with the reason why no
 test can catch it. Rows F1 to F11 are the findings of the review of the
 floorplan that faces the two bank rows across one core band, made before its
-first layout run. Each row gives the failing case, its severity, the fix or
+first layout run. Rows G1 to G18 are the findings of the review of the third
+floorplan attempt, which puts the configuration ring in the north arm's spare
+room (run 12), made on its global route before it was routed. Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it, with its result.
 
 .. list-table::
@@ -335,3 +337,120 @@ the reason for none, and the test or run that covers it, with its result.
      - low
      - The floorplan script snaps every pin centre to its layer's track.
      - Run 08's router reports no pin access fault.
+   * - G1
+     - The ring's cut was given as 174 held bits through the gap between B5
+       and B6, of about 500 tracks. The fence's vote had drawn the drain's
+       column-weight select into the arm, so the 160 ramp bits did not cross,
+       and the cut also used the gap between B6 and B7. With the router's
+       layer adjustments the gap has about 300 tracks.
+     - medium
+     - The specification gives the cut as built (4 column bits up, 40 weights
+       down, 14 pulses and levels up) through both gaps.
+     - Run 12's global route has no overflow in any gap or in the arm.
+   * - G2
+     - The 174 port bits of `config_ring` are one-cycle clk_core paths,
+       because the ring holds both clock domains. The text called them
+       crossing paths under the 8.7 ns limit.
+     - medium
+     - The specification and the fence's comment are corrected. The crossings
+       themselves stay inside the fence.
+     - Run 13's sign-off slack, in both modes and at both corners.
+   * - G3
+     - The ring's reset synchronizer went into the fence, about 2 mm from
+       `rst_ring_n`, and that path under the 8.7 ns limit fell to +0.736 ns,
+       the block's worst.
+     - medium
+     - The synchronizer is left out of the fence. The placer then sets it at
+       the fence's foot, and the path reads +1.426 ns at global route.
+     - Run 13's sign-off slack.
+   * - G4
+     - The ring's ports on the west edge run about 2.7 mm to the arm.
+     - low
+     - None: `ring_shift` has +22.6 ns against its 20 ns budget.
+     - Run 12's global-route timing.
+   * - G5
+     - Chain 8 and two clk_core chains now end in the arm, 2.2 to 3.1 mm from
+       their scan ports.
+     - low
+     - None: run 10's longest scan-out wire was 3.7 mm and signed off.
+     - Run 13's sign-off slack and scan shift run.
+   * - G6
+     - `scan_en` reaches the ring's registers in the arm.
+     - low
+     - None: about +4.6 ns in the shift mode, +1.10 ns under the flow's
+       stricter constraints.
+     - Run 13's sign-off slack in the shift mode.
+   * - G7
+     - The clk_ring tree reaches from the west edge into the arm.
+     - low
+     - None: insertion 1.49 to 1.68 ns against the 3.0 ns limit, with less
+       tree wire than run 10.
+     - Run 13's clock arrival check.
+   * - G8
+     - The held configuration and status cross between the clocks.
+     - low
+     - None: both ends of every crossing path are inside the fence.
+     - Run 13's crossings check.
+   * - G9
+     - The fence must hold the ring at the placer's density.
+     - low
+     - None: 53% at the start and 55.6% after placement.
+     - Run 12's placement.
+   * - G10
+     - The return step moved the 40 weight registers into the band, and the
+       incremental placement drew them back into the arm.
+     - low
+     - The weight registers join the fence by name, so the return step leaves
+       them and the cut is deliberate.
+     - Run 12's regions log: the fence holds the ring and the weight select.
+   * - G11
+     - The queue's words leave the arm's channel through the room's west
+       column, where the first try overflowed.
+     - low
+     - The specification says so. The fence is dissolved after placement, so
+       the ring's buffers no longer crowd that column.
+     - Run 13's router ends with no violation.
+   * - G12
+     - The overflow figure compared was the main route's, not the stage's
+       end.
+     - low
+     - None: after the stage's last incremental reroute, run 12 reads 22
+       (step b) and 13 (step c) against run 10's 26, so the comparison
+       holds.
+     - Run 12's global-route logs.
+   * - G13
+     - Revision B's pins and ECO rules on the new database.
+     - low
+     - None by geometry: the pins are unchanged and the drain's output
+       registers sit nearer the corridor.
+     - Run 14, revision B's sign-off by ECO on run 13.
+   * - G14
+     - The band's cell area quoted for run 12 did not match its placement.
+     - low
+     - The figure is taken out.
+     - Not a layout change.
+   * - G15
+     - The specification described the ring in the arm while the flow's
+       default built run 10's floorplan.
+     - medium
+     - The default is `FLOORPLAN_ARM = ring` in the same commit as the
+       closure run.
+     - Run 13 builds from the default.
+   * - G16
+     - The run record claimed a routed comparison that had not run.
+     - medium
+     - The record gives what ran at each step, and the routed comparison is
+       run 13.
+     - runs/12 and runs/13.
+   * - G17
+     - Row F7 is contradicted by the move.
+     - low
+     - F7 stands for run 08's floorplan. From run 12 on, the ring is fenced
+       in the arm.
+     - This table.
+   * - G18
+     - The floorplan check tests no keep-out or fence, so it would not see
+       the ring leave the room.
+     - low
+     - Open. The check is not extended in this change.
+     - None.

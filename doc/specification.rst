@@ -535,7 +535,9 @@ Southeast corridor    180 um wide at the east edge below the notch, free of
 North arm             M0 and T0 (N) on the north edge, M1 and T1 (FS) on the
                       notch's height, facing a shared channel, with a 120 um
                       column gap between M and T; a pocket at the inner
-                      corner holds the stream input registers
+                      corner holds the stream input registers, and the spare
+                      room above it, east of T, the configuration ring with
+                      the drain's column-weight select
 ====================  =====================================================
 
 The flows that cross a macro row, and where they cross, are these.
@@ -548,6 +550,10 @@ to the queue's output        85      gap between B5 and B6, below T's east edge
 buffer
 Mesh words and row loads     about   From the read strips of M0 and M1 down the
                              90      arm's column gap and the gap between B4 and B5
+Column select, weights and   58      Between the ring's room and the core band through
+ring pulses                          the gaps between B5 and B6 and between B6 and
+                                     B7: 4 column bits up, 40 weights down, and 14
+                                     pulses and levels up
 Stream inputs and readies    102     Along the top strip from the notch's south
                                      edge to the pocket at the inner corner
 Pixel stream                 35      From the drain east through the corridor to
@@ -561,9 +567,14 @@ never across one. The two gaps that carry the queue's and the mesh's words
 are 120 um wide, because at 60 um both overflowed the global router (run 08).
 The core band is given about 0.88 mm² of the 1.04 mm² of cells (run 05's
 placement, by unit: mesh ingress 0.27, lanes 0.26, banks 0.15, crossbar 0.13,
-drain 0.05, dispatch 0.02). The configuration ring (0.10 mm²) exchanges 174
-bits with the core band and has its pins on the west edge, so it stays in the
-band. The arm holds only the ingress (0.06 mm²).
+drain 0.05, dispatch 0.02). The notch's proportions make the north arm's
+spare room larger than the ingress (0.06 mm²) needs, and the configuration
+ring (0.10 mm²) is the unit whose cut to the core band is the narrowest: its
+ports are serial at the 50 ns ring clock, and of the 174 bits that it
+exchanges with the band, 160 are the active ramp, which only the drain's
+column-weight select reads. That select and its 40 weight registers are
+placed with the ring, so 58 bits cross the upper row, each a clk_core cycle
+with no SRAM read in front. The ring therefore goes in the spare room.
 
 Every macro's read data comes 6.6 to 6.9 ns after the clock at the slow
 corner, which leaves less than 1.9 ns for wire and setup. The register that
@@ -573,13 +584,16 @@ along the macro's pins, and only registered data crosses a macro row. The
 queue's output buffer and the dispatcher are held in a box in the middle of
 the band below the gap between B5 and B6, where the queue's read data lands.
 
-The notch's proportions, not the ingress, size the north arm, and cells that
-the placer leaves in its spare room are cut off from the core band by the
-upper bank row. The floorplan therefore keeps placement out of the arm above
-the pocket and out of the top strip away from the stream pins, and after
-global placement every core cell left above the upper bank row is moved into
-the band and placed again from there. These keep-outs count as free area in
-the utilization, which is measured at placement as the requirements define it.
+The notch's proportions, not the ingress, size the north arm, and core cells
+that the placer leaves there are cut off from the core band by the upper bank
+row. The ring and the weight select are fenced in the arm's spare room
+through global placement, the top strip away from the stream pins is a
+keep-out, and after global placement every other core cell left above the
+upper bank row is moved into the band and placed again from there. The fence
+is then dissolved, so that the clock tree's and the repairs' buffers of the
+ring go beside it. The queue's read data passes the room's west column on its
+way to the gap between B5 and B6. The keep-outs count as free area in the
+utilization, which is measured at placement as the requirements define it.
 
 The floorplan script derives the outline from the placed cell area and the
 50% target, which are settings of the flow, so the outline moves only when

@@ -34,8 +34,8 @@ export SYNTH_PARAMETERS = NUM_LANES=4
 # The outline is sized for 50% of the area left by macros and halos, from the placed cell area of run 05
 # (scan flops and repair buffers included).
 # FLOORPLAN_ARM chooses what the north arm's spare room above the pocket holds: keep-out (no cells) or
-# ring (a fence for the configuration ring).
-FLOORPLAN_ARM ?= keep-out
+# ring (a fence for the configuration ring and the drain's weight select, run 12).
+FLOORPLAN_ARM ?= ring
 FLOORPLAN_ARGS = --cell-area 1.044e6 --utilization 0.50 --arm $(FLOORPLAN_ARM)
 -include $(FLOORPLAN_DIR)/outline.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
@@ -59,6 +59,10 @@ export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/place_hook.tcl
+
+# Repair load capacitance to 85% of each pin's limit. Sign-off extracts the slow corner with 12% more
+# capacitance than the flow's estimates, and run 12 left three repair buffers 7 to 11% over the limit.
+export CAP_MARGIN = 15
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

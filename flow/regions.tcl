@@ -68,12 +68,14 @@ check_members record_landing $count
 puts "regions: record_landing holds $count registers of the queue's output buffer and the dispatcher"
 
 # Fence the configuration ring in the north arm's spare room, where the floorplan gives it one
-# The ring exchanges only its held configuration and status (stable while in use, and timed by the
-# 8.7 ns crossing limit rather than by a clk_core cycle) with the core band, so it is the band's unit
-# whose cut is the narrowest and least critical. Its registers, clock gates, synchronizers and reset
-# synchronizer go in by name, and the unnamed gates of synthesis by their neighbours: a gate joins when
-# most of the cells on its signal nets are the ring's. Clock, reset and scan pins are left out of the
-# vote, because their nets join cells of every unit.
+# The ring's ports are serial, and its 174 bits to the core band are one clk_core cycle with no SRAM read
+# in front. Most of them are the 160-bit active ramp, which only the drain's column-weight select reads,
+# so that select and its 40 weight registers go in the fence too, and 4 column bits go up and 40 weight
+# bits come down. The ring's registers, clock gates and synchronizers and the weight registers go in by
+# name, and the unnamed gates of synthesis by their neighbours: a gate joins when most of the cells on its
+# signal nets are the fence's. The ring's reset synchronizer stays out, beside its pin on the west edge,
+# because its input is timed at 8.7 ns. Clock, reset and scan pins are left out of the vote, because
+# their nets join cells of every unit.
 if {[llength $plan_ring_fence] == 4} {
   set group [make_group ring_fence $plan_ring_fence $dbu]
   set unit [dict create]
@@ -81,7 +83,7 @@ if {[llength $plan_ring_fence] == 4} {
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
     set name [$inst getName]
-    if {[regexp {^(u_config_ring|u_reset_sync_ring)[./]} $name]} {
+    if {[regexp {^(u_config_ring[./]|u_tile_drain[./]gather_weight_q)} $name]} {
       dict set unit $inst ring
     } elseif {[regexp {^[A-Za-z]\w*(\\?\[\d+\\?\])?[./]} $name]} {
       dict set unit $inst other
@@ -122,5 +124,5 @@ if {[llength $plan_ring_fence] == 4} {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
   check_members ring_fence $count
-  puts [format "regions: ring_fence holds %d cells of the configuration ring, %.0f um2" $count $area]
+  puts [format "regions: ring_fence holds %d cells of the configuration ring and the drain's weight select, %.0f um2" $count $area]
 }
