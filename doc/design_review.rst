@@ -452,5 +452,8 @@ the reason for none, and the test or run that covers it, with its result.
      - The floorplan check tests no keep-out or fence, so it would not see
        the ring leave the room.
      - low
-     - Open. The check is not extended in this change.
-     - None.
+     - The floorplan check has an item `arm` that holds every ring and
+       weight-select cell to within 10 um of the fence and finds no core
+       band cell inside it. Its self-test moves a lane register into the
+       fence and a ring register into the band, and both are caught.
+     - `make ci-floorplan` on run 12's step c placement, and on run 13's.

@@ -2,6 +2,7 @@
 """Floorplan and scan check of a placed DEF."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -39,6 +40,7 @@ def parse_args():
                         help="largest difference in flops between clk_core chains")
     parser.add_argument("--placed-def", help="placed DEF to measure utilization on, as the specification defines "
                         "it (default: the DEF checked)")
+    parser.add_argument("--floorplan", help="floorplan record of the flow (default: floorplan.json in FLOORPLAN_DIR)")
     parser.add_argument("--revision", choices=["A", "B"], default="A",
                         help="B takes the pixel stream to the east half of the south edge")
     return parser.parse_args()
@@ -58,7 +60,8 @@ def read_config(path):
             continue
         name, operator, value = match.groups()
         value = expand(value)
-        if operator == "?=" and name in values:
+        if operator == "?=" and (name in values or name in os.environ):
+            values[name] = values.get(name, os.environ.get(name, ""))
             continue
         values[name] = (values.get(name, "") + " " + value).strip() if operator == "+=" else value
     return values
@@ -352,6 +355,35 @@ def main():
                   f"{cell_area / 1e6:.3f} mm2 of cells in {free_area / 1e6:.3f} mm2 left by macros and halos is "
                   f"{utilization:.1%} (target {UTILIZATION_TARGET:.0%}, {low:.0%} to {high:.0%})"
                   + (f", {unplaced} cells unplaced" if unplaced else ""))
+
+    # Hold the configuration ring and the drain's weight select to their fence in the north arm
+    # The fence is dissolved after global placement, so legalization may set a member a few um outside it.
+    if config.get("FLOORPLAN_ARM", "keep-out") == "ring":
+        plan_path = args.floorplan or os.path.join(os.environ.get("FLOORPLAN_DIR") or config.get("FLOORPLAN_DIR", ""),
+                                                   "floorplan.json")
+        if not os.path.isfile(plan_path):
+            sys.exit(f"check_floorplan: {plan_path} is missing")
+        fence = json.load(open(plan_path)).get("ring_fence")
+        if not fence:
+            sys.exit(f"check_floorplan: {plan_path} gives no ring fence")
+        margin = 10.0
+
+        def inside(component, box, grow):
+            return (box[0] - grow <= component["x"] <= box[2] + grow
+                    and box[1] - grow <= component["y"] <= box[3] + grow)
+
+        fenced = re.compile(r"^(u_config_ring[./]|u_tile_drain[./]gather_weight_q)")
+        band = re.compile(r"^(gen_lane|gen_bank|u_bank_crossbar|u_lane_dispatch|u_tile_control|u_tile_drain)[\\[./]")
+        members = [name for name in placed["components"] if fenced.match(name)]
+        outside = [name for name in members if not inside(placed["components"][name], fence, margin)]
+        strays = [name for name, component in placed["components"].items()
+                  if band.match(name) and not fenced.match(name) and inside(component, fence, 0.0)]
+        report.result(bool(members) and not outside and not strays, "arm",
+                      f"{len(members) - len(outside)} of {len(members)} ring and weight-select cells within "
+                      f"{margin:.0f} um of the fence ({', '.join(f'{v:.2f}' for v in fence)}), "
+                      f"{len(strays)} core band cells in it"
+                      + (f"; outside: {', '.join(outside[:3])}" if outside else "")
+                      + (f"; in the fence: {', '.join(strays[:3])}" if strays else ""))
 
     # Check the pin sides
     def side(box):

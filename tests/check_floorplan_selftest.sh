@@ -59,5 +59,17 @@ awk '/^ *- pix_tvalid / { pin = 1 } pin && /FIXED|PLACED/ { for (i = 1; i <= NF;
   "$placed" > "$work/pin.def"
 expect_caught pins "$work/pin.def"
 
+# Move a lane register into the configuration ring's fence
+echo "selftest: moving a lane register into the ring's fence"
+awk '/^ *- gen_lane\\\[0\\\]\.u_span_lane\.group_pulse/ { for (i = 1; i <= NF; i++) if ($i == "(") { $(i + 1) = 1700000; $(i + 2) = 1200000; break } } { print }' \
+  "$placed" > "$work/stray.def"
+expect_caught arm "$work/stray.def"
+
+# Move a ring register into the core band
+echo "selftest: moving a ring register into the core band"
+awk '/^ *- u_config_ring\.active_q\\\[0\\\]/ { for (i = 1; i <= NF; i++) if ($i == "(") { $(i + 1) = 1000000; $(i + 2) = 400000; break } } { print }' \
+  "$placed" > "$work/escaped.def"
+expect_caught arm "$work/escaped.def"
+
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
