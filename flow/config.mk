@@ -61,7 +61,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/place_hook.tcl
 
 # Repair load capacitance to 85% of each pin's limit. Sign-off extracts the slow corner with 12% more
-# capacitance than the flow's estimates, and run 12 left three repair buffers 7 to 11% over the limit.
+# capacitance than the flow's nominal estimates.
 export CAP_MARGIN = 15
 
 # Routing
@@ -92,6 +92,12 @@ export ANTENNA_RATIO_MARGIN = 30
 
 # Detailed route
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# After detailed routing, resize every driver that the slow corner's extraction loads beyond 95% of its
+# limit. Timing repair at global route adds buffers after the last design repair, and in run 13's first
+# try one of them drove 1.2 mm of Metal3 at 305 fF against its 300 fF limit, where the global route had
+# estimated 170 fF.
+export ECO_CAP_SHARE = 0.95
 
 # Fill, with no decap cells, which break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
