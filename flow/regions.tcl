@@ -73,9 +73,9 @@ puts "regions: record_landing holds $count registers of the queue's output buffe
 # so that select and its 40 weight registers go in the fence too, and 4 column bits go up and 40 weight
 # bits come down. The ring's registers, clock gates and synchronizers and the weight registers go in by
 # name, and the unnamed gates of synthesis by their neighbours: a gate joins when most of the cells on its
-# signal nets are the fence's. The ring's reset synchronizer stays out, beside its pin on the west edge,
-# because its input is timed at 8.7 ns. Clock, reset and scan pins are left out of the vote, because
-# their nets join cells of every unit.
+# signal nets are the fence's. The ring's reset synchronizer stays out of the fence, because its input
+# is timed at 8.7 ns from its pin, and the placer sets it at the fence's foot, 1.6 ns inside that limit.
+# Clock, reset and scan pins are left out of the vote, because their nets join cells of every unit.
 if {[llength $plan_ring_fence] == 4} {
   set group [make_group ring_fence $plan_ring_fence $dbu]
   set unit [dict create]
