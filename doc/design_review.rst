@@ -354,7 +354,8 @@ the reason for none, and the test or run that covers it, with its result.
      - medium
      - The specification and the fence's comment are corrected. The crossings
        themselves stay inside the fence.
-     - Run 13's sign-off slack, in both modes and at both corners.
+     - Run 13's sign-off slack passes in both modes and at both corners
+       (setup +0.368 ns, hold +0.079 ns).
    * - G3
      - The ring's reset synchronizer went into the fence, about 2 mm from
        `rst_ring_n`, and that path under the 8.7 ns limit fell to +0.736 ns,
@@ -362,7 +363,8 @@ the reason for none, and the test or run that covers it, with its result.
      - medium
      - The synchronizer is left out of the fence. The placer then sets it at
        the fence's foot, and the path reads +1.426 ns at global route.
-     - Run 13's sign-off slack.
+     - Run 13's hand-off timing gives `rst_ring_n` +1.617 ns at the slow
+       corner, and sign-off's slack passes.
    * - G4
      - The ring's ports on the west edge run about 2.7 mm to the arm.
      - low
@@ -373,24 +375,27 @@ the reason for none, and the test or run that covers it, with its result.
        their scan ports.
      - low
      - None: run 10's longest scan-out wire was 3.7 mm and signed off.
-     - Run 13's sign-off slack and scan shift run.
+     - Run 13: the scan shift passes on all nine chains, and the scan ports'
+       worst setup is +2.416 ns (`scan_out[5]`).
    * - G6
      - `scan_en` reaches the ring's registers in the arm.
      - low
      - None: about +4.6 ns in the shift mode, +1.10 ns under the flow's
        stricter constraints.
-     - Run 13's sign-off slack in the shift mode.
+     - Run 13's sign-off slack in the shift mode, +2.883 ns setup at the slow
+       corner.
    * - G7
      - The clk_ring tree reaches from the west edge into the arm.
      - low
      - None: insertion 1.49 to 1.68 ns against the 3.0 ns limit, with less
        tree wire than run 10.
-     - Run 13's clock arrival check.
+     - Run 13's clock arrival check: latest 2.051 ns, clk_ring 1.496 to 1.516
+       ns.
    * - G8
      - The held configuration and status cross between the clocks.
      - low
      - None: both ends of every crossing path are inside the fence.
-     - Run 13's crossings check.
+     - Run 13's crossings check passes.
    * - G9
      - The fence must hold the ring at the placer's density.
      - low
@@ -409,7 +414,8 @@ the reason for none, and the test or run that covers it, with its result.
      - low
      - The specification says so. The fence is dissolved after placement, so
        the ring's buffers no longer crowd that column.
-     - Run 13's router ends with no violation.
+     - Run 13's router ends with 0 violations, and the capacitance ECO's
+       reroute too.
    * - G12
      - The overflow figure compared was the main route's, not the stage's
        end.
@@ -423,7 +429,8 @@ the reason for none, and the test or run that covers it, with its result.
      - low
      - None by geometry: the pins are unchanged and the drain's output
        registers sit nearer the corridor.
-     - Run 14, revision B's sign-off by ECO on run 13.
+     - Run 14, revision B's sign-off by ECO on run 13, passes with 0.083% of
+       instances added or moved.
    * - G14
      - The band's cell area quoted for run 12 did not match its placement.
      - low
@@ -435,7 +442,7 @@ the reason for none, and the test or run that covers it, with its result.
      - medium
      - The default is `FLOORPLAN_ARM = ring` in the same commit as the
        closure run.
-     - Run 13 builds from the default.
+     - Run 13 builds from the default and signs off.
    * - G16
      - The run record claimed a routed comparison that had not run.
      - medium
@@ -456,4 +463,5 @@ the reason for none, and the test or run that covers it, with its result.
        weight-select cell to within 10 um of the fence and finds no core
        band cell inside it. Its self-test moves a lane register into the
        fence and a ring register into the band, and both are caught.
-     - `make ci-floorplan` on run 12's step c placement, and on run 13's.
+     - `make ci-floorplan`'s self-test passes on run 12's step c placement
+       and on run 13's, and run 13's floorplan check passes its `arm` item.

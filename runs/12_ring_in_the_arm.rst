@@ -155,3 +155,7 @@ below run 10's 99. After the stage's last incremental reroute the overflow
 reads 13 in step c, 22 in step b and 26 in run 10 (GRT-0752 in each
 5_1_grt.log). Neither attempt reached zero overflow. Step c is taken as the floorplan of the closure run
 (run 13), with `FLOORPLAN_ARM = ring` as the flow's default.
+
+Step c was routed and signed off on both revisions as runs 13 and 14
+(runs/13_closure_ring_in_the_arm.rst), after a capacitance ECO was added to
+the route stage.

@@ -23,6 +23,9 @@ Run   Change                                  Stage reached   WNS (ns)  TNS     
 09    Revision B by ECO on run 08             sign-off        +0.345    0        +0.052              0      1.082 mm2
 10    Release 1.0, revision A, at 26b894f     sign-off        +0.668    0        +0.077    99        0      1.086 mm2
 11    Release 1.0, revision B by ECO on 10    sign-off        +0.162    0        +0.078              0      1.086 mm2
+12    Ring in the north arm, 50% (step c)     global route    +0.835    0                  45               1.081 mm2
+13    Closure at e086f16, revision A          sign-off        +0.368    0        +0.079    45        0      1.082 mm2
+14    Revision B by ECO on 13                 sign-off        +0.145    0        +0.079              0      1.082 mm2
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 
 The slack and hold of runs 03 and 05 are sign-off's, in the functional mode,
@@ -36,4 +39,8 @@ same two checks. Run 07 is the latency and mutant record and has no layout.
 Runs 10 and 11 are one `make signoff` from a clean clone of 26b894f, release
 1.0 (runs/10_release.rst). Both gave SIGNOFF PASS; their slack and hold are
 sign-off's, their DRC count the kit's deck in sign-off, and run 10's
-overflow that of its first global route.
+overflow that of its first global route. Run 12 is the third attempt at 50%,
+judged at global route after the clock tree (its steps are in its record).
+Runs 13 and 14 are one `make signoff` from a clean clone of e086f16 on run
+12's floorplan, release 1.1 (runs/13_closure_ring_in_the_arm.rst), with
+sign-off's slack and hold.
