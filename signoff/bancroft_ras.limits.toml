@@ -84,3 +84,8 @@ min = 8.0
 [[goal]]
 figure = "die_area_um2"
 max = 4.75e6
+
+# Power on the sustained workload, with the datapath's register groups clock-gated
+[[goal]]
+figure = "power_mw"
+max = 55.0
