@@ -11,7 +11,7 @@ SIGNOFF_THREADS ?= 8
 CI_BUILD = build/ci
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: bench latency latency-selftest model-check signoff signoff-run scan-sim scan-sim-selftest xsim \
+.PHONY: bench latency latency-selftest enable-duty model-check signoff signoff-run scan-sim scan-sim-selftest xsim \
   xsim-selftest clock-arrival utilization signoff-revb signoff-revb-run scan-sim-revb xsim-revb \
   clock-arrival-revb floorplan-revb handoff ci ci-function ci-flow ci-early ci-floorplan ci-power clean power-sources \
   power-sources-check power-sources-selftest
@@ -55,6 +55,16 @@ latency:
 
 latency-selftest:
 	SIM_BUILD=$(SIM_BUILD) tests/latency_selftest.sh
+
+# Share of the workload's cycles in which each clock gate is open, on the RTL
+DUTY_DIR ?= $(SIM_BUILD)/enable_duty
+
+enable-duty:
+	@echo "enable-duty: running the workload with a counter on every clock gate"
+	@$(call simulate,bancroft_ras_tb,$(LATENCY_RTL) tb/latency_pkg.sv tb/bancroft_ras_tb.sv tests/enable_duty.sv,$(DUTY_DIR),+test=workload +period_ns=8.70) \
+	  > /dev/null 2>&1 || { echo "enable-duty: the workload run failed, see $(DUTY_DIR)/sim.log"; exit 1; }
+	@grep -q "^BENCH PASS" $(DUTY_DIR)/sim.log || { echo "enable-duty: the workload run did not pass"; exit 1; }
+	@$(PYTHON) scripts/gate_duty.py $(DUTY_DIR)/sim.log | tee $(DUTY_DIR)/duty.txt
 
 # Sign-off: the layout to GDS, the sign-off command and the project's own checks, then revision B by ECO
 # Every check runs even when one before it fails, and the run fails if any of them did.

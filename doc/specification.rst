@@ -499,8 +499,102 @@ is set before a test and held for the whole test, so no mode times it. Chains ar
 by location, so they need no lockup latch, and none ends on a synchronizer's
 first stage. The RTL ties `scan_out` low; scan is inserted in layout.
 
-Clock gates (`clock_gate`) stop the row registers, the configuration
-registers and the status snapshot between loads.
+Clock gating
+------------
+
+Three quarters of the block's power on the sustained workload is spent in the
+clock tree and the flops, and most of it on flops that hold. Every register
+group that holds on most cycles of the workload is therefore clocked through
+its own `clock_gate`. The gate opens the group's clock in the cycles in which
+the group loads and is closed in the others, so the group keeps its value
+without a hold multiplexer where its gate enable is its exact load condition.
+
+Each gate enable is computed in the cycle before the edge that it passes, and
+it must be stable before the clock reaches the gate. The gate stands above its
+flops in the tree, so the enable has less time than a data path to the same
+flops by the delay from the gate to its flops (about 0.4 ns at the slow
+corner). Every enable is therefore a register output, or a few levels of logic
+on register outputs and stream inputs. Two signals are kept off every enable:
+
+* The lane stall. It is the registered result of the arbiter, whose cone across
+  the inner corner is the block's hardest path. Where a group loads only when
+  its lane advances, the gate enable leaves the stall out and the flops keep
+  their own load select on it, so the gate opens on every cycle in which the
+  group would load if the lane were not stalled.
+* The pixel stream's `pix_tready`, whose pin revision B moves to the other
+  end of the block under a tighter budget. The output FIFO's gates open on the
+  product register's valid bit and the write pointer instead.
+
+A data register whose stage holds no valid word is not loaded. The ungated
+design loaded such registers on every cycle with values that no later stage
+reads, so no value at a port changes and the pipeline's cycle behaviour is
+that of the table in Pipeline.
+
+=================  =========================  =====  =====  ===================================  =====
+Unit               Group                      Flops  Gates  Gate enable                          Duty
+=================  =========================  =====  =====  ===================================  =====
+`span_lane`        Record slot                67     1      `record_valid`                       0.01
+`span_lane`        Edge registers             73     1      edge load or step, stall left out    0.15
+`span_lane`        Line registers             42     1      line load, stall left out            0.15
+`span_lane`        Span registers             42     1      `span_valid` or a useful line        0.59
+`span_lane`        Group register             57     1      `span_valid`                         0.59
+`warp_lane`        Stage 2 data               55     1      `group_valid`                        0.59
+`warp_lane`        Stage 3 data               66     1      `stage2_valid`                       0.59
+`warp_lane`        Spill word                 44     1      second word kept                     0.36
+`warp_lane`        Deferred word              44     1      deferred word next                   0.14
+`warp_lane`        Request word 0             44     1      word 0 requested next                0.49
+`warp_lane`        Request word 1             44     1      word 1 requested next                0.17
+`tile_bank`        Fetch stage                41     1      fill or drain read on port A         0.34
+`tile_bank`        Read data and merge stage  73     1      fill or drain read a cycle before    0.34
+`tile_bank`        Last write                 41     1      `merge_valid_q`                      0.24
+`tile_bank`        Older write                32     1      `last_write_valid_q`                 0.24
+`bank_crossbar`    Skid entry words           44     16     word valid and entry written         0.07-0.25
+`tile_drain`       Output FIFO entries        33     7      product valid and entry written      0-0.79
+`trap_ingress`     Input register             65     1      beat accepted                        0.06
+`trap_ingress`     Queue read capture         64     1      `issued`                             0.06
+`trap_ingress`     Record buffer entries      64     4      record captured and entry written    0.01
+`trap_ingress`     Record count               16     1      beat written                         0.06
+`trap_ingress`     Count FIFO entries         16     4      last beat written and entry written  0.00
+`lane_dispatch`    Head record                75     1      `record_take`                        0.06
+`lane_dispatch`    Lane record register       67     1      `dispatch`                           0.06
+`mesh_ingress`     Input and skid registers   66     1      beat accepted or skid entry full     0.14
+`mesh_ingress`     Node capture               64     1      `issued_valid`                       0.14
+`mesh_ingress`     Previous node              32     1      `node_valid`                         0.14
+`mesh_ingress`     Node registers, each lane  68     4      `group_valid`, stall left out        0.59
+`mesh_ingress`     Row registers              612    3      pair sum valid for the row           0.04
+`config_ring`      Chain, held, status,       1,366  8      shift, update, capture, snapshot     0-0.10
+                   update and snapshot
+=================  =========================  =====  =====  ===================================  =====
+
+The flops column counts one instance of the group (one lane, one bank, one
+FIFO entry or one skid word). The duty is the share of workload cycles in
+which the gate is open, measured on the RTL by `make enable-duty`, which binds a counter to
+every `clock_gate` and runs the sustained workload (20,659 cycles).
+
+These registers stay on the free clock:
+
+* The crossbar's grant registers (41 flops a bank) and priority masks. Their
+  load condition is the arbiter's grant, which settles late in the cycle in
+  the same cone as the stall.
+* The drain's address, gather, product and pixel registers. They load on 79%
+  of the workload's cycles, because the drain runs behind every tile.
+* Valid bits, pointers, counters, the stall, the bank's forwarding selects,
+  `tile_control` and the reset synchronizers. They load on most cycles or are
+  too few to pay for a gate.
+
+In mode `shift` every gate is open, because `scan_en` drives its test enable.
+In the capture cycle of a scan test (`test_mode` 1, `scan_en` 0) each gate
+follows its enable, which the scan flops set. While a reset is asserted every
+enable is low, because it comes from reset registers or from stream inputs
+that the tester holds low, and the gated flops are reset asynchronously. In
+the first cycle after a reset ends the gates are closed and open only on a
+valid beat or word, exactly as the load conditions do.
+
+The placer puts each gate beside its group, and the tree builder buffers the
+clock from the port to the gates, the ungated flops and the SRAMs, and from
+each gate to its flops. The latest arrival at any register must stay within
+the 3.0 ns insertion limit at the slow corner, and the skew between gated and
+free branches is reported by `make clock-arrival`.
 
 Floorplan
 ---------
