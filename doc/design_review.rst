@@ -9,7 +9,10 @@ test can catch it. Rows F1 to F11 are the findings of the review of the
 floorplan that faces the two bank rows across one core band, made before its
 first layout run. Rows G1 to G18 are the findings of the review of the third
 floorplan attempt, which puts the configuration ring in the north arm's spare
-room (run 12), made on its global route before it was routed. Each row gives the failing case, its severity, the fix or
+room (run 12), made on its global route before it was routed. Rows H1 to H7
+are the findings of the review of the clock gating plan (specification,
+section Clock gating), made against the requirements and the plan's new
+section. Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it, with its result.
 
 .. list-table::
@@ -465,3 +468,82 @@ the reason for none, and the test or run that covers it, with its result.
        fence and a ring register into the band, and both are caught.
      - `make ci-floorplan`'s self-test passes on run 12's step c placement
        and on run 13's, and run 13's floorplan check passes its `arm` item.
+   * - H1
+     - The plan said that every gate enable is a register output or a few
+       levels of logic. The warp lane's enables of the spill, deferred and
+       request words (`second_keep`, `deferred_next`, `request_w0_next`,
+       `request_w1_next`) are 17 to 21 levels of two-input logic, as deep as
+       stage 4 itself, and each loses the gate's early clock and setup.
+     - medium
+     - The exact enables stay, because the routed layout leaves them room,
+       and the plan now says how deep they are. `make gate-slack` times the
+       enable of every gate at the slow corner on the routed layout, and
+       sign-off's setup check times the same pins.
+     - Run 15: the worst enable is `u_request_w0_gate` with +0.815 ns, the
+       other three warp enables +1.336 ns or more. Sign-off setup +0.170 ns
+       (revision A) and +0.259 ns (revision B), on other paths.
+   * - H2
+     - The output FIFO's entries kept `fifo_push`, which holds `pix_tready`,
+       as their load select, so revision B's port path (its worst in runs 06
+       and 14) would capture on gated branches that set the mean arrival
+       from which the budget counts.
+     - medium
+     - Each entry is clocked and written on `product_valid_q` and the write
+       pointer alone. A word written while the FIFO is empty and the beat
+       bypasses it is never read, because the pointer stays. `pix_tready`
+       now reaches only the pointers, the count, `outstanding_q` and the
+       pixel register.
+     - Every bench run and the latency runs pass unchanged, and equivalence
+       of the netlist with the new RTL passes. Run 16 (revision B): setup
+       +0.259 ns, against +0.145 ns in run 14.
+   * - H3
+     - The plan reports the skew between gated and free branches but sets no
+       bound, and the worst setup path of run 13 and the worst hold path at
+       the fast corner now run between gate branches.
+     - medium
+     - No separate skew budget. Sign-off times every path between branches
+       in both modes at every corner with the propagated tree and 5% OCV, so
+       a skew that breaks a path fails its slack. `make clock-arrival`
+       reports the latest arrival and the port registers' spread, and `make
+       gate-slack` the clock's arrival at each gate.
+     - Run 15: setup +0.170 ns, hold +0.077 ns at the fast corner, clock skew
+       0.482 ns and port skew 0.154 ns in sign-off's clocks check, latest
+       arrival 2.639 ns against 3.0 ns.
+   * - H4
+     - The plan said every enable is low while a reset is asserted. The
+       status snapshot gate is open during a core reset and in the cycle
+       after it, and the ring's chain and held gates follow the ring's port
+       inputs.
+     - low
+     - The plan says what holds: every gated flop resets asynchronously, so
+       an open gate in reset changes no value, and the datapath's gates are
+       closed in the first cycle after the core reset.
+     - The four-state reset run (`make xsim`) passes 6 of 6 on run 15's
+       netlist, and the reset bench run passes.
+   * - H5
+     - The crossbar's skid enable was named "word valid and entry written".
+       Read as `incoming_valid` it holds the stall, and read as the pending
+       write it holds the grants. Dropping the flops' own select as well
+       would let a stalled request overwrite the head entry's ungranted word.
+     - low
+     - The plan names the enable (`req_valid`, the word's valid bit of the
+       request register and `write_pointer_q`), and the entry words keep
+       `incoming_any` as their load select.
+     - The queue, heavy and backpressure bench runs, which stall the lanes,
+       pass.
+   * - H6
+     - The bank's fetch enable was named "fill or drain read on port A". Read
+       as `A_MEN`, a fill read dropped because it meets the port B write
+       would not load the fetch stage, and the merge two cycles later would
+       write stale data.
+     - low
+     - The plan names `read_request`, the request before the drop.
+     - The overlap and seam bench runs, which merge into words in flight,
+       pass, and equivalence with the RTL passes.
+   * - H7
+     - The table gave 1,366 flops for `config_ring`, every flop of the unit.
+       The gated groups hold 1,227, and they and the row registers were
+       already gated in release 1.1.
+     - low
+     - The table gives 1,227 and marks both rows (1.1).
+     - This table and the specification.

@@ -513,8 +513,12 @@ Each gate enable is computed in the cycle before the edge that it passes, and
 it must be stable before the clock reaches the gate. The gate stands above its
 flops in the tree, so the enable has less time than a data path to the same
 flops by the delay from the gate to its flops (about 0.4 ns at the slow
-corner). Every enable is therefore a register output, or a few levels of logic
-on register outputs and stream inputs. Two signals are kept off every enable:
+corner). Most enables are register outputs, or a few levels of logic on
+register outputs and stream inputs. The four enables of the warp lane's spill,
+deferred and request words are the stage 4 decisions themselves (17 to 21
+levels of two-input logic after the round, the clamp and the spill word
+compare). They leave 0.8 ns or more at the gate on the routed layout, which
+`make gate-slack` reports for every gate. Two signals are kept off every enable:
 
 * The lane stall. It is the registered result of the arbiter, whose cone across
   the inner corner is the block's hardest path. Where a group loads only when
@@ -522,8 +526,11 @@ on register outputs and stream inputs. Two signals are kept off every enable:
   their own load select on it, so the gate opens on every cycle in which the
   group would load if the lane were not stalled.
 * The pixel stream's `pix_tready`, whose pin revision B moves to the other
-  end of the block under a tighter budget. The output FIFO's gates open on the
-  product register's valid bit and the write pointer instead.
+  end of the block under a tighter budget. The output FIFO's entries are
+  clocked and written on the product register's valid bit and the write
+  pointer alone. A word written while the FIFO is empty and the beat bypasses
+  it is never read, because the write pointer stays, so `pix_tready` reaches
+  only the pointers, the count and the pixel register.
 
 A data register whose stage holds no valid word is not loaded. The ungated
 design loaded such registers on every cycle with values that no later stage
@@ -544,11 +551,11 @@ Unit               Group                      Flops  Gates  Gate enable         
 `warp_lane`        Deferred word              44     1      deferred word next                   0.14
 `warp_lane`        Request word 0             44     1      word 0 requested next                0.49
 `warp_lane`        Request word 1             44     1      word 1 requested next                0.17
-`tile_bank`        Fetch stage                41     1      fill or drain read on port A         0.34
-`tile_bank`        Read data and merge stage  73     1      fill or drain read a cycle before    0.34
+`tile_bank`        Fetch stage                41     1      `read_request` (fill or drain)       0.34
+`tile_bank`        Read data and merge stage  73     1      `read_request` a cycle before        0.34
 `tile_bank`        Last write                 41     1      `merge_valid_q`                      0.24
 `tile_bank`        Older write                32     1      `last_write_valid_q`                 0.24
-`bank_crossbar`    Skid entry words           44     16     word valid and entry written         0.07-0.25
+`bank_crossbar`    Skid entry words           44     16     lane request, word, write pointer    0.07-0.25
 `tile_drain`       Output FIFO entries        33     7      product valid and entry written      0-0.79
 `trap_ingress`     Input register             65     1      beat accepted                        0.06
 `trap_ingress`     Queue read capture         64     1      `issued`                             0.06
@@ -561,13 +568,19 @@ Unit               Group                      Flops  Gates  Gate enable         
 `mesh_ingress`     Node capture               64     1      `issued_valid`                       0.14
 `mesh_ingress`     Previous node              32     1      `node_valid`                         0.14
 `mesh_ingress`     Node registers, each lane  68     4      `group_valid`, stall left out        0.59
-`mesh_ingress`     Row registers              612    3      pair sum valid for the row           0.04
-`config_ring`      Chain, held, status,       1,366  8      shift, update, capture, snapshot     0-0.10
-                   update and snapshot
+`mesh_ingress`     Row registers (1.1)        612    3      pair sum valid for the row           0.04
+`config_ring`      Chain, held, status,       1,227  8      shift, update, capture, snapshot     0-0.10
+                   update and snapshot (1.1)
 =================  =========================  =====  =====  ===================================  =====
 
 The flops column counts one instance of the group (one lane, one bank, one
-FIFO entry or one skid word). The duty is the share of workload cycles in
+FIFO entry or one skid word). Groups marked (1.1) were already gated in
+release 1.1. A skid word's gate opens on `req_valid`, the word's own valid bit
+of the request register and `write_pointer_q` pointing at the entry, and its
+flops keep the lane's accepted request (`incoming_any`, which holds the stall)
+as their load select. The bank's fetch stage opens on `read_request`, the
+request before a read that meets the port B write is dropped, so that the
+merge two cycles later always has the word's address and data. The duty is the share of workload cycles in
 which the gate is open, measured on the RTL by `make enable-duty`, which binds a counter to
 every `clock_gate` and runs the sustained workload (20,659 cycles).
 
@@ -584,11 +597,14 @@ These registers stay on the free clock:
 
 In mode `shift` every gate is open, because `scan_en` drives its test enable.
 In the capture cycle of a scan test (`test_mode` 1, `scan_en` 0) each gate
-follows its enable, which the scan flops set. While a reset is asserted every
-enable is low, because it comes from reset registers or from stream inputs
-that the tester holds low, and the gated flops are reset asynchronously. In
-the first cycle after a reset ends the gates are closed and open only on a
-valid beat or word, exactly as the load conditions do.
+follows its enable, which the scan flops and the inputs set. Every gated flop
+is reset asynchronously, so a gate that is open while a reset is asserted
+changes no value. The datapath's enables come from valid bits and ready
+signals that the core reset clears, so in the first cycle after it ends those
+gates are closed and open only on a valid beat or word. Both stream readies
+stay low through the clear that follows the reset. The ring's chain and held
+gates follow the ring's port inputs, and the status snapshot gate is open
+while the core reset is asserted and in the cycle after it.
 
 The placer puts each gate beside its group, and the tree builder buffers the
 clock from the port to the gates, the ungated flops and the SRAMs, and from
