@@ -148,6 +148,7 @@ module bancroft_ras #(
   trap_ingress u_trap_ingress (
     .clk          (clk_core),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .clear_done   (clear_done),
     .trap_tvalid  (trap_tvalid),
     .trap_tready  (trap_tready),
@@ -196,6 +197,7 @@ module bancroft_ras #(
   ) u_lane_dispatch (
     .clk                       (clk_core),
     .rst_n                     (core_reset_n),
+    .scan_en                   (scan_en),
     .record_valid              (record_valid),
     .record_data               (record_data),
     .record_pop                (record_pop),
@@ -233,6 +235,7 @@ module bancroft_ras #(
     span_lane u_span_lane (
       .clk                  (clk_core),
       .rst_n                (core_reset_n),
+      .scan_en              (scan_en),
       .lane_stall           (lane_stall[k]),
       .record_valid         (lane_record_valid[k]),
       .record_fields        (lane_record_fields),
@@ -256,6 +259,7 @@ module bancroft_ras #(
     warp_lane u_warp_lane (
       .clk           (clk_core),
       .rst_n         (core_reset_n),
+      .scan_en       (scan_en),
       .lane_stall    (lane_stall[k]),
       .group_valid   (group_valid[k]),
       .group_y       (group_y[k*9 +: 9]),
@@ -284,6 +288,7 @@ module bancroft_ras #(
   ) u_bank_crossbar (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .req_valid        (req_valid),
     .req_w0_valid     (req_w0_valid),
     .req_w0_bank      (req_w0_bank),
@@ -307,6 +312,7 @@ module bancroft_ras #(
     tile_bank u_tile_bank (
       .clk              (clk_core),
       .rst_n            (core_reset_n),
+      .scan_en          (scan_en),
       .fill_valid       (fill_valid[k]),
       .fill_addr        (fill_addr[k*9 +: 9]),
       .fill_data        (fill_data[k*32 +: 32]),
@@ -324,6 +330,7 @@ module bancroft_ras #(
   tile_drain u_tile_drain (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .drain_tile_valid (drain_tile_valid),
     .drain_tile_buf   (drain_tile_buf),
     .drain_take       (drain_take),

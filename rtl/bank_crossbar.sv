@@ -5,6 +5,7 @@ module bank_crossbar #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic [NUM_LANES-1:0]    req_valid,
   input  logic [NUM_LANES-1:0]    req_w0_valid,
@@ -194,23 +195,35 @@ module bank_crossbar #(
 
   // Write each accepted request into the free entry
   // The load enables ignore the grants, so the arbiter drives only the pending bits and pointers.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < 2; entry++) begin
-        for (int word = 0; word < WORDS; word++) begin
+  // Each word of an entry has its own gate, which opens on a valid word for that entry and
+  // leaves the stall to the flops' own load select.
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
+    for (genvar word = 0; word < WORDS; word++) begin : gen_word
+      logic word_clock;
+      logic word_write;
+
+      if (word % 2 == 0) begin : gen_first
+        assign word_write = req_valid[word/2] & req_w0_valid[word/2] & (write_pointer_q[word/2] == 1'(entry));
+      end else begin : gen_second
+        assign word_write = req_valid[word/2] & req_w1_valid[word/2] & (write_pointer_q[word/2] == 1'(entry));
+      end
+
+      clock_gate u_word_gate (
+        .clk       (clk),
+        .enable    (word_write),
+        .scan_en   (scan_en),
+        .gated_clk (word_clock)
+      );
+
+      always_ff @(posedge word_clock or negedge rst_n) begin
+        if (!rst_n) begin
           entry_bank_q[entry][word] <= '0;
           entry_addr_q[entry][word] <= '0;
           entry_data_q[entry][word] <= '0;
-        end
-      end
-    end else begin
-      for (int entry = 0; entry < 2; entry++) begin
-        for (int word = 0; word < WORDS; word++) begin
-          if (incoming_any[word/2] && write_pointer_q[word/2] == 1'(entry)) begin
-            entry_bank_q[entry][word] <= incoming_bank[word];
-            entry_addr_q[entry][word] <= incoming_addr[word];
-            entry_data_q[entry][word] <= incoming_data[word];
-          end
+        end else if (incoming_any[word/2]) begin
+          entry_bank_q[entry][word] <= incoming_bank[word];
+          entry_addr_q[entry][word] <= incoming_addr[word];
+          entry_data_q[entry][word] <= incoming_data[word];
         end
       end
     end

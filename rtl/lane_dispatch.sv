@@ -5,6 +5,7 @@ module lane_dispatch #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   record_valid,
   input  logic [63:0]            record_data,
@@ -108,6 +109,8 @@ module lane_dispatch #(
   logic        dispatch;
   logic        drop;
   logic [2:0]  registers_in_use;
+  logic        head_clock;
+  logic        lane_record_clock;
 
   // Ignore the reserved bit
   assign unused_reserved = record_data[62];
@@ -143,6 +146,24 @@ module lane_dispatch #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+    end else begin
+      if (record_take) begin
+        head_valid <= 1'b1;
+      end else if (head_consume) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (record_take),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge rst_n) begin
+    if (!rst_n) begin
       head_fields <= '0;
       head_null <= 1'b0;
       head_malformed <= 1'b0;
@@ -151,20 +172,13 @@ module lane_dispatch #(
       head_bottom_register <= '0;
       head_prefetch_register <= '0;
     end else begin
-      if (record_take) begin
-        head_valid <= 1'b1;
-      end else if (head_consume) begin
-        head_valid <= 1'b0;
-      end
-      if (record_take) begin
-        head_fields <= record_data[61:0];
-        head_null <= record_data[63];
-        head_malformed <= record_malformed;
-        head_top_row <= record_row;
-        head_top_register <= row_register(record_row);
-        head_bottom_register <= row_register(record_row + 5'd1);
-        head_prefetch_register <= row_register(record_row + 5'd2);
-      end
+      head_fields <= record_data[61:0];
+      head_null <= record_data[63];
+      head_malformed <= record_malformed;
+      head_top_row <= record_row;
+      head_top_register <= row_register(record_row);
+      head_bottom_register <= row_register(record_row + 5'd1);
+      head_prefetch_register <= row_register(record_row + 5'd2);
     end
   end
 
@@ -271,20 +285,31 @@ module lane_dispatch #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_record_valid <= '0;
-      lane_record_fields <= '0;
-      lane_record_buffer <= 1'b0;
-      lane_record_top_select <= '0;
-      lane_record_bottom_select <= '0;
       malformed_pulse <= 1'b0;
     end else begin
       malformed_pulse <= head_valid & ~head_null & head_malformed;
       lane_record_valid <= dispatch ? lane_pick : '0;
-      if (dispatch) begin
-        lane_record_fields <= head_fields;
-        lane_record_buffer <= tile_buffer;
-        lane_record_top_select <= head_top_register;
-        lane_record_bottom_select <= head_bottom_register;
-      end
+    end
+  end
+
+  clock_gate u_lane_record_gate (
+    .clk       (clk),
+    .enable    (dispatch),
+    .scan_en   (scan_en),
+    .gated_clk (lane_record_clock)
+  );
+
+  always_ff @(posedge lane_record_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_record_fields <= '0;
+      lane_record_buffer <= 1'b0;
+      lane_record_top_select <= '0;
+      lane_record_bottom_select <= '0;
+    end else begin
+      lane_record_fields <= head_fields;
+      lane_record_buffer <= tile_buffer;
+      lane_record_top_select <= head_top_register;
+      lane_record_bottom_select <= head_bottom_register;
     end
   end
 

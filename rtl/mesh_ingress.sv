@@ -44,6 +44,10 @@ module mesh_ingress #(
   logic [31:0] skid_data;
   logic        skid_last;
   logic        skid_valid_next;
+  logic        stream_load;
+  logic        stream_clock;
+  logic        capture_clock;
+  logic        previous_clock;
 
   logic [1:0]  buffer_full;
   logic        write_buffer;
@@ -92,39 +96,48 @@ module mesh_ingress #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_data <= '0;
-      head_last <= 1'b0;
       skid_valid <= 1'b0;
-      skid_data <= '0;
-      skid_last <= 1'b0;
       mesh_tready <= 1'b0;
     end else begin
       mesh_tready <= clear_done & ~skid_valid_next;
       skid_valid <= skid_valid_next;
       if (beat_pop) begin
-        if (skid_valid) begin
-          head_data <= skid_data;
-          head_last <= skid_last;
-          if (beat_push) begin
-            skid_data <= mesh_tdata;
-            skid_last <= mesh_tlast;
-          end
-        end else begin
+        if (!skid_valid) begin
           head_valid <= beat_push;
-          if (beat_push) begin
-            head_data <= mesh_tdata;
-            head_last <= mesh_tlast;
-          end
         end
       end else if (beat_push) begin
-        if (head_valid) begin
-          skid_data <= mesh_tdata;
-          skid_last <= mesh_tlast;
-        end else begin
-          head_valid <= 1'b1;
-          head_data <= mesh_tdata;
-          head_last <= mesh_tlast;
-        end
+        head_valid <= 1'b1;
+      end
+    end
+  end
+
+  // Clock the head and skid data on an accepted beat or a skid entry moving up
+  // A full skid entry has dropped mesh_tready, so no beat arrives while it moves.
+  assign stream_load = beat_push | (beat_pop & skid_valid);
+
+  clock_gate u_stream_gate (
+    .clk       (clk),
+    .enable    (stream_load),
+    .scan_en   (scan_en),
+    .gated_clk (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data <= '0;
+      head_last <= 1'b0;
+      skid_data <= '0;
+      skid_last <= 1'b0;
+    end else begin
+      if (beat_pop & skid_valid) begin
+        head_data <= skid_data;
+        head_last <= skid_last;
+      end else if (beat_pop | ~head_valid) begin
+        head_data <= mesh_tdata;
+        head_last <= mesh_tlast;
+      end else begin
+        skid_data <= mesh_tdata;
+        skid_last <= mesh_tlast;
       end
     end
   end
@@ -224,10 +237,25 @@ module mesh_ingress #(
 
   // Capture DOUT with no logic in front of the registers, because the macro
   // output arrives late in the cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (issued_valid),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge rst_n) begin
     if (!rst_n) begin
       buffer0_node <= '0;
       buffer1_node <= '0;
+    end else begin
+      buffer0_node <= buffer0_rdata;
+      buffer1_node <= buffer1_rdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       issued_valid <= 1'b0;
       issued_first <= 1'b0;
       issued_last <= 1'b0;
@@ -236,8 +264,6 @@ module mesh_ingress #(
       node_last <= 1'b0;
       row_load_done <= 1'b0;
     end else begin
-      buffer0_node <= buffer0_rdata;
-      buffer1_node <= buffer1_rdata;
       issued_valid <= load_active;
       issued_first <= load_active & (reads_left == 5'd18);
       issued_last <= load_active & (reads_left == 5'd0);
@@ -254,10 +280,17 @@ module mesh_ingress #(
   assign pair_sum[16:0] = {node_value[15], node_value[15:0]} + {node_previous[15], node_previous[15:0]};
   assign pair_sum[33:17] = {node_value[31], node_value[31:16]} + {node_previous[31], node_previous[31:16]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_previous_gate (
+    .clk       (clk),
+    .enable    (node_valid),
+    .scan_en   (scan_en),
+    .gated_clk (previous_clock)
+  );
+
+  always_ff @(posedge previous_clock or negedge rst_n) begin
     if (!rst_n) begin
       node_previous <= '0;
-    end else if (node_valid) begin
+    end else begin
       node_previous <= node_value;
     end
   end
@@ -290,6 +323,7 @@ module mesh_ingress #(
     logic [1:0]  top_select;
     logic [1:0]  bottom_select;
     logic [33:0] column_sum [3];
+    logic        node_clock;
 
     assign column = group_column[5*lane +: 5];
     assign top_select = group_top_select[2*lane +: 2];
@@ -301,11 +335,19 @@ module mesh_ingress #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Clock the lane's node registers on a valid group, leaving the stall to the flops
+    clock_gate u_node_gate (
+      .clk       (clk),
+      .enable    (group_valid[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (node_clock)
+    );
+
+    always_ff @(posedge node_clock or negedge rst_n) begin
       if (!rst_n) begin
         node_top[34*lane +: 34] <= '0;
         node_bottom[34*lane +: 34] <= '0;
-      end else if (group_valid[lane] & ~lane_stall[lane]) begin
+      end else if (~lane_stall[lane]) begin
         node_top[34*lane +: 34] <= column_sum[top_select];
         node_bottom[34*lane +: 34] <= column_sum[bottom_select];
       end

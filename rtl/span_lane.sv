@@ -3,6 +3,7 @@
 module span_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        lane_stall,
 
   input  logic        record_valid,
@@ -66,6 +67,14 @@ module span_lane (
   endfunction
 
   logic        advance;
+  logic        pending_clock;
+  logic        edge_load;
+  logic        edge_clock;
+  logic        line_load;
+  logic        line_clock;
+  logic        span_load;
+  logic        span_clock;
+  logic        group_clock;
 
   logic        pending_valid;
   logic [61:0] pending_fields;
@@ -137,14 +146,28 @@ module span_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
-      pending_fields <= '0;
-      pending_tags <= '0;
     end else if (record_valid) begin
       pending_valid <= 1'b1;
-      pending_fields <= record_fields;
-      pending_tags <= {record_buffer, record_top_select, record_bottom_select};
     end else if (advance & edge_take) begin
       pending_valid <= 1'b0;
+    end
+  end
+
+  // Gate the record slot
+  clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (record_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_fields <= '0;
+      pending_tags <= '0;
+    end else begin
+      pending_fields <= record_fields;
+      pending_tags <= {record_buffer, record_top_select, record_bottom_select};
     end
   end
 
@@ -155,6 +178,23 @@ module span_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       edge_valid <= 1'b0;
+    end else if (advance & edge_take) begin
+      edge_valid <= pending_valid;
+    end
+  end
+
+  // Gate the edge registers on a load or a step, leaving the stall to the flops
+  assign edge_load = (edge_take & pending_valid) | edge_step;
+
+  clock_gate u_edge_gate (
+    .clk       (clk),
+    .enable    (edge_load),
+    .scan_en   (scan_en),
+    .gated_clk (edge_clock)
+  );
+
+  always_ff @(posedge edge_clock or negedge rst_n) begin
+    if (!rst_n) begin
       edge_left <= '0;
       edge_right <= '0;
       edge_step_left <= '0;
@@ -164,17 +204,14 @@ module span_lane (
       edge_tags <= '0;
     end else if (advance) begin
       if (edge_take) begin
-        edge_valid <= pending_valid;
-        if (pending_valid) begin
-          edge_y <= pending_fields[8:0];
-          edge_rows_left <= pending_fields[11:9];
-          edge_left <= {{3{pending_fields[24]}}, pending_fields[24:12]};
-          edge_right <= {{3{pending_fields[37]}}, pending_fields[37:25]};
-          edge_step_left <= pending_fields[49:38];
-          edge_step_right <= pending_fields[61:50];
-          edge_tags <= pending_tags;
-        end
-      end else if (edge_step) begin
+        edge_y <= pending_fields[8:0];
+        edge_rows_left <= pending_fields[11:9];
+        edge_left <= {{3{pending_fields[24]}}, pending_fields[24:12]};
+        edge_right <= {{3{pending_fields[37]}}, pending_fields[37:25]};
+        edge_step_left <= pending_fields[49:38];
+        edge_step_right <= pending_fields[61:50];
+        edge_tags <= pending_tags;
+      end else begin
         edge_y <= edge_y + 9'd1;
         edge_rows_left <= edge_rows_left - 3'd1;
         edge_left <= stepped_left;
@@ -213,6 +250,23 @@ module span_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_valid <= 1'b0;
+    end else if (advance & line_take) begin
+      line_valid <= edge_valid;
+    end
+  end
+
+  // Gate the line registers on a valid scanline
+  assign line_load = line_take & edge_valid;
+
+  clock_gate u_line_gate (
+    .clk       (clk),
+    .enable    (line_load),
+    .scan_en   (scan_en),
+    .gated_clk (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge rst_n) begin
+    if (!rst_n) begin
       line_empty <= 1'b0;
       line_y <= '0;
       line_first_wx <= '0;
@@ -220,17 +274,14 @@ module span_lane (
       line_left_offset <= '0;
       line_right_end <= '0;
       line_tags <= '0;
-    end else if (advance & line_take) begin
-      line_valid <= edge_valid;
-      if (edge_valid) begin
-        line_empty <= scanline_empty;
-        line_y <= edge_y;
-        line_first_wx <= scanline_first_wx;
-        line_last_wx <= scanline_last_wx;
-        line_left_offset <= scanline_left_offset;
-        line_right_end <= scanline_right_end;
-        line_tags <= edge_tags;
-      end
+    end else if (advance) begin
+      line_empty <= scanline_empty;
+      line_y <= edge_y;
+      line_first_wx <= scanline_first_wx;
+      line_last_wx <= scanline_last_wx;
+      line_left_offset <= scanline_left_offset;
+      line_right_end <= scanline_right_end;
+      line_tags <= edge_tags;
     end
   end
 
@@ -240,6 +291,23 @@ module span_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       span_valid <= 1'b0;
+    end else if (advance & span_take) begin
+      span_valid <= line_useful;
+    end
+  end
+
+  // Gate the span registers while a span or a useful line is present
+  assign span_load = span_valid | line_useful;
+
+  clock_gate u_span_gate (
+    .clk       (clk),
+    .enable    (span_load),
+    .scan_en   (scan_en),
+    .gated_clk (span_clock)
+  );
+
+  always_ff @(posedge span_clock or negedge rst_n) begin
+    if (!rst_n) begin
       span_y <= '0;
       span_wx <= '0;
       span_remaining <= '0;
@@ -250,7 +318,6 @@ module span_lane (
       span_tags <= '0;
     end else if (advance) begin
       if (span_take) begin
-        span_valid <= line_useful;
         if (line_useful) begin
           span_y <= line_y;
           span_wx <= line_first_wx;
@@ -278,24 +345,36 @@ module span_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_valid <= 1'b0;
-      group_y <= '0;
-      group_wx <= '0;
-      group_column <= '0;
-      group_nibbles <= '0;
-      group_tags <= '0;
       group_pulse <= 1'b0;
     end else begin
       group_pulse <= advance & span_valid;
       if (advance) begin
         group_valid <= span_valid;
-        if (span_valid) begin
-          group_y <= span_y;
-          group_wx <= span_wx;
-          group_column <= span_column[4:0];
-          group_nibbles <= coverage(group_left, group_right);
-          group_tags <= span_tags;
-        end
       end
+    end
+  end
+
+  // Gate the group register on a valid span
+  clock_gate u_group_gate (
+    .clk       (clk),
+    .enable    (span_valid),
+    .scan_en   (scan_en),
+    .gated_clk (group_clock)
+  );
+
+  always_ff @(posedge group_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      group_y <= '0;
+      group_wx <= '0;
+      group_column <= '0;
+      group_nibbles <= '0;
+      group_tags <= '0;
+    end else if (advance) begin
+      group_y <= span_y;
+      group_wx <= span_wx;
+      group_column <= span_column[4:0];
+      group_nibbles <= coverage(group_left, group_right);
+      group_tags <= span_tags;
     end
   end
 

@@ -3,6 +3,7 @@
 module tile_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fill_valid,
   input  logic [8:0]  fill_addr,
@@ -51,6 +52,11 @@ module tile_bank (
   logic        forward_older_q;
 
   logic [31:0] stored_word;
+  logic        fetch_any;
+  logic        fetch_clock;
+  logic        merge_clock;
+  logic        last_write_clock;
+  logic        older_write_clock;
   logic [31:0] merged_word;
 
   // Drive port A from the grant register or the drain
@@ -80,8 +86,53 @@ module tile_bank (
     .b_rdata (write_port_unused)
   );
 
-  // Register the read data with no logic in front
+  // Follow each read to its merge or clear
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_fill_q <= 1'b0;
+      fetch_drain_q <= 1'b0;
+      merge_valid_q <= 1'b0;
+      drain_data_valid <= 1'b0;
+      bank_busy <= 1'b0;
+    end else begin
+      fetch_fill_q <= fill_valid;
+      fetch_drain_q <= drain_read_valid;
+      merge_valid_q <= fetch_fill_q;
+      drain_data_valid <= fetch_drain_q;
+      bank_busy <= fill_valid | fetch_fill_q;
+    end
+  end
+
+  // Clock the fetch stage on a read request
+  clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (read_request),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_addr_q <= '0;
+      fetch_data_q <= '0;
+    end else begin
+      fetch_addr_q <= read_addr;
+      fetch_data_q <= fill_data;
+    end
+  end
+
+  // Clock the read data and the merge stage a cycle after a read request
+  assign fetch_any = fetch_fill_q | fetch_drain_q;
+
+  clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (fetch_any),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clock)
+  );
+
+  // Register the read data with no logic in front
+  always_ff @(posedge merge_clock or negedge rst_n) begin
     if (!rst_n) begin
       rdata_q <= '0;
     end else begin
@@ -89,28 +140,13 @@ module tile_bank (
     end
   end
 
-  // Follow each read to its merge or clear
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge merge_clock or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_fill_q <= 1'b0;
-      fetch_drain_q <= 1'b0;
-      fetch_addr_q <= '0;
-      fetch_data_q <= '0;
-      merge_valid_q <= 1'b0;
-      drain_data_valid <= 1'b0;
       merge_addr_q <= '0;
       merge_data_q <= '0;
-      bank_busy <= 1'b0;
     end else begin
-      fetch_fill_q <= fill_valid;
-      fetch_drain_q <= drain_read_valid;
-      fetch_addr_q <= read_addr;
-      fetch_data_q <= fill_data;
-      merge_valid_q <= fetch_fill_q;
-      drain_data_valid <= fetch_drain_q;
       merge_addr_q <= fetch_addr_q;
       merge_data_q <= fetch_data_q;
-      bank_busy <= fill_valid | fetch_fill_q;
     end
   end
 
@@ -134,13 +170,39 @@ module tile_bank (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_write_valid_q <= 1'b0;
-      last_write_addr_q <= '0;
-      last_write_data_q <= '0;
-      older_write_data_q <= '0;
     end else begin
       last_write_valid_q <= merge_valid_q;
+    end
+  end
+
+  clock_gate u_last_write_gate (
+    .clk       (clk),
+    .enable    (merge_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (last_write_clock)
+  );
+
+  always_ff @(posedge last_write_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      last_write_addr_q <= '0;
+      last_write_data_q <= '0;
+    end else begin
       last_write_addr_q <= merge_addr_q;
       last_write_data_q <= merged_word;
+    end
+  end
+
+  clock_gate u_older_write_gate (
+    .clk       (clk),
+    .enable    (last_write_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (older_write_clock)
+  );
+
+  always_ff @(posedge older_write_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      older_write_data_q <= '0;
+    end else begin
       older_write_data_q <= last_write_data_q;
     end
   end

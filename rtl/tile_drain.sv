@@ -3,6 +3,7 @@
 module tile_drain (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         drain_tile_valid,
   input  logic         drain_tile_buf,
@@ -282,13 +283,28 @@ module tile_drain (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+  // Write the entry at the write pointer whenever the product register holds a word
+  // A word written while the FIFO is empty and the beat bypasses it is never read, because the
+  // pointer stays. This keeps pix_tready off the entries, whose gates sit late in the tree.
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : gen_fifo
+    logic entry_clock;
+    logic entry_write;
+
+    assign entry_write = product_valid_q & (fifo_write_q == 3'(entry));
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_write),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
         fifo_entry_q[entry] <= '0;
+      end else begin
+        fifo_entry_q[entry] <= {product_last_q, product_data_q};
       end
-    end else if (fifo_push) begin
-      fifo_entry_q[fifo_write_q] <= {product_last_q, product_data_q};
     end
   end
 

@@ -3,6 +3,7 @@
 module trap_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear_done,
 
   input  logic        trap_tvalid,
@@ -55,6 +56,9 @@ module trap_ingress (
   logic [1:0]  output_read_index;
   logic [2:0]  outputs_used;
   logic [2:0]  in_flight;
+  logic        head_clock;
+  logic        records_clock;
+  logic        captured_clock;
 
   // Register stream
   assign beat_push = trap_tvalid & trap_tready;
@@ -63,16 +67,29 @@ module trap_ingress (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_data <= '0;
-      head_last <= 1'b0;
     end else begin
       if (beat_push) begin
         head_valid <= 1'b1;
-        head_data <= trap_tdata;
-        head_last <= trap_tlast;
       end else if (beat_write) begin
         head_valid <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (beat_push),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data <= '0;
+      head_last <= 1'b0;
+    end else begin
+      head_data <= trap_tdata;
+      head_last <= trap_tlast;
     end
   end
 
@@ -96,30 +113,56 @@ module trap_ingress (
   // Count records per tile
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tile_records <= '0;
       count_write_index <= '0;
       count_read_index <= '0;
       counts_used <= '0;
-      for (int entry = 0; entry < 4; entry++) begin
-        counts[entry] <= '0;
-      end
     end else begin
       if (count_push & ~count_pop) begin
         counts_used <= counts_used + 3'd1;
       end else if (count_pop & ~count_push) begin
         counts_used <= counts_used - 3'd1;
       end
-      if (beat_write) begin
-        if (head_last) begin
-          tile_records <= '0;
-          counts[count_write_index] <= tile_records + 16'd1;
-          count_write_index <= count_write_index + 2'd1;
-        end else begin
-          tile_records <= tile_records + 16'd1;
-        end
+      if (count_push) begin
+        count_write_index <= count_write_index + 2'd1;
       end
       if (count_pop) begin
         count_read_index <= count_read_index + 2'd1;
+      end
+    end
+  end
+
+  clock_gate u_records_gate (
+    .clk       (clk),
+    .enable    (beat_write),
+    .scan_en   (scan_en),
+    .gated_clk (records_clock)
+  );
+
+  always_ff @(posedge records_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_records <= '0;
+    end else if (head_last) begin
+      tile_records <= '0;
+    end else begin
+      tile_records <= tile_records + 16'd1;
+    end
+  end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : gen_count
+    logic count_clock;
+
+    clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (count_push & (count_write_index == 2'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (count_clock)
+    );
+
+    always_ff @(posedge count_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        counts[entry] <= '0;
+      end else begin
+        counts[entry] <= tile_records + 16'd1;
       end
     end
   end
@@ -189,10 +232,23 @@ module trap_ingress (
     if (!rst_n) begin
       issued <= 1'b0;
       captured <= 1'b0;
-      captured_data <= '0;
     end else begin
       issued <= read_issue;
       captured <= issued;
+    end
+  end
+
+  clock_gate u_captured_gate (
+    .clk       (clk),
+    .enable    (issued),
+    .scan_en   (scan_en),
+    .gated_clk (captured_clock)
+  );
+
+  always_ff @(posedge captured_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_data <= '0;
+    end else begin
       captured_data <= {queue_hi_rdata, queue_lo_rdata};
     end
   end
@@ -203,17 +259,32 @@ module trap_ingress (
       output_write_index <= '0;
       output_read_index <= '0;
       outputs_used <= '0;
-      for (int entry = 0; entry < 4; entry++) begin
-        outputs[entry] <= '0;
-      end
     end else begin
       outputs_used <= outputs_used + {2'd0, captured} - {2'd0, record_pop};
       if (captured) begin
-        outputs[output_write_index] <= captured_data;
         output_write_index <= output_write_index + 2'd1;
       end
       if (record_pop) begin
         output_read_index <= output_read_index + 2'd1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : gen_output
+    logic output_clock;
+
+    clock_gate u_output_gate (
+      .clk       (clk),
+      .enable    (captured & (output_write_index == 2'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (output_clock)
+    );
+
+    always_ff @(posedge output_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        outputs[entry] <= '0;
+      end else begin
+        outputs[entry] <= captured_data;
       end
     end
   end

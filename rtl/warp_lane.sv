@@ -3,6 +3,7 @@
 module warp_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        lane_stall,
 
   input  logic        group_valid,
@@ -100,6 +101,12 @@ module warp_lane (
   endfunction
 
   logic        advance;
+  logic        stage2_clock;
+  logic        stage3_clock;
+  logic        spill_clock;
+  logic        deferred_clock;
+  logic        request_w0_clock;
+  logic        request_w1_clock;
 
   logic        stage2_valid;
   logic [8:0]  stage2_y;
@@ -175,6 +182,20 @@ module warp_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_valid <= 1'b0;
+    end else if (advance) begin
+      stage2_valid <= group_valid;
+    end
+  end
+
+  clock_gate u_stage2_gate (
+    .clk       (clk),
+    .enable    (group_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock or negedge rst_n) begin
+    if (!rst_n) begin
       stage2_y <= '0;
       stage2_wx <= '0;
       stage2_nibbles <= '0;
@@ -182,7 +203,6 @@ module warp_lane (
       stage2_top_weight <= '0;
       stage2_bottom_weight <= '0;
     end else if (advance) begin
-      stage2_valid <= group_valid;
       stage2_y <= group_y;
       stage2_wx <= group_wx;
       stage2_nibbles <= group_nibbles;
@@ -199,6 +219,20 @@ module warp_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_valid <= 1'b0;
+    end else if (advance) begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  clock_gate u_stage3_gate (
+    .clk       (clk),
+    .enable    (stage2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage3_clock)
+  );
+
+  always_ff @(posedge stage3_clock or negedge rst_n) begin
+    if (!rst_n) begin
       stage3_y <= '0;
       stage3_wx <= '0;
       stage3_nibbles <= '0;
@@ -206,7 +240,6 @@ module warp_lane (
       stage3_rounded_x <= '0;
       stage3_rounded_y <= '0;
     end else if (advance) begin
-      stage3_valid <= stage2_valid;
       stage3_y <= stage2_y;
       stage3_wx <= stage2_wx;
       stage3_nibbles <= stage2_nibbles;
@@ -312,17 +345,27 @@ module warp_lane (
     if (!rst_n) begin
       req_valid <= 1'b0;
       req_w0_valid <= 1'b0;
-      req_w0_bank <= '0;
-      req_w0_addr <= '0;
-      req_w0_data <= '0;
       req_w1_valid <= 1'b0;
-      req_w1_bank <= '0;
-      req_w1_addr <= '0;
-      req_w1_data <= '0;
     end else if (advance) begin
       req_valid <= request_w0_next | request_w1_next;
       req_w0_valid <= request_w0_next;
       req_w1_valid <= request_w1_next;
+    end
+  end
+
+  clock_gate u_request_w0_gate (
+    .clk       (clk),
+    .enable    (request_w0_next),
+    .scan_en   (scan_en),
+    .gated_clk (request_w0_clock)
+  );
+
+  always_ff @(posedge request_w0_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      req_w0_bank <= '0;
+      req_w0_addr <= '0;
+      req_w0_data <= '0;
+    end else if (advance) begin
       if (request_w0_spill) begin
         req_w0_bank <= spill_word[2:0];
         req_w0_addr <= {spill_buffer, spill_row, spill_word[3]};
@@ -336,6 +379,22 @@ module warp_lane (
           req_w0_data <= first_data;
         end
       end
+    end
+  end
+
+  clock_gate u_request_w1_gate (
+    .clk       (clk),
+    .enable    (request_w1_next),
+    .scan_en   (scan_en),
+    .gated_clk (request_w1_clock)
+  );
+
+  always_ff @(posedge request_w1_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      req_w1_bank <= '0;
+      req_w1_addr <= '0;
+      req_w1_data <= '0;
+    end else if (advance) begin
       if (request_w1_spill) begin
         req_w1_bank <= spill_word[2:0];
         req_w1_addr <= {spill_buffer, spill_row, spill_word[3]};
@@ -352,12 +411,25 @@ module warp_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spill_valid <= 1'b0;
+    end else if (advance) begin
+      spill_valid <= second_keep;
+    end
+  end
+
+  clock_gate u_spill_gate (
+    .clk       (clk),
+    .enable    (second_keep),
+    .scan_en   (scan_en),
+    .gated_clk (spill_clock)
+  );
+
+  always_ff @(posedge spill_clock or negedge rst_n) begin
+    if (!rst_n) begin
       spill_buffer <= 1'b0;
       spill_row <= '0;
       spill_word <= '0;
       spill_data <= '0;
     end else if (advance) begin
-      spill_valid <= second_keep;
       spill_buffer <= stage3_buffer;
       spill_row <= target_row;
       spill_word <= second_word[3:0];
@@ -369,12 +441,25 @@ module warp_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       deferred_valid <= 1'b0;
+    end else if (advance) begin
+      deferred_valid <= deferred_next;
+    end
+  end
+
+  clock_gate u_deferred_gate (
+    .clk       (clk),
+    .enable    (deferred_next),
+    .scan_en   (scan_en),
+    .gated_clk (deferred_clock)
+  );
+
+  always_ff @(posedge deferred_clock or negedge rst_n) begin
+    if (!rst_n) begin
       deferred_buffer <= 1'b0;
       deferred_row <= '0;
       deferred_word <= '0;
       deferred_data <= '0;
     end else if (advance) begin
-      deferred_valid <= deferred_next;
       deferred_buffer <= spill_buffer;
       deferred_row <= spill_row;
       deferred_word <= spill_word;
