@@ -12,7 +12,7 @@ CI_BUILD = build/ci
 PLACED_DEF = $(RESULTS)/3_place.def
 
 .PHONY: bench latency latency-selftest enable-duty model-check signoff signoff-run scan-sim scan-sim-selftest xsim \
-  xsim-selftest clock-arrival utilization signoff-revb signoff-revb-run scan-sim-revb xsim-revb \
+  xsim-selftest clock-arrival gate-slack gate-slack-selftest utilization signoff-revb signoff-revb-run scan-sim-revb xsim-revb \
   clock-arrival-revb floorplan-revb handoff ci ci-function ci-flow ci-early ci-floorplan ci-power clean power-sources \
   power-sources-check power-sources-selftest
 
@@ -125,6 +125,21 @@ clock-arrival: $(RESULTS)/6_final.def
 	CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_LEFS="$(SYNTH_LEFS)" CLOCK_LIBS="$(SLOW_LIBS)" \
 	  CLOCK_SDC=constraints/$(DESIGN_NAME).func.sdc CLOCK_SPEF=$(RESULTS)/6_final_slow.spef \
 	  CLOCK_REPORT=$(REPORTS)/clock_arrival.txt $(OPENROAD) -threads $(NUM_CORES) -exit scripts/clock_arrival.tcl
+
+# Setup slack at every clock gate's enable and the clock's arrival at the gate, slow corner
+GATE_SDC ?= constraints/$(DESIGN_NAME).func.sdc
+GATE_REPORT ?= $(REPORTS)/gate_slack.txt
+
+gate-slack: $(RESULTS)/6_final.def
+	@mkdir -p $(dir $(GATE_REPORT))
+	GATE_DEF=$(RESULTS)/6_final.def GATE_LEFS="$(SYNTH_LEFS)" GATE_LIBS="$(SLOW_LIBS)" \
+	  GATE_SDC=$(GATE_SDC) GATE_SPEF=$(RESULTS)/6_final_slow.spef \
+	  $(OPENROAD) -threads $(NUM_CORES) -exit scripts/gate_slack.tcl > $(GATE_REPORT) 2>&1 \
+	  || { grep "^gate_slack:" $(GATE_REPORT); exit 1; }
+	@grep "^gate_slack:" $(GATE_REPORT)
+
+gate-slack-selftest: $(RESULTS)/6_final.def
+	SIM_BUILD=$(SIM_BUILD) tests/gate_slack_selftest.sh
 
 # Utilization and the other floorplan targets, on the placement that CI also checks
 utilization: $(PLACED_DEF)

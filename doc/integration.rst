@@ -151,6 +151,14 @@ clocks may come from unrelated sources with any phase, because they meet only
 in synchronized handshakes inside the block, where those paths are bounded to
 one core period.
 
+Inside the block, 130 clock gates (sg13g2_slgcp_1) stop the register groups
+that hold, 126 on `clk_core` and 4 on `clk_ring` (specification, section
+Clock gating). Each gate sits in the tree above its group, and the tree below
+it is balanced against the free branches. The insertion delay figures of the
+timing summaries are taken at the flops, behind the gates, so you need no
+allowance of your own for them. The gates stop the clock only inside the
+block: the load on your clock net is the block's clock pin alone.
+
 The port budgets count from the mean clock arrival at the block's registers.
 If your tree delivers `clk_core` to the registers that face the block at the
 block's mean insertion delay, each budget below is exactly the time that your
