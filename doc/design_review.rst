@@ -3,9 +3,9 @@ Bancroft-RAS design review
 
 The plan of Bancroft-RAS was reviewed against the hand-off sheet before design
 work. Rows R1 to R12 are the findings of that plan review, and rows S1 to S4
-are the cases of the second review of the plan. Rows M1 and M2 are the two
+are the cases of the second review of the plan. Rows M1 to M4 are the
 mutants that survive the sign-off's mutant check, each with the reason why no
-test can catch it. Rows F1 to F11 are the findings of the review of the
+test catches it: M1 and M2 in runs 05 and 07, M2 to M4 in run 15. Rows F1 to F11 are the findings of the review of the
 floorplan that faces the two bank rows across one core band, made before its
 first layout run. Rows G1 to G18 are the findings of the review of the third
 floorplan attempt, which puts the configuration ring in the north arm's spare
@@ -239,7 +239,7 @@ the reason for none, and the test or run that covers it, with its result.
        passed the latency run and all twelve bench runs in four states (run
        07).
    * - M2
-     - Mutant: `address_column_q` in `tile_drain` (line 138) loses its reset,
+     - Mutant: `address_column_q` in `tile_drain` (line 138, 139 in 1.2) loses its reset,
        so it starts at any value and keeps its value through a core reset.
      - none, equivalent
      - No reachable state shows the unreset value. The register has no
@@ -253,11 +253,38 @@ the reason for none, and the test or run that covers it, with its result.
        is handed to the drain, so every read is taken with a column loaded
        after the reset. Before that, the gather register holds zero data and
        `pix_tdata` is not loaded.
-     - The mutant check leaves it surviving in runs 05 and 07, because its
+     - The mutant check leaves it surviving in runs 05, 07 and 15, because its
        proof of equivalence does not finish within the check's time. A copy
        of the RTL with this reset removed and the register starting unknown
        passed the latency run and all twelve bench runs in four states (run
        07).
+   * - M3
+     - Mutant: `line_tags` in `span_lane` (line 268) loses its reset, so it
+       starts at any value and keeps its value through a core reset.
+     - none, equivalent
+     - No reachable state shows the unreset value. The register is read by
+       the mask of row registers in use only while `line_valid` is set, and
+       into `span_tags` only on a useful line, which needs `line_valid` too.
+       `line_valid` resets to zero, and the only edge that sets it is one on
+       which the line gate is open and the lane advances, which loads
+       `line_tags` on that same edge.
+     - The mutant check leaves it surviving in run 15, because its proof of
+       equivalence does not finish within the check's time.
+   * - M4
+     - Mutant: in lane 0, the lane stall is stuck at 1 in the load condition
+       of `line_empty` (line 277), so `line_empty` keeps its reset value of
+       0 and every scanline of that lane counts as painted.
+     - miss, not equivalent
+     - A scanline whose edges have crossed or that lies wholly outside the
+       guard band would then be walked as a span and painted with coverage
+       computed from its crossed or outlying edges. No run
+       of the bench gives any lane such a scanline, so the mutant survives.
+       The bench and its cases are locked for release 1.2, so no run can be
+       added, and the miss is listed.
+     - A probe run once beside the bench for this row and not kept, bound
+       into every span lane, counted 0 empty scanlines among the lines that
+       each of the twelve sign-off runs loads (9,216 in the workload run).
+       The mutant check leaves it surviving in run 15.
    * - F1
      - The queue and mesh macros' read data comes 6.56 to 6.86 ns after the
        clock (slow corner), which leaves 1.58 to 1.88 ns, but only the banks

@@ -716,7 +716,9 @@ arm (two macro rows and an 82 um channel). The core band is the free term:
 the script makes it as tall as the target needs. For 1.044 mm² of placed
 cells it is 418 um, which gives a die of 3,240.00 x 1,462.86 um, a notch of
 1,296.00 x 521.64 um (40% x 35.7%), a bounding box of 4.740 mm² and 2.085 mm²
-of free area (50.1%).
+of free area (50.1%). The cell area of 1.044 mm² stays frozen in the script.
+The clock-gated netlist of release 1.2 places 1.025 mm² in the same outline,
+which is 49.1% of the free area.
 
 The trapezoid and mesh streams enter on the notch's south edge, next to the
 inner corner, the pixel stream leaves on the east edge below the notch, level
