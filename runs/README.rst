@@ -26,6 +26,9 @@ Run   Change                                  Stage reached   WNS (ns)  TNS     
 12    Ring in the north arm, 50% (step c)     global route    +0.835    0                  45               1.081 mm2
 13    Closure at e086f16, revision A          sign-off        +0.368    0        +0.079    45        0      1.082 mm2
 14    Revision B by ECO on 13                 sign-off        +0.145    0        +0.079              0      1.082 mm2
+15a   Gated RTL before review row H2          sign-off, some  +0.150    0        +0.057
+15    Release 1.2, gated, at 86cf892          sign-off        +0.170    0        +0.077    273       0      1.068 mm2
+16    Revision B by ECO on 15                 sign-off        +0.259    0        +0.077              0      1.069 mm2
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 
 The slack and hold of runs 03 and 05 are sign-off's, in the functional mode,
@@ -44,3 +47,8 @@ judged at global route after the clock tree (its steps are in its record).
 Runs 13 and 14 are one `make signoff` from a clean clone of e086f16 on run
 12's floorplan, release 1.1 (runs/13_closure_ring_in_the_arm.rst), with
 sign-off's slack and hold.
+Run 15a is the first layout of the clock-gated RTL, judged by sign-off's
+power, slack, electrical and clocks checks alone (44.05 mW); its output FIFO
+still loaded on `pix_tready`. Runs 15 and 16 are one `make signoff` from a
+clean clone of 86cf892, release 1.2 (runs/15_clock_gating.rst), with
+sign-off's slack and hold, and 44.26 and 44.30 mW on the workload.
