@@ -556,7 +556,7 @@ Unit               Group                      Flops  Gates  Gate enable         
 `tile_bank`        Last write                 41     1      `merge_valid_q`                      0.24
 `tile_bank`        Older write                32     1      `last_write_valid_q`                 0.24
 `bank_crossbar`    Skid entry words           44     16     lane request, word, write pointer    0.07-0.25
-`tile_drain`       Output FIFO entries        33     7      product valid and entry written      0-0.79
+`tile_drain`       Output FIFO entries        33     7      product valid, write pointer         0-0.79
 `trap_ingress`     Input register             65     1      beat accepted                        0.06
 `trap_ingress`     Queue read capture         64     1      `issued`                             0.06
 `trap_ingress`     Record buffer entries      64     4      record captured and entry written    0.01
@@ -580,9 +580,10 @@ of the request register and `write_pointer_q` pointing at the entry, and its
 flops keep the lane's accepted request (`incoming_any`, which holds the stall)
 as their load select. The bank's fetch stage opens on `read_request`, the
 request before a read that meets the port B write is dropped, so that the
-merge two cycles later always has the word's address and data. The duty is the share of workload cycles in
-which the gate is open, measured on the RTL by `make enable-duty`, which binds a counter to
-every `clock_gate` and runs the sustained workload (20,659 cycles).
+merge two cycles later always has the word's address and data. The duty is
+the share of workload cycles in which the gate is open, measured on the RTL
+by `make enable-duty`, which binds a counter to every `clock_gate` and runs
+the sustained workload (20,659 cycles).
 
 These registers stay on the free clock:
 
@@ -606,11 +607,12 @@ stay low through the clear that follows the reset. The ring's chain and held
 gates follow the ring's port inputs, and the status snapshot gate is open
 while the core reset is asserted and in the cycle after it.
 
-The placer puts each gate beside its group, and the tree builder buffers the
-clock from the port to the gates, the ungated flops and the SRAMs, and from
-each gate to its flops. The latest arrival at any register must stay within
-the 3.0 ns insertion limit at the slow corner, and the skew between gated and
-free branches is reported by `make clock-arrival`.
+The placer puts each gate near the centre of its flops, and the tree builder
+buffers the clock from the port to the gates, the ungated flops and the
+SRAMs, and from each gate to its flops. The latest arrival at any register
+must stay within the 3.0 ns insertion limit at the slow corner, which `make
+clock-arrival` checks. The skew of each clock is in sign-off's clocks check
+and in the Clock insertion section of each timing summary.
 
 Floorplan
 ---------
