@@ -193,8 +193,8 @@ Release
 
 Commit 86cf892 is release 1.2, tagged release-1.2. Later commits add the
 records, summaries and picture of this run, the design review's mutant rows,
-the step table of the tools notes and a sentence on the frozen cell area in
-the specification.
+the step table of the tools notes and changes of wording in the
+specification.
 
 Unchecked
 ---------
