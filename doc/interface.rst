@@ -201,7 +201,10 @@ Bits           Field                 Reset  Access  Meaning
 191:184        `clamped_groups`      0      RO      Groups whose `sx` or `sy` was clamped, saturates
 199:192        `mesh_errors`         0      RO      Meshes of wrong length, saturates
 200            `update_pending`      0      RO      An update waits in the core for the next tile
-207:201        reserved              0      RO      Read as 0
+207:201        `late_tiles`          0      RO      Tiles whose first beat was valid later than the
+                                                    cycle after the previous `pix_tlast` beat was
+                                                    accepted, saturates at 127; from release 1.3,
+                                                    read as 0 in releases 1.0 to 1.2
 239:208        `fill_groups`         0      RO      Groups emitted by the span lanes, wraps
 271:240        `fill_cycles`         0      RO      Cycles in which the fill owns a tile buffer and
                                                     has records waiting, wraps
@@ -332,7 +335,9 @@ Core reset alone
    and `clk_ring` runs. You must restart both streams at the start of a tile,
    and send again the mesh and the records of every tile whose `pix_tlast`
    beat was not accepted before the reset. The ring keeps working, and a
-   capture reads the last snapshot from before the reset.
+   capture reads the last snapshot from before the reset. From release 1.3,
+   `late_tiles` restarts at 0, and the next snapshot, within 2 us, shows the
+   zero; the first tile after the reset never counts as late.
 
 Ring reset alone
    The chain, the held configuration (weights of 16), the stored snapshot
@@ -342,7 +347,10 @@ Ring reset alone
    core keeps its active and pending configuration and goes on with the
    streams undisturbed. A capture now reads weights of 16
    that the core is not using. Program the configuration again after a ring
-   reset, because a later core reset would fetch the weights of 16.
+   reset, because a later core reset would fetch the weights of 16. From
+   release 1.3, `late_tiles` reads 0 right after a ring reset alone, and the
+   core's count, which the ring reset leaves alone, returns with the next
+   snapshot, within 2 us.
 
 Both resets
    Everything returns to reset, the ports behave as for each reset alone, and

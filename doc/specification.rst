@@ -222,7 +222,8 @@ Bits        Field                 Reset   Meaning
 191:184     `clamped_groups`      0       Groups with a clamped offset, saturates
 199:192     `mesh_errors`         0       Meshes of wrong length, saturates
 200         `update_pending`      0       An update waits for a tile boundary
-207:201     reserved              0
+207:201     `late_tiles`          0       Tiles whose first beat came late, saturates
+                                          at 127 (release 1.3; reserved and 0 before)
 239:208     `fill_groups`         0       Groups emitted by the span lanes, wraps
 271:240     `fill_cycles`         0       Cycles in which the fill owns a tile buffer
                                           and has records waiting, wraps
@@ -277,6 +278,32 @@ the 512-cycle clear (4.45 us) ends. The first tile after a core reset
 therefore uses the ring's held configuration, unless the ring is itself in
 reset or updates keep arriving less than 12 `clk_ring` cycles apart, in which
 case it uses the weights of 16 or an earlier update.
+
+Late tiles
+~~~~~~~~~~
+
+`late_tiles` counts the tiles whose first beat arrives late on the pixel
+stream, where the stream idles between two tiles and starves the modulator.
+A tile is late when its first beat is valid later than the cycle after the
+cycle in which the previous tile's `pix_tlast` beat was accepted: if that beat
+is accepted in cycle `t`, the next tile is on time when `pix_tvalid` is high
+in cycle `t+1`, and late otherwise. A late tile counts once, in the cycle in
+which its first beat becomes valid. The first tile after a core reset has no
+previous tile and never counts, and a tile that a core reset cuts off has no
+accepted `pix_tlast` beat, so the first tile after that reset does not count
+either. The count is in the core domain, resets to 0 with the core, saturates
+at 127 and reaches the ring in the status snapshot like the other counters.
+`pix_tready` held low on a tile's last beat delays the acceptance and so the
+cycle `t` from which the next tile is judged.
+
+A core reset alone clears the count. The ring goes on showing the snapshot
+that it stored before the reset until the next snapshot, at most 2 us later,
+carries the zero. A ring reset alone clears the stored snapshot, so a read
+right after it shows 0; the next snapshot, at most 2 us later, brings back the
+core's count, which a ring reset does not touch.
+
+The field is read from release 1.3 on (ECO 1). Releases 1.0 to 1.2 read 0 in
+bits 207:201.
 
 Status snapshot
 ~~~~~~~~~~~~~~~
