@@ -219,6 +219,100 @@ handoff:
 	  echo "handoff: copied revision $$revision to $(HANDOFF_DIR)/$$revision"; \
 	done
 
+# ECO 1: the late-tile counter, as patches to a copy of the frozen design
+# The copy is made again whenever a patch or a copied file changes, so that the frozen files never take the
+# patches and make still rebuilds release 1.2.
+ECO1_COPY = build/eco1
+ECO1_PATCHES = eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch eco/design.patch)
+ECO1_SIGNOFF_CONFIG = signoff/bancroft_ras_eco1.toml
+
+.PHONY: eco1-copy eco1-bench eco1-model-check
+
+eco1-copy: $(HASHES)/eco1_copy.sha
+
+$(HASHES)/eco1_copy.sha: FORCE
+	$(call content_hash,$(ECO1_PATCHES) scripts/eco_copy.py design.json $(RTL_FILES) tb/*.sv $(wildcard model/*.py) \
+	  $(shell find tests/cases -type f | sort) doc/specification.rst,)
+	@[ -f $(ECO1_COPY)/design.json ] && [ $(ECO1_COPY)/design.json -nt $@ ] || \
+	  $(PYTHON) scripts/eco_copy.py --out $(ECO1_COPY) $(ECO1_PATCHES)
+
+eco1-bench: eco1-copy
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(CI_BUILD)/eco1_bench
+
+eco1-model-check: eco1-copy
+	$(PYTHON) $(ECO1_COPY)/model/test_model.py
+	$(PYTHON) $(ECO1_COPY)/model/bancroft_model.py tests/cases/*
+
+# ECO 1 sign-off: both ECO'd layouts, then the sign-off command and the project's checks on each
+# The latency probes run on the patched RTL, which both revisions share, so that check runs once.
+REVB_ECO1_SIGNOFF_CONFIG = signoff/bancroft_ras_revb_eco1.toml
+ECO1_SIGNOFF_CHECKS = eco1-model-check latency-eco1 signoff-eco1-run scan-sim-eco1 xsim-eco1 clock-arrival-eco1 \
+  floorplan-eco1 power-sources-eco1 signoff-revb-eco1-run scan-sim-revb-eco1 xsim-revb-eco1 clock-arrival-revb-eco1 \
+  floorplan-revb-eco1 power-sources-revb-eco1
+
+.PHONY: signoff-eco1 signoff-eco1-run signoff-revb-eco1-run latency-eco1 scan-sim-eco1 scan-sim-revb-eco1 xsim-eco1 \
+  xsim-revb-eco1 clock-arrival-eco1 clock-arrival-revb-eco1 floorplan-eco1 floorplan-revb-eco1 power-sources-eco1 \
+  power-sources-revb-eco1
+
+signoff-eco1: eco1
+	@failed=""; \
+	for check in $(ECO1_SIGNOFF_CHECKS); do \
+	  echo "signoff-eco1: running $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-eco1: failed:$$failed"; exit 1; fi; \
+	echo "signoff-eco1: every check passed"
+
+signoff-eco1-run:
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_eco1 $(SIGNOFF_RECORD)
+
+signoff-revb-eco1-run:
+	signoff run $(REVB_ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_revb_eco1 $(SIGNOFF_RECORD)
+
+latency-eco1: eco1-copy
+	$(MAKE) --no-print-directory latency LATENCY_DIR=$(SIM_BUILD)/eco1/latency \
+	  LATENCY_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO1_COPY)/design.json'))['files']))") \
+	  $(ECO1_COPY)/tb/latency_pkg.sv $(ECO1_COPY)/tb/latency_probes.sv $(ECO1_COPY)/tb/bancroft_ras_tb.sv"
+
+# The ECO writes its own stitch report, with the new flops in their chains
+scan-sim-eco1:
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_CHAINS=$(ECO1_REPORTS)/scan_chains.txt \
+	  SCAN_DIR=$(SIM_BUILD)/eco1/scan_shift
+
+scan-sim-revb-eco1:
+	$(MAKE) --no-print-directory scan-sim SIM_NETLIST=$(REVB_ECO1_RESULTS)/6_final.v \
+	  SCAN_CHAINS=$(REVB_ECO1_REPORTS)/scan_chains.txt SCAN_DIR=$(SIM_BUILD)/revb_eco1/scan_shift
+
+xsim-eco1:
+	$(MAKE) --no-print-directory xsim SIM_NETLIST=$(ECO1_RESULTS)/6_final.v XSIM_DIR=$(SIM_BUILD)/eco1/reset_xsim
+
+xsim-revb-eco1:
+	$(MAKE) --no-print-directory xsim SIM_NETLIST=$(REVB_ECO1_RESULTS)/6_final.v XSIM_DIR=$(SIM_BUILD)/revb_eco1/reset_xsim
+
+clock-arrival-eco1: $(ECO1_RESULTS)/6_final.def
+	CLOCK_DEF=$< CLOCK_LEFS="$(SYNTH_LEFS)" CLOCK_LIBS="$(SLOW_LIBS)" \
+	  CLOCK_SDC=constraints/$(DESIGN_NAME).func.sdc CLOCK_SPEF=$(ECO1_RESULTS)/6_final_slow.spef \
+	  CLOCK_REPORT=$(ECO1_REPORTS)/clock_arrival.txt $(OPENROAD) -threads $(NUM_CORES) -exit scripts/clock_arrival.tcl
+
+clock-arrival-revb-eco1: $(REVB_ECO1_RESULTS)/6_final.def
+	REVISION=B CLOCK_DEF=$< CLOCK_LEFS="$(SYNTH_LEFS)" CLOCK_LIBS="$(SLOW_LIBS)" \
+	  CLOCK_SDC=constraints/$(DESIGN_NAME).func.sdc CLOCK_SPEF=$(REVB_ECO1_RESULTS)/6_final_slow.spef \
+	  CLOCK_REPORT=$(REVB_ECO1_REPORTS)/clock_arrival.txt $(OPENROAD) -threads $(NUM_CORES) -exit scripts/clock_arrival.tcl
+
+# Utilization is measured on revision A's placement, because the ECO adds only 0.2% of the cells after it
+floorplan-eco1: $(ECO1_RESULTS)/6_final.def $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --placed-def $(PLACED_DEF) $<
+
+floorplan-revb-eco1: $(REVB_ECO1_RESULTS)/6_final.def $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --revision B --placed-def $(PLACED_DEF) $<
+
+# The feed points of each ECO'd layout's grid, against the committed ones that its sign-off includes
+power-sources-eco1: $(ECO1_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory power-sources-check FLOORPLAN_DEF=$< POWER_CHECK_DIR=$(CI_BUILD)/power_sources_eco1
+
+power-sources-revb-eco1: $(REVB_ECO1_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory power-sources-check FLOORPLAN_DEF=$< POWER_CHECK_DIR=$(CI_BUILD)/power_sources_revb_eco1
+
 # Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan
 ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power
 	@echo "ci: all steps passed"
