@@ -214,6 +214,86 @@ $(REVB_RESULTS)/6_final.def: $(RESULTS)/6_final.odb flow/eco_revb.tcl flow/globa
 	@grep "^eco_revb:" $(REVB_LOGS)/eco.log
 	$(call report_timing,$(REVB_RESULTS)/6_final.odb,extraction,$(REVB_REPORTS)/final_timing.txt)
 
+# ECO 1: synthesis of the patched copy with the same script and settings as release 1.2
+ECO1_DESIGN_JSON = build/eco1/design.json
+ECO1_SYNTH = $(FLOW_BUILD)/eco1/synth
+ECO1_RTL_FILES = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN_JSON)"))["files"]))')
+
+.PHONY: eco1-synth
+
+eco1-synth: $(ECO1_SYNTH)/1_2_yosys.v
+
+$(HASHES)/eco1_synth.sha: FORCE | eco1-copy
+	$(call content_hash,$(HASHES)/eco1_copy.sha $(FLOW_SDC) tools/synth.tcl $(FRONT_CONFIG),$(SYNTH_DONT_USE) $(SYNTH_RESETS) $(SYNTH_PARAMETERS) $(SYNTH_LIBS))
+
+$(ECO1_SYNTH)/1_2_yosys.v: $(HASHES)/eco1_synth.sha
+	@mkdir -p $(ECO1_SYNTH)
+	@echo "flow: synthesis of the ECO 1 copy"
+	$(call timed,eco1_synthesis,env TMPDIR=/tmp DESIGN_NAME=$(DESIGN_NAME) SYNTH_OUT_DIR=$(ECO1_SYNTH) \
+	  NUM_CORES=$(NUM_CORES) SYNTH_LIB_FILES="$(SYNTH_LIBS)" SYNTH_LEF_FILES="$(SYNTH_LEFS)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RESETS="$(SYNTH_RESETS)" SYNTH_INCLUDES="" \
+	  SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_FILES="$(ECO1_RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
+	  $(SYNTHESIS) tools/synth.tcl > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; })
+	@grep -E "^(cells|registers|area|worst slack)" $(ECO1_SYNTH)/synth.log
+
+# ECO 1 cones: the registers that the patched netlist adds or changes, with their fan-in cones, which
+# end on the nets of the routed layout that each ECO edits
+# ECO 1 on a routed database: revision letter, variant of the start, variant of the result
+# The ECO, the capacitance repair and the final views each run in a session of their own, and the
+# result is timed at both corners with its extraction.
+define eco1_layout
+$(FLOW_BUILD)/eco1/patch_$(3).tcl: $(RESULTS)/1_2_yosys.v $(ECO1_SYNTH)/1_2_yosys.v \
+    $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(2)/6_final.odb scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --old $(RESULTS)/1_2_yosys.v --new $(ECO1_SYNTH)/1_2_yosys.v \
+	  --layout $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(2)/6_final.v --liberty $(SYNTH_LIBS) \
+	  --out $$(basename $$@).json --tcl $$@ | tee $$(basename $$@).log
+
+$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3)/6_final.def: export REVISION = $(1)
+$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3)/6_final.def: $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(2)/6_final.odb \
+    $(FLOW_BUILD)/eco1/patch_$(3).tcl flow/eco1.tcl flow/eco_finish.tcl flow/eco_capacitance.tcl flow/global_route_hook.tcl $(REPORTS)/scan_chains.txt
+	@mkdir -p $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3) $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(3) \
+	  $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)
+	$(call timed,eco1_$(3),ECO_LIBS="$(SLOW_LIBS)" ECO_DB_IN=$$< ECO_SDC=$(FLOW_SDC) ECO_PATCH=$(FLOW_BUILD)/eco1/patch_$(3).tcl \
+	  ECO_CHAINS_IN=$(REPORTS)/scan_chains.txt ECO_RESULTS=$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3) \
+	  ECO_REPORTS=$(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(3) PLATFORM_DIR=$(PLATFORM_PATH) \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/eco1.tcl > $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log; exit 1; })
+	@grep "^eco1:" $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log | grep -v "joins\|sweeps"
+	cp $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3)/5_eco1.odb $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3)/5_route.odb
+	ECO_LIBS="$(SLOW_LIBS)" ECO_DB=$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3)/5_route.odb CONSTRAINTS_SDC=$(FLOW_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_PATH) EXTRACT_RULES=$(EXTRACTION_RULES) EXTRACT_CAP_SCALE=$(SLOW_CAP_SCALE) \
+	  EXTRACT_SPEF=$(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco_capacitance.spef \
+	  ECO_REPORTS=$(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(3) \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/eco_capacitance.tcl > $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco_capacitance.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco_capacitance.log; exit 1; }
+	@grep "^eco_capacitance:" $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco_capacitance.log
+	ECO_LIBS="$(SLOW_LIBS)" ECO_DB_IN=$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3)/5_route.odb ECO_SDC=$(FLOW_SDC) \
+	  ECO_RESULTS=$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3) \
+	  $(PNR) -exit flow/eco_finish.tcl > $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco_finish.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco_finish.log; exit 1; }
+	$(call report_timing,$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3)/6_final.odb,extraction,$(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(3)/final_timing.txt)
+
+$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3)/6_final.gds: $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3)/6_final.def
+	$(ORFS) FLOW_VARIANT=$(3) do-gds
+
+$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3)/6_final.odb: $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3)/6_final.def ;
+endef
+
+$(eval $(call eco1_layout,A,base,eco1))
+$(eval $(call eco1_layout,B,revb,revb_eco1))
+$(REVB_RESULTS)/6_final.odb: $(REVB_RESULTS)/6_final.def ;
+
+ECO1_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/eco1
+ECO1_REPORTS = $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/eco1
+REVB_ECO1_RESULTS = $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/revb_eco1
+REVB_ECO1_REPORTS = $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/revb_eco1
+
+.PHONY: eco1 eco1-a eco1-b
+
+eco1-a: $(ECO1_RESULTS)/6_final.gds
+eco1-b: $(REVB_ECO1_RESULTS)/6_final.gds
+eco1: eco1-a eco1-b
+
 # The final database is written with its DEF
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.def ;
 
@@ -318,3 +398,6 @@ channel-density: $(RESULTS)/3_place.def
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \
 	  $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/views $(FLOW_BUILD)/pictures $(HASHES) $(STAGE_TIMES)
+
+# The stitch report is written with the placement
+$(REPORTS)/scan_chains.txt: $(RESULTS)/3_place.def ;
