@@ -44,7 +44,9 @@ gains one register beside the pixel register:
    tile_late    = late_wait_q & pix_tvalid                     (new output)
 
 `late_wait_q` is high from the cycle after a missed first beat until the
-first beat is valid. Its inputs are the registers `tile_sent`, `pix_tvalid`
+first beat is valid. In release 1.2's layouts `tile_sent` stands 1.2 mm west
+of the pixel register, so the ECO places `late_wait_q` between the two, and
+`tile_late` makes the 2.4 mm trip to the counter in the ring's arm. Its inputs are the registers `tile_sent`, `pix_tvalid`
 and itself, so `pix_tready`, which revision B budgets at 4.6 ns, reaches no
 new flop (at most one is allowed). Its existing path into `tile_sent` and
 the pixel register is unchanged. A core reset clears `tile_sent` and
@@ -62,8 +64,8 @@ joins them, with `tile_late` as a new input from the drain:
    late_tiles_q <= late_tiles_q + 1   when tile_late and late_tiles_q != 127
                                       (7 bits, reset 0 by rst_core_n)
 
-The event is one wire from the drain to the counter, beside `tile_sent`,
-which already makes that trip; the counter's seven bits stay next to the
+The event is one wire from the drain to the counter, which `tile_sent`
+already makes; the counter's seven bits stay in the ring's arm next to the
 snapshot register that they feed.
 
 The status word
@@ -112,14 +114,19 @@ Scan
 
 Every new flop becomes a scan flop of the kind that the flow swaps in, with
 `SCE` on the scan enable net of its neighbours, and joins an existing chain of
-its own domain: the fifteen `clk_core` flops join the eight `clk_core` chains
-and the fourteen `clk_ring` flops the one `clk_ring` chain. Each is placed in
-its chain just before the chain flop of its own domain nearest to it, so no
-chain changes clock, no new flop is last in its chain, and no chain gets a new
-last flop or ends on a synchronizer's first stage. The scan ports, the chain
-count (nine) and the chain order of every existing flop stay; only the
-lengths grow, and the ECO writes the new chain report that the scan shift
-check follows.
+its own domain: the fourteen `clk_ring` flops join the one `clk_ring` chain,
+and the fifteen `clk_core` flops are spread over the eight `clk_core` chains,
+two to each but one, so that those chains stay within one flop of each other
+(1,159 flops each before, 1,160 and 1,161 after). Each new flop goes to one
+of the chains that have taken the fewest so far, just before that chain's flop
+nearest to it, so no chain changes clock, no new flop is last in its chain,
+and no chain ends on a synchronizer's first stage. The scan ports, the chain
+count (nine) and the order of every existing flop stay; only the lengths
+grow, and the ECO writes the new chain report that the scan shift check
+follows. Most of the status flops lie in one chain's column, so the new
+`clk_core` flops take long scan wires to the other chains; the shift clock of
+50 ns leaves room for them, and hold on every new scan link is repaired at the
+fast corner.
 
 The crossing
 ------------
@@ -139,8 +146,11 @@ The new paths are short: `late_wait_q` and the event sit beside the pixel
 register, and the event makes one trip to the counter (a flop, two gates and
 a wire, against 8.70 ns). The capture's path into `chain_q[207:201]` is a
 multiplexer on a 50 ns clock. Hold at a new flop on an existing leaf, at the
-fast corner, is repaired by the ECO with only the new flops' paths free to
-change, and every hold buffer that it adds is counted in the record. The
+fast corner, is repaired by the ECO on the new nets and on the existing nets
+that gain a load, and every buffer that it adds is counted in the record. A new
+sink also adds a little load to its leaf, which delays the leaf's existing
+sinks by a few picoseconds; sign-off's hold at the fast corner on both
+revisions judges those paths. The
 ECO reports every stage over 1 ns of slew on a path with less than 0.3 ns of
 slack.
 
@@ -176,6 +186,28 @@ Releases 1.0 to 1.2 read 0 in bits 207:201. From release 1.3 they read the
 late-tile count. A core reset alone clears the count and the next snapshot
 carries the zero to the ring within 2 us; until then the ring shows the
 snapshot stored before the reset. A ring reset alone clears the stored
-snapshot, so a read right after it shows 0, and the next snapshot, at most
-2 us later, shows the core's count again, which the ring reset does not
-touch.
+snapshot, so a read right after it shows 0. The core holds its snapshot while
+the ring is in reset, so the first snapshot that the ring stores after the
+release dates from the reset's assertion, and the current count arrives with
+the next one, about 1 us after the release. Read at least 2 us after the
+release of a ring reset.
+
+Verification
+------------
+
+The frozen bench reads bits 207:201 as 0, which the patched design breaks in
+every run with a late tile. The bench patch replaces that check, in the
+patched copy only, with a count of late tiles made at the pixel port and
+compared with every status read, and adds directed runs for the cases of the
+review (design review, rows E1 to E15). The model patch adds the same count
+to the reference model. Mutants and coverage run on the patched copy with
+the patched bench.
+
+Each ECO'd revision has its own sign-off configuration with the same locked
+limits (and revision B's budgets for B), the resynthesized patched netlist as
+its synthesis netlist and a `[frozen]` table against its release 1.2 routed
+layout. The equivalence check proves the ECO'd netlist equal to that
+netlist, and the RTL check compares it with the patched RTL. The project's
+own checks (scan shift with the new chain report, the four-state reset
+simulation, latency, clock arrival, the floorplan check and the feed points)
+run on both.

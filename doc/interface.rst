@@ -348,9 +348,11 @@ Ring reset alone
    streams undisturbed. A capture now reads weights of 16
    that the core is not using. Program the configuration again after a ring
    reset, because a later core reset would fetch the weights of 16. From
-   release 1.3, `late_tiles` reads 0 right after a ring reset alone, and the
-   core's count, which the ring reset leaves alone, returns with the next
-   snapshot, within 2 us.
+   release 1.3, `late_tiles` reads 0 right after a ring reset alone. The
+   first snapshot after the release is the one that the core held through
+   the reset, and the core's current count, which the ring reset leaves
+   alone, arrives about 1 us after the release. Read the status at least
+   2 us after the release.
 
 Both resets
    Everything returns to reset, the ports behave as for each reset alone, and

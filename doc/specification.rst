@@ -299,8 +299,10 @@ cycle `t` from which the next tile is judged.
 A core reset alone clears the count. The ring goes on showing the snapshot
 that it stored before the reset until the next snapshot, at most 2 us later,
 carries the zero. A ring reset alone clears the stored snapshot, so a read
-right after it shows 0; the next snapshot, at most 2 us later, brings back the
-core's count, which a ring reset does not touch.
+right after it shows 0. The core holds its snapshot while the ring is in
+reset, so the first snapshot stored after the release dates from the reset's
+assertion, and the core's current count, which a ring reset does not touch,
+arrives with the next one, about 1 us after the release.
 
 The field is read from release 1.3 on (ECO 1). Releases 1.0 to 1.2 read 0 in
 bits 207:201.
@@ -602,7 +604,9 @@ Unit               Group                      Flops  Gates  Gate enable         
 
 The flops column counts one instance of the group (one lane, one bank, one
 FIFO entry or one skid word). Groups marked (1.1) were already gated in
-release 1.1. A skid word's gate opens on `req_valid`, the word's own valid bit
+release 1.1. From release 1.3 the status capture, store and snapshot groups
+of `config_ring` hold 7 flops more each (1,248 flops under the same 8 gates),
+for `late_tiles`. A skid word's gate opens on `req_valid`, the word's own valid bit
 of the request register and `write_pointer_q` pointing at the entry, and its
 flops keep the lane's accepted request (`incoming_any`, which holds the stall)
 as their load select. The bank's fetch stage opens on `read_request`, the

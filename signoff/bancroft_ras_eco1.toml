@@ -27,3 +27,8 @@ sdc = ["constraints/bancroft_ras.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bancroft_ras.shift.sdc"]
+
+[[fault]]
+name = "eco1_new_clock_buffer"
+build = 'python3 tests/faults/eco1_damage.py clock-buffer "u_config_ring.late_tiles_q\[0\]" build/bancroft_ras/results/ihp-sg13g2/bancroft_ras/eco1/6_final.def'
+fails = "frozen"

@@ -24,3 +24,10 @@ vars = { REVISION = "B" }
 name = "shift"
 sdc = ["constraints/bancroft_ras.shift.sdc"]
 vars = { REVISION = "B" }
+
+[[fault]]
+name = "eco1_flop_out_of_chain"
+build = 'python3 tests/faults/eco1_damage.py skip-chain "u_config_ring.status_store_q\[105\]" build/bancroft_ras/results/ihp-sg13g2/bancroft_ras/revb_eco1/6_final.def'
+command = "python3 scripts/check_floorplan.py --revision B --placed-def build/bancroft_ras/results/ihp-sg13g2/bancroft_ras/base/3_place.def build/bancroft_ras/results/ihp-sg13g2/bancroft_ras/revb_eco1/6_final.def"
+says = "FAIL chains"
+needs = ["build/bancroft_ras/results/ihp-sg13g2/bancroft_ras/base/3_place.def", "build/bancroft_ras/results/ihp-sg13g2/bancroft_ras/revb_eco1/6_final.def"]
