@@ -114,7 +114,7 @@ XSIM_PLUSARGS ?=
 xsim:
 	@[ -f $(SIM_NETLIST) ] || { echo "xsim: $(SIM_NETLIST) is missing, run make gds first"; exit 1; }
 	@$(call simulate,reset_xsim_tb,tests/reset_xsim_tb.sv $(SIM_NETLIST),$(XSIM_DIR),$(XSIM_PLUSARGS))
-	@grep -q "^reset_xsim_tb: 6 passed, 0 failed$$" $(XSIM_DIR)/sim.log || { echo "xsim: FAIL"; exit 1; }
+	@grep -q "^reset_xsim_tb: 7 passed, 0 failed$$" $(XSIM_DIR)/sim.log || { echo "xsim: FAIL"; exit 1; }
 	@echo "xsim: pass"
 
 xsim-selftest:

@@ -12,7 +12,9 @@ module reset_xsim_tb;
   localparam int SYNC_CYCLES = 3;
   localparam int RUN_CYCLES = 800;
   localparam int PROGRESS_CYCLES = 200;
-  localparam int SIGNALS = 6;
+  localparam int SIGNALS = 7;
+  localparam int CHAIN_BITS = 272;
+  localparam logic [CHAIN_BITS-1:0] CHAIN_RESET = {112'd0, {32{5'd16}}};
 
   // Ports
   logic clk_core = 1'b0;
@@ -79,7 +81,7 @@ module reset_xsim_tb;
 
   // Checked outputs, with the sample counts of each window
   string signal_name [SIGNALS] = '{"trap_tready", "mesh_tready", "pix_tvalid", "pix_tlast", "ring_data_out",
-                                   "pix_tdata while pix_tvalid"};
+                                   "pix_tdata while pix_tvalid", "ring_readback"};
   int checked [SIGNALS];
   int unknown [SIGNALS];
   int reset_checked [SIGNALS];
@@ -98,7 +100,7 @@ module reset_xsim_tb;
     string text;
 
     text = $sformatf("%b", value);
-    return index == 5 ? text : text.substr(31, 31);
+    return index >= 5 ? text : text.substr(31, 31);
   endfunction
 
   // Count one sample after release, and print the first unknown one
@@ -162,6 +164,11 @@ module reset_xsim_tb;
     string verdict;
 
     verdict = (checked[index] > 0 || index == 5) && unknown[index] == 0 && reset_wrong[index] == 0 ? "PASS" : "FAIL";
+    if (index == 6) begin
+      $display("reset_xsim_tb: %s %s: %0d chain bits read, %0d unknown, %0d differ from the reset values",
+               verdict, signal_name[index], checked[index], unknown[index], reset_wrong[index]);
+      return verdict == "PASS";
+    end
     $display("reset_xsim_tb: %s %s: %0d samples after release, %0d unknown; %0d samples in reset, %0d wrong",
              verdict, signal_name[index], checked[index], unknown[index], reset_checked[index], reset_wrong[index]);
     return verdict == "PASS";
@@ -212,6 +219,30 @@ module reset_xsim_tb;
                  core_cycles, RUN_CYCLES, trap_tready, mesh_tready, pix_tvalid, ring_data_out);
     end
     @(negedge clk_core);
+
+    // Capture the ring and shift it out, which reads every status and configuration register through the chain
+    // After an idle run from both resets, the status snapshot holds zeros and the weights are 16.
+    @(negedge clk_ring);
+    ring_capture = 1'b1;
+    @(negedge clk_ring);
+    ring_capture = 1'b0;
+    ring_shift = 1'b1;
+    for (int bit_index = 0; bit_index < CHAIN_BITS; bit_index++) begin
+      checked[6]++;
+      if ($isunknown(ring_data_out)) begin
+        if (unknown[6] == 0)
+          $display("reset_xsim_tb: ring chain bit %0d is %b after capture", bit_index, ring_data_out);
+        unknown[6]++;
+      end else if (ring_data_out !== CHAIN_RESET[bit_index]) begin
+        if (reset_wrong[6] == 0)
+          $display("reset_xsim_tb: ring chain bit %0d is %b after capture, not %b", bit_index, ring_data_out,
+                   CHAIN_RESET[bit_index]);
+        reset_wrong[6]++;
+      end
+      @(negedge clk_ring);
+    end
+    ring_shift = 1'b0;
+    $display("reset_xsim_tb: read the %0d ring chain bits after capture", CHAIN_BITS);
 
     $display("reset_xsim_tb: %0d clk_core and %0d clk_ring cycles after release", core_cycles, ring_cycles);
     $display("reset_xsim_tb: trap_tready rose after %0d cycles, mesh_tready after %0d (-1: never)",

@@ -38,10 +38,10 @@ expect_caught() {
 
 # Apply no reset at all
 expect_caught no_reset "+core_reset_ns=0 +ring_reset_ns=0" \
-  "trap_tready mesh_tready pix_tvalid pix_tlast ring_data_out pix_tdata"
+  "trap_tready mesh_tready pix_tvalid pix_tlast ring_data_out pix_tdata ring_readback"
 
 # Reset the core alone, so that the ring stays unknown
-expect_caught no_ring_reset "+ring_reset_ns=0" "ring_data_out"
+expect_caught no_ring_reset "+ring_reset_ns=0" "ring_data_out ring_readback"
 
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
