@@ -310,49 +310,59 @@ VIEW_MODES = func shift
 VIEW_COMMIT = $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
 HANDOFF_REPORT_A ?= build/signoff/$(DESIGN_NAME)/report.json
 HANDOFF_REPORT_B ?= build/signoff/$(DESIGN_NAME)_revb/report.json
+HANDOFF_REPORT_A_eco1 ?= build/signoff/$(DESIGN_NAME)_eco1/report.json
+HANDOFF_REPORT_B_eco1 ?= build/signoff/$(DESIGN_NAME)_revb_eco1/report.json
 
-.PHONY: views-A views-B
+.PHONY: views-A views-B views-A_eco1 views-B_eco1
 
-views: views-A views-B
-	@echo "views: revision A in $(VIEWS)/A, revision B in $(VIEWS)/B"
+views: views-A views-B views-A_eco1 views-B_eco1
+	@echo "views: revisions A and B of release 1.2 in $(VIEWS)/A and B, with ECO 1 in $(VIEWS)/A_eco1 and B_eco1"
 
 views-A: $(RESULTS)/6_final.gds
-	$(call revision_views,A,$(RESULTS))
+	$(call revision_views,A,$(RESULTS),A,$(REPORTS)/scan_chains.txt,A)
 
 views-B: $(REVB_RESULTS)/6_final.gds
-	$(call revision_views,B,$(REVB_RESULTS))
+	$(call revision_views,B,$(REVB_RESULTS),B,$(REPORTS)/scan_chains.txt,B)
 
-# Views and summaries of one revision: its letter and its results folder
-# Both revisions list the chains of revision A's stitch report, because the ECO adds and moves no flop.
+views-A_eco1: $(ECO1_RESULTS)/6_final.gds
+	$(call revision_views,A,$(ECO1_RESULTS),A_eco1,$(ECO1_REPORTS)/scan_chains.txt,A with ECO 1)
+
+views-B_eco1: $(REVB_ECO1_RESULTS)/6_final.gds
+	$(call revision_views,B,$(REVB_ECO1_RESULTS),B_eco1,$(REVB_ECO1_REPORTS)/scan_chains.txt,B with ECO 1)
+
+# Views and summaries of one revision: its letter, its results folder, the views' folder name, its stitch
+# report and its title
+# Revision B lists the chains of revision A's stitch report, because its ECO adds and moves no flop, and
+# each revision with ECO 1 the chains that ECO 1 writes.
 define revision_views
-	@rm -rf $(VIEWS)/$(1) && mkdir -p $(VIEWS)/$(1)/figures $(FLOW_BUILD)/logs/views/$(1)
-	@echo "views: revision $(1) from $(2)/6_final.odb at $(VIEW_COMMIT)"
-	sed '/set_driving_cell/d' constraints/$(DESIGN_NAME).func.sdc > $(VIEWS)/$(1)/figures/model.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(call view_corner,$(1),$(2),$(corner)))
-	VIEW_DIR=$(VIEWS)/$(1) VIEW_DB=$(2)/6_final.odb VIEW_COMMIT=$(VIEW_COMMIT) $(PNR) -exit flow/abstract.tcl \
-	  > $(FLOW_BUILD)/logs/views/$(1)/abstract.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views/$(1)/abstract.log; exit 1; }
-	@grep "^views:" $(FLOW_BUILD)/logs/views/$(1)/abstract.log
-	$(PYTHON) scripts/abstract_outline.py $(VIEWS)/$(1)/$(DESIGN_NAME).lef $(2)/6_final.def
-	cp $(2)/6_final.v $(VIEWS)/$(1)/$(DESIGN_NAME).v
-	cp $(2)/6_final.gds $(VIEWS)/$(1)/$(DESIGN_NAME).gds
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call handoff_timing,$(1),$(2),$(mode),$(corner))))
-	$(PYTHON) scripts/handoff_summary.py --revision $(1) --database $(2)/6_final.odb --layout $(2)/6_final.def \
-	  --commit $(VIEW_COMMIT) --out $(VIEWS)/$(1)/timing.rst timing --figures $(VIEWS)/$(1)/figures \
-	  --sdc $(VIEWS)/$(1) --chains $(REPORTS)/scan_chains.txt $(if $(wildcard $(HANDOFF_REPORT_$(1))),--signoff-report $(HANDOFF_REPORT_$(1)))
-	cp $(VIEWS)/$(1)/$(DESIGN_NAME).pins $(VIEWS)/$(1)/pin_order.txt
-	$(PYTHON) scripts/handoff_summary.py --revision $(1) --database $(2)/6_final.odb --layout $(2)/6_final.def \
-	  --commit $(VIEW_COMMIT) --out $(VIEWS)/$(1)/ir.rst ir --report $(HANDOFF_REPORT_$(1))
-	@ls -l $(VIEWS)/$(1)
+	@rm -rf $(VIEWS)/$(3) && mkdir -p $(VIEWS)/$(3)/figures $(FLOW_BUILD)/logs/views/$(3)
+	@echo "views: revision $(5) from $(2)/6_final.odb at $(VIEW_COMMIT)"
+	sed '/set_driving_cell/d' constraints/$(DESIGN_NAME).func.sdc > $(VIEWS)/$(3)/figures/model.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call view_corner,$(1),$(2),$(corner),$(3)))
+	VIEW_DIR=$(VIEWS)/$(3) VIEW_DB=$(2)/6_final.odb VIEW_COMMIT=$(VIEW_COMMIT) $(PNR) -exit flow/abstract.tcl \
+	  > $(FLOW_BUILD)/logs/views/$(3)/abstract.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views/$(3)/abstract.log; exit 1; }
+	@grep "^views:" $(FLOW_BUILD)/logs/views/$(3)/abstract.log
+	$(PYTHON) scripts/abstract_outline.py $(VIEWS)/$(3)/$(DESIGN_NAME).lef $(2)/6_final.def
+	cp $(2)/6_final.v $(VIEWS)/$(3)/$(DESIGN_NAME).v
+	cp $(2)/6_final.gds $(VIEWS)/$(3)/$(DESIGN_NAME).gds
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call handoff_timing,$(1),$(2),$(mode),$(corner),$(3))))
+	$(PYTHON) scripts/handoff_summary.py --revision "$(5)" --database $(2)/6_final.odb --layout $(2)/6_final.def \
+	  --commit $(VIEW_COMMIT) --out $(VIEWS)/$(3)/timing.rst timing --figures $(VIEWS)/$(3)/figures \
+	  --sdc $(VIEWS)/$(3) --chains $(4) $(if $(wildcard $(HANDOFF_REPORT_$(3))),--signoff-report $(HANDOFF_REPORT_$(3)))
+	cp $(VIEWS)/$(3)/$(DESIGN_NAME).pins $(VIEWS)/$(3)/pin_order.txt
+	$(PYTHON) scripts/handoff_summary.py --revision "$(5)" --database $(2)/6_final.odb --layout $(2)/6_final.def \
+	  --commit $(VIEW_COMMIT) --out $(VIEWS)/$(3)/ir.rst ir --report $(HANDOFF_REPORT_$(3))
+	@ls -l $(VIEWS)/$(3)
 endef
 
 # Timing model and SPEF of one corner: revision, results folder, corner
 define view_corner
-	REVISION=$(1) VIEW_CORNER=$(3) VIEW_DIR=$(VIEWS)/$(1) VIEW_LIBS="$($(call upper,$(3))_LIBS)" \
-	  VIEW_DB=$(2)/6_final.odb VIEW_SDC=$(VIEWS)/$(1)/figures/model.sdc EXTRACT_RULES=$(EXTRACTION_RULES) \
-	  EXTRACT_CAP_SCALE=$($(call upper,$(3))_CAP_SCALE) EXTRACT_SPEF=$(VIEWS)/$(1)/$(DESIGN_NAME)_$(3).spef \
-	  $(PNR) -threads $(NUM_CORES) -exit flow/views.tcl > $(FLOW_BUILD)/logs/views/$(1)/$(3).log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/logs/views/$(1)/$(3).log; exit 1; }
-	@grep "^views:" $(FLOW_BUILD)/logs/views/$(1)/$(3).log
+	REVISION=$(1) VIEW_CORNER=$(3) VIEW_DIR=$(VIEWS)/$(4) VIEW_LIBS="$($(call upper,$(3))_LIBS)" \
+	  VIEW_DB=$(2)/6_final.odb VIEW_SDC=$(VIEWS)/$(4)/figures/model.sdc EXTRACT_RULES=$(EXTRACTION_RULES) \
+	  EXTRACT_CAP_SCALE=$($(call upper,$(3))_CAP_SCALE) EXTRACT_SPEF=$(VIEWS)/$(4)/$(DESIGN_NAME)_$(3).spef \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/views.tcl > $(FLOW_BUILD)/logs/views/$(4)/$(3).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/views/$(4)/$(3).log; exit 1; }
+	@grep "^views:" $(FLOW_BUILD)/logs/views/$(4)/$(3).log
 
 endef
 
@@ -360,13 +370,13 @@ endef
 # The slow session also writes the mode's constraints, resolved, and without the board driver.
 define handoff_timing
 	REVISION=$(1) HANDOFF_LIBS="$($(call upper,$(4))_LIBS)" HANDOFF_DB=$(2)/6_final.odb \
-	  HANDOFF_SPEF=$(VIEWS)/$(1)/$(DESIGN_NAME)_$(4).spef HANDOFF_SDC=constraints/$(DESIGN_NAME).$(3).sdc \
-	  HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_FIGURES=$(VIEWS)/$(1)/figures/$(3)_$(4).txt \
-	  HANDOFF_WRITE_SDC=$(if $(filter slow,$(4)),$(VIEWS)/$(1)/figures/$(3).sdc) \
-	  $(PNR) -threads $(NUM_CORES) -exit flow/handoff_timing.tcl > $(FLOW_BUILD)/logs/views/$(1)/$(3)_$(4).log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/logs/views/$(1)/$(3)_$(4).log; exit 1; }
-	@grep "^handoff:" $(FLOW_BUILD)/logs/views/$(1)/$(3)_$(4).log
-	$(if $(filter slow,$(4)),sed '/set_driving_cell/d' $(VIEWS)/$(1)/figures/$(3).sdc > $(VIEWS)/$(1)/$(DESIGN_NAME).$(3).sdc)
+	  HANDOFF_SPEF=$(VIEWS)/$(5)/$(DESIGN_NAME)_$(4).spef HANDOFF_SDC=constraints/$(DESIGN_NAME).$(3).sdc \
+	  HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_FIGURES=$(VIEWS)/$(5)/figures/$(3)_$(4).txt \
+	  HANDOFF_WRITE_SDC=$(if $(filter slow,$(4)),$(VIEWS)/$(5)/figures/$(3).sdc) \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/handoff_timing.tcl > $(FLOW_BUILD)/logs/views/$(5)/$(3)_$(4).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/views/$(5)/$(3)_$(4).log; exit 1; }
+	@grep "^handoff:" $(FLOW_BUILD)/logs/views/$(5)/$(3)_$(4).log
+	$(if $(filter slow,$(4)),sed '/set_driving_cell/d' $(VIEWS)/$(5)/figures/$(3).sdc > $(VIEWS)/$(5)/$(DESIGN_NAME).$(3).sdc)
 
 endef
 upper = $(shell echo $(1) | tr a-z A-Z)
