@@ -66,9 +66,10 @@ enable-duty:
 	@grep -q "^BENCH PASS" $(DUTY_DIR)/sim.log || { echo "enable-duty: the workload run did not pass"; exit 1; }
 	@$(PYTHON) scripts/gate_duty.py $(DUTY_DIR)/sim.log | tee $(DUTY_DIR)/duty.txt
 
-# Sign-off: the layout to GDS, the sign-off command and the project's own checks, then revision B by ECO
+# Sign-off: the layout to GDS, the sign-off command and the project's own checks, then revision B by ECO, then
+# ECO 1 on both revisions
 # Every check runs even when one before it fails, and the run fails if any of them did.
-SIGNOFF_CHECKS = power-sources-check signoff-run latency scan-sim xsim clock-arrival utilization signoff-revb
+SIGNOFF_CHECKS = power-sources-check signoff-run latency scan-sim xsim clock-arrival utilization signoff-revb signoff-eco1
 
 signoff: gds
 	@failed=""; \
@@ -205,12 +206,12 @@ clock-arrival-revb: $(REVB_RESULTS)/6_final.def
 floorplan-revb: $(REVB_RESULTS)/6_final.def $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --revision B --placed-def $(PLACED_DEF) $<
 
-# Hand-off summaries of both revisions, copied from the views for commit
+# Hand-off summaries of both revisions of release 1.2 and of both with ECO 1, copied from the views for commit
 HANDOFF_DIR = doc/handoff
 HANDOFF_FILES = pin_order.txt timing.rst ir.rst
 
 handoff:
-	@for revision in A B; do \
+	@for revision in A B A_eco1 B_eco1; do \
 	  for file in $(HANDOFF_FILES); do \
 	    [ -f $(VIEWS)/$$revision/$$file ] || { echo "handoff: $(VIEWS)/$$revision/$$file is missing, run make views first"; exit 1; }; \
 	  done; \
@@ -247,8 +248,8 @@ eco1-model-check: eco1-copy
 # The latency probes run on the patched RTL, which both revisions share, so that check runs once.
 REVB_ECO1_SIGNOFF_CONFIG = signoff/bancroft_ras_revb_eco1.toml
 ECO1_SIGNOFF_CHECKS = eco1-model-check latency-eco1 signoff-eco1-run scan-sim-eco1 xsim-eco1 clock-arrival-eco1 \
-  floorplan-eco1 power-sources-eco1 signoff-revb-eco1-run scan-sim-revb-eco1 xsim-revb-eco1 clock-arrival-revb-eco1 \
-  floorplan-revb-eco1 power-sources-revb-eco1
+  floorplan-eco1 power-sources-eco1 eco-paths-eco1 signoff-revb-eco1-run scan-sim-revb-eco1 xsim-revb-eco1 \
+  clock-arrival-revb-eco1 floorplan-revb-eco1 power-sources-revb-eco1 eco-paths-revb-eco1
 
 .PHONY: signoff-eco1 signoff-eco1-run signoff-revb-eco1-run latency-eco1 scan-sim-eco1 scan-sim-revb-eco1 xsim-eco1 \
   xsim-revb-eco1 clock-arrival-eco1 clock-arrival-revb-eco1 floorplan-eco1 floorplan-revb-eco1 power-sources-eco1 \
@@ -298,6 +299,31 @@ clock-arrival-revb-eco1: $(REVB_ECO1_RESULTS)/6_final.def
 	REVISION=B CLOCK_DEF=$< CLOCK_LEFS="$(SYNTH_LEFS)" CLOCK_LIBS="$(SLOW_LIBS)" \
 	  CLOCK_SDC=constraints/$(DESIGN_NAME).func.sdc CLOCK_SPEF=$(REVB_ECO1_RESULTS)/6_final_slow.spef \
 	  CLOCK_REPORT=$(REVB_ECO1_REPORTS)/clock_arrival.txt $(OPENROAD) -threads $(NUM_CORES) -exit scripts/clock_arrival.tcl
+
+# Timing of the new flops' paths, of pix_tready and of slow stages on near-critical paths, each corner and mode
+# in a session of its own
+ECO_PATHS_LEFS = $(SYNTH_LEFS)
+define eco_paths
+	@rm -f $(2)/eco_paths.txt
+	@for mode in func shift; do for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  REVISION=$(3) PATHS_DEF=$(1)/6_final.def PATHS_LEFS="$(ECO_PATHS_LEFS)" PATHS_LIBS="$$libs" \
+	    PATHS_SDC=constraints/$(DESIGN_NAME).$$mode.sdc PATHS_SPEF=$(1)/6_final_$$corner.spef PATHS_CORNER=$$corner \
+	    PATHS_PATCH=$(4) PATHS_CELLS=$(2)/eco1_cells.txt \
+	    $(OPENROAD) -threads $(NUM_CORES) -exit scripts/eco_paths.tcl 2>&1 | grep "^eco_paths:" >> $(2)/eco_paths.txt \
+	    || { echo "eco-paths: the $$mode run at the $$corner corner failed"; exit 1; }; \
+	done; done
+	@cat $(2)/eco_paths.txt
+	@grep -q "FAIL" $(2)/eco_paths.txt && exit 1 || true
+endef
+
+.PHONY: eco-paths-eco1 eco-paths-revb-eco1
+
+eco-paths-eco1: $(ECO1_RESULTS)/6_final.def
+	$(call eco_paths,$(ECO1_RESULTS),$(ECO1_REPORTS),A,$(FLOW_BUILD)/eco1/patch_eco1.tcl)
+
+eco-paths-revb-eco1: $(REVB_ECO1_RESULTS)/6_final.def
+	$(call eco_paths,$(REVB_ECO1_RESULTS),$(REVB_ECO1_REPORTS),B,$(FLOW_BUILD)/eco1/patch_revb_eco1.tcl)
 
 # Utilization is measured on revision A's placement, because the ECO adds only 0.2% of the cells after it
 floorplan-eco1: $(ECO1_RESULTS)/6_final.def $(PLACED_DEF)

@@ -585,6 +585,7 @@ global_connect
 # Count the cells added, resized, moved and removed, by kind
 set counts [dict create]
 set placed 0
+set listing [open $reports/eco1_cells.txt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isFiller] || [lsearch -exact $fill_masters $master] >= 0} continue
@@ -601,12 +602,16 @@ foreach inst [$block getInsts] {
   }
   if {![dict exists $start_cells $name]} {
     dict incr counts "added $kind"
+    puts $listing "added $kind $name $master"
   } elseif {[dict get $start_masters $name] ne $master} {
     dict incr counts "resized $kind"
+    puts $listing "resized $kind $name $master"
   } elseif {[dict get $start_cells $name] ne [$inst getLocation]} {
     dict incr counts "moved $kind"
+    puts $listing "moved $kind $name $master"
   }
 }
+close $listing
 set added 0
 set moved 0
 dict for {key count} $counts {
