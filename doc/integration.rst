@@ -17,11 +17,12 @@ description, and the design itself in the Bancroft-RAS specification.
 Views
 -----
 
-You build the views of both revisions from the routed databases with::
+You build the views of both revisions, each of release 1.2 and with ECO 1
+(release 1.3), from the routed databases with::
 
-    make signoff        # both revisions to GDS and signed off; the reports give the IR figures
-    make views          # views of A in build/bancroft_ras/views/A, of B in views/B
-    make handoff        # pin orders and summaries into doc/handoff/A and doc/handoff/B
+    make signoff        # all four layouts to GDS and signed off; the reports give the IR figures
+    make views          # build/bancroft_ras/views/A and B (release 1.2), A_eco1 and B_eco1 (release 1.3)
+    make handoff        # pin orders and summaries into doc/handoff/A, B, A_eco1 and B_eco1
 
 Each revision's folder holds the files below. The views are built and never
 committed. The pin order and the two summaries are committed under
@@ -235,7 +236,9 @@ on `clk_core` and chain 8 on `clk_ring`, from `scan_in[k]` to `scan_out[k]`.
 No chain crosses between the clocks, so the tester may run them from separate
 sources, and no chain needs a lockup latch. The length of every chain is in
 the Clocks and scan chains section of each timing summary. Revision B has
-revision A's chains, because its ECO adds and moves no flop.
+revision A's chains, because its ECO adds and moves no flop. ECO 1 adds 29
+flops to the chains, so release 1.3 has chains of 1,160 and 1,161 flops on
+`clk_core` and 673 on `clk_ring`, and its timing summaries list them.
 
 To shift, hold `test_mode` and `scan_en` at 1 and both resets high, and run
 both clocks at 50 ns (20 MHz). With both at 1, every clock gate is open, every
@@ -267,3 +270,32 @@ the old ones. An update asserted together with a shift or a capture is lost,
 and updates less than 12 `clk_ring` cycles apart may merge into the last one.
 To read the final counters of a run, wait 2 us after its last pixel beat
 before you capture.
+
+ECO 1 (release 1.3)
+-------------------
+
+Release 1.3 is each revision of release 1.2 with ECO 1, which adds the
+`late_tiles` counter by a functional ECO on the routed layout. The outline,
+every pin and its order, the macros, the power grid, the feed points, the
+clock tree's buffers and the port budgets are those of release 1.2, so the
+top needs no change but the new views. The views of revision A with ECO 1 are
+in build/bancroft_ras/views/A_eco1 and those of revision B with ECO 1 in
+views/B_eco1, with the same file names as above, and their summaries are
+committed under doc/handoff/A_eco1 and doc/handoff/B_eco1.
+
+===========================  ================================  ================================
+Ring bits                    Releases 1.0 to 1.2               Release 1.3
+===========================  ================================  ================================
+159:0, 200:160, 271:208      as in the interface description   unchanged
+207:201                      reserved, read as 0               `late_tiles`, saturates at 127
+===========================  ================================  ================================
+
+`late_tiles` counts the tiles whose first beat was valid later than the cycle
+after the previous tile's `pix_tlast` beat was accepted. A stream that you
+feed back to back reads 0. The count restarts at 0 with a core reset, and the
+first tile after any core reset never counts. After a ring reset alone the
+ring reads 0 until a snapshot with the current count arrives, about 1 us
+after the release, so read the status at least 2 us after releasing
+`rst_ring_n`. Nothing else reads differently: no port, no other ring bit and
+no cycle of the three streams changes.
+

@@ -13,7 +13,17 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO 1 adds the late-tile counter by a functional ECO on the routed revision A layout of release 1.2, which may only add and resize cells, move the new ones and reroute"
+except = ["u_tile_drain.late_wait_q*", "u_config_ring.late_tiles_q*", "u_config_ring.status_snapshot_q[105]*",
+  "u_config_ring.status_snapshot_q[106]*", "u_config_ring.status_snapshot_q[107]*",
+  "u_config_ring.status_snapshot_q[108]*", "u_config_ring.status_snapshot_q[109]*",
+  "u_config_ring.status_snapshot_q[110]*", "u_config_ring.status_snapshot_q[111]*",
+  "u_config_ring.status_capture_q[105]*", "u_config_ring.status_capture_q[106]*",
+  "u_config_ring.status_capture_q[107]*", "u_config_ring.status_capture_q[108]*",
+  "u_config_ring.status_capture_q[109]*", "u_config_ring.status_capture_q[110]*",
+  "u_config_ring.status_capture_q[111]*", "u_config_ring.status_store_q[105]*", "u_config_ring.status_store_q[106]*",
+  "u_config_ring.status_store_q[107]*", "u_config_ring.status_store_q[108]*", "u_config_ring.status_store_q[109]*",
+  "u_config_ring.status_store_q[110]*", "u_config_ring.status_store_q[111]*"]
+reason = "ECO 1 adds the late-tile counter by a functional ECO on the routed revision A layout of release 1.2, which may only add and resize cells, move the new ones and reroute. The 29 new flops of the late-tile counter and its status bits are new sinks of existing clock leaves, and are excepted from the clock tree by name"
 
 [[goal]]
 figure = "eco_instances_pct"
