@@ -317,13 +317,19 @@ define eco_paths
 	@grep -q "FAIL" $(2)/eco_paths.txt && exit 1 || true
 endef
 
-.PHONY: eco-paths-eco1 eco-paths-revb-eco1
+.PHONY: eco-paths-eco1 eco-paths-revb-eco1 picture-eco1
 
 eco-paths-eco1: $(ECO1_RESULTS)/6_final.def
 	$(call eco_paths,$(ECO1_RESULTS),$(ECO1_REPORTS),A,$(FLOW_BUILD)/eco1/patch_eco1.tcl)
 
 eco-paths-revb-eco1: $(REVB_ECO1_RESULTS)/6_final.def
 	$(call eco_paths,$(REVB_ECO1_RESULTS),$(REVB_ECO1_REPORTS),B,$(FLOW_BUILD)/eco1/patch_revb_eco1.tcl)
+
+# Picture of ECO 1's cells and their signal wires on revision A
+picture-eco1: $(ECO1_RESULTS)/6_final.def
+	@mkdir -p $(FLOW_BUILD)/pictures
+	$(PYTHON) scripts/eco_picture.py $< $(ECO1_REPORTS)/eco1_cells.txt --macro-lef $(MACRO_LEF) \
+	  --out $(FLOW_BUILD)/pictures/eco1_cells.png
 
 # Utilization is measured on revision A's placement, because the ECO adds only 0.2% of the cells after it
 floorplan-eco1: $(ECO1_RESULTS)/6_final.def $(PLACED_DEF)

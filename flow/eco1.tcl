@@ -219,7 +219,7 @@ foreach cell $eco_cells {
 }
 puts "eco1: [llength $eco_registers] registers in the patch, [llength $eco_cells] gates in their cones"
 
-# Estimate a place for each new cell from the registers and macros that it reads and the registers it feeds
+# Estimate a place for each new cell from the registers that it reads and the registers that it feeds
 # Every new cell starts at the mean of its fixed neighbours and is then moved to the mean of all its
 # neighbours, new ones included, so that chains of new cells spread between their ends.
 set anchors [dict create]
@@ -245,12 +245,13 @@ foreach item [concat $eco_registers $eco_cells] {
     continue
   }
   foreach {pin reference} [dict get $item pins] {
-    if {[dict exists $reference existing] && [llength [dict get $reference existing]] == 1} {
-      set candidate [lindex [dict get $reference existing] 0]
-      if {[dict exists $candidate driver]} {
+    if {[dict exists $reference existing]} {
+      foreach candidate [dict get $reference existing] {
+        if {![dict exists $candidate driver]} continue
         set inst [$block findInst [db_name [dict get $candidate driver]]]
         if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
           add_anchor $name [centre $inst]
+          break
         }
       }
     } elseif {[dict exists $reference register]} {
@@ -274,23 +275,42 @@ foreach inst $new_insts {
     dict set places $name $middle
   }
 }
-for {set round 0} {$round < 200} {incr round} {
-  foreach inst $new_insts {
-    set name [$inst getName]
-    set points [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]
-    if {[dict exists $links $name]} {
-      foreach neighbour [dict get $links $name] {
-        lappend points [dict get $places $neighbour]
+proc relax {movable} {
+  for {set round 0} {$round < 200} {incr round} {
+    foreach inst $movable {
+      set name [$inst getName]
+      set points [expr {[dict exists $::anchors $name] ? [dict get $::anchors $name] : {}}]
+      if {[dict exists $::links $name]} {
+        foreach neighbour [dict get $::links $name] {
+          lappend points [dict get $::places $neighbour]
+        }
       }
+      if {[llength $points] == 0} continue
+      set xs [lmap place $points {lindex $place 0}]
+      set ys [lmap place $points {lindex $place 1}]
+      dict set ::places $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
     }
-    if {[llength $points] == 0} continue
-    set xs [lmap place $points {lindex $place 0}]
-    set ys [lmap place $points {lindex $place 1}]
-    dict set places $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+}
+relax $new_insts
+
+# Keep the new ring registers inside the ring's fence, which the floorplan check holds them to
+proc fence_place {name} {
+  if {![regexp {^u_config_ring[./]} $name]} return
+  lassign [dict get $::places $name] x y
+  lassign [lmap value $::plan_ring_fence {expr {round($value * $::dbu)}}] x0 y0 x1 y1
+  set inset [expr {5 * $::dbu}]
+  dict set ::places $name [list [expr {min(max($x, $x0 + $inset), $x1 - $inset)}] [expr {min(max($y, $y0 + $inset), $y1 - $inset)}]]
+}
+foreach inst $new_insts {
+  if {[$inst findITerm CLK] ne "NULL"} {
+    fence_place [$inst getName]
   }
 }
 
 # Find the leaves of a clock source's tree, with the centre of each leaf's sinks
+# A leaf that also clocks a gate or a macro is left out, because a new sink on it would delay a whole gated
+# group or an SRAM behind it.
 proc clock_leaves {net} {
   set leaves {}
   set frontier [list $net]
@@ -298,6 +318,7 @@ proc clock_leaves {net} {
     set current [lindex $frontier 0]
     set frontier [lrange $frontier 1 end]
     set sinks {}
+    set clocks_more 0
     foreach iterm [$current getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
@@ -305,9 +326,11 @@ proc clock_leaves {net} {
         lappend frontier [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
       } elseif {[$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] eq $current} {
         lappend sinks [centre $inst]
+      } else {
+        set clocks_more 1
       }
     }
-    if {[llength $sinks]} {
+    if {[llength $sinks] && !$clocks_more} {
       set xs [lmap place $sinks {lindex $place 0}]
       set ys [lmap place $sinks {lindex $place 1}]
       lappend leaves [list $current [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
@@ -316,7 +339,8 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Join each added register to the nearest leaf of its clock with room for one more sink
+# Join each added register to the nearest leaf of its clock with room for one more sink, and put it among
+# that leaf's sinks
 set leaf_report {}
 foreach register $eco_registers {
   if {![dict get $register added]} continue
@@ -345,20 +369,25 @@ foreach register $eco_registers {
   lassign $best leaf_net leaf_place
   [$inst findITerm CLK] connect $leaf_net
   lappend touched_nets [$leaf_net getName]
-  lassign [dict get $places $name] x y
-  lassign $leaf_place leaf_x leaf_y
-  dict set places $name [list [expr {round(0.7 * $leaf_x + 0.3 * $x)}] [expr {round(0.7 * $leaf_y + 0.3 * $y)}]]
-  if {[regexp {^u_config_ring[./]} $name]} {
-    lassign [dict get $places $name] x y
-    lassign [lmap value $plan_ring_fence {expr {round($value * $dbu)}}] x0 y0 x1 y1
-    set inset [expr {5 * $dbu}]
-    set x [expr {min(max($x, $x0 + $inset), $x1 - $inset)}]
-    set y [expr {min(max($y, $y0 + $inset), $y1 - $inset)}]
-    dict set places $name [list $x $y]
-  }
+  dict set places $name $leaf_place
+  fence_place $name
   lappend leaf_report [list $name [$leaf_net getName] [load_count $leaf_net]]
   puts "eco1: $name joins clock leaf [$leaf_net getName], now [load_count $leaf_net] sinks"
 }
+
+# Place the new gates again between their flops, which now sit at their leaves
+set flop_names [lmap inst $new_insts {
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  $inst getName
+}]
+foreach name $flop_names {
+  dict set anchors $name [list [dict get $places $name]]
+  dict unset links $name
+}
+relax [lmap inst $new_insts {
+  if {[$inst findITerm CLK] ne "NULL"} continue
+  set inst
+}]
 
 # Connect the inputs of the new cells
 foreach item [concat $eco_registers $eco_cells] {
@@ -534,12 +563,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Hold the new ring registers, and every new cell that the repair put in the fence, inside it while they
+# are legalized, because the region keeps cells that are not its members out.
 set fence [odb::dbRegion_create $block eco1_ring_fence]
 lassign [lmap value $plan_ring_fence {expr {round($value * $dbu)}}] x0 y0 x1 y1
 odb::dbBox_create $fence $x0 $y0 $x1 $y1
 set fence_group [odb::dbGroup_create $fence eco1_ring_fence]
 foreach inst $moved_cells {
-  if {[regexp {^u_config_ring[./]} [$inst getName]]} {
+  lassign [centre $inst] x
+  lassign [centre $inst] - y
+  if {[regexp {^u_config_ring[./]} [$inst getName]] || ($x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1)} {
     $fence_group addInst $inst
   }
 }
