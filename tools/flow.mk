@@ -215,6 +215,7 @@ $(REVB_RESULTS)/6_final.def: $(RESULTS)/6_final.odb flow/eco_revb.tcl flow/globa
 	$(call report_timing,$(REVB_RESULTS)/6_final.odb,extraction,$(REVB_REPORTS)/final_timing.txt)
 
 # ECO 1: synthesis of the patched copy with the same script and settings as release 1.2
+# Its stamp follows the copy's RTL alone, so that a change to the bench or model patch leaves the layout.
 ECO1_DESIGN_JSON = build/eco1/design.json
 ECO1_SYNTH = $(FLOW_BUILD)/eco1/synth
 ECO1_RTL_FILES = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN_JSON)"))["files"]))')
@@ -224,7 +225,7 @@ ECO1_RTL_FILES = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(
 eco1-synth: $(ECO1_SYNTH)/1_2_yosys.v
 
 $(HASHES)/eco1_synth.sha: FORCE | eco1-copy
-	$(call content_hash,$(HASHES)/eco1_copy.sha $(FLOW_SDC) tools/synth.tcl $(FRONT_CONFIG),$(SYNTH_DONT_USE) $(SYNTH_RESETS) $(SYNTH_PARAMETERS) $(SYNTH_LIBS))
+	$(call content_hash,$(ECO1_RTL_FILES) $(FLOW_SDC) tools/synth.tcl $(FRONT_CONFIG),$(SYNTH_DONT_USE) $(SYNTH_RESETS) $(SYNTH_PARAMETERS) $(SYNTH_LIBS))
 
 $(ECO1_SYNTH)/1_2_yosys.v: $(HASHES)/eco1_synth.sha
 	@mkdir -p $(ECO1_SYNTH)
