@@ -345,8 +345,9 @@ power-sources-eco1: $(ECO1_RESULTS)/6_final.def
 power-sources-revb-eco1: $(REVB_ECO1_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory power-sources-check FLOORPLAN_DEF=$< POWER_CHECK_DIR=$(CI_BUILD)/power_sources_revb_eco1
 
-# Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan
-ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power
+# Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan, and
+# the model and bench of the ECO 1 copy
+ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power eco1-model-check eco1-bench
 	@echo "ci: all steps passed"
 
 ci-function:
