@@ -12,7 +12,10 @@ floorplan attempt, which puts the configuration ring in the north arm's spare
 room (run 12), made on its global route before it was routed. Rows H1 to H7
 are the findings of the review of the clock gating plan (specification,
 section Clock gating), made against the requirements and the plan's new
-section. Each row gives the failing case, its severity, the fix or
+section. Rows E1 to E15 are the findings of the review of the ECO 1 plan
+(the late-tile counter, document ECO 1: late-tile counter), made against the
+requirements and the change before the patch, and row E16 is a fault of the
+first ECO trial on revision A. Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it, with its result.
 
 .. list-table::
@@ -280,11 +283,17 @@ the reason for none, and the test or run that covers it, with its result.
        computed from its crossed or outlying edges. No run
        of the bench gives any lane such a scanline, so the mutant survives.
        The bench and its cases are locked for release 1.2, so no run can be
-       added, and the miss is listed.
+       added there, and the miss stands for releases 1.0 to 1.2. The ECO 1
+       bench patch adds to the straddle run a tile of scanlines that emit
+       no group (crossed edges, touching edges and spans wholly outside the
+       guard band), with pixels and `fill_groups` checked.
      - A probe run once beside the bench for this row and not kept, bound
        into every span lane, counted 0 empty scanlines among the lines that
        each of the twelve sign-off runs loads (9,216 in the workload run).
-       The mutant check leaves it surviving in run 15.
+       The mutant check leaves it surviving in run 15. With the patched
+       bench on the ECO 1 copy the mutant check drew it again (mutant 99)
+       and the straddle run caught it (1,012 wrong beats in a scratch copy
+       of the mutant; run 19's mutant check).
    * - F1
      - The queue and mesh macros' read data comes 6.56 to 6.86 ns after the
        clock (slow corner), which leaves 1.58 to 1.88 ns, but only the banks
@@ -574,3 +583,143 @@ the reason for none, and the test or run that covers it, with its result.
      - low
      - The table gives 1,227 and marks both rows (1.1).
      - This table and the specification.
+   * - E1
+     - The first tile after a core reset.
+     - none
+     - A core reset clears `tile_sent` and `late_wait_q`, and neither can
+       rise before a `pix_tlast` beat is accepted, so that tile never counts.
+     - The reset run of the patched bench checks that the first tile after a
+       core reset does not count, and every run's port count restarts at
+       each core reset. The reviewer's own drain harness (random tiles,
+       `pix_tready` and resets, 1.5 million cycles a seed, three seeds)
+       agreed with its reference in every cycle.
+   * - E2
+     - A core reset in mid-tile and the first tile after it.
+     - none
+     - The cut tile has no accepted `pix_tlast` beat, so `tile_sent` stays
+       low and the next tile does not count.
+     - The reset run's mid-tile phase, and the model's self-check "tile cut
+       off by a reset".
+   * - E3
+     - `pix_tready` low on a tile's last beat.
+     - none
+     - `tile_sent` follows the acceptance, so the next tile is judged from
+       the cycle after it.
+     - The backpressure run's last-beat phase holds `pix_tready` low on last
+       beats with the next tile ready before, during and after the hold
+       (gaps of 0, 0 and 19 cycles).
+   * - E4
+     - A gap of exactly one cycle, and of none.
+     - none
+     - With the last beat taken in cycle t, a first beat valid in t+1 leaves
+       `late_wait_q` low, and one valid first in t+2 counts in t+2.
+     - The spill run's gap sweep (first beats 0 to 4 cycles late, failing
+       unless gaps of exactly 0 and 1 both occur); an RTL copy that judged
+       one cycle late failed only there.
+   * - E5
+     - The 128th late tile at saturation.
+     - low
+     - The RTL holds at 127, but no run of the frozen bench reaches 128
+       late tiles, so a lost saturation would survive.
+     - The overlap run sends 130 paused tiles and reads 126, 127 and 127.
+   * - E6
+     - A count that changes while the status handshake is in flight.
+     - none
+     - The new snapshot bits load only with the others on `snapshot_load`
+       and are held while the request is high.
+     - Every ring read of the patched bench accepts only a count that the
+       bench held within the 2 us before the capture; the spill run reads
+       59 ns and 2,027 ns after a late tile.
+   * - E7
+     - A ring reset alone with a nonzero count.
+     - low
+     - The plan said the next snapshot shows the core's count again. The
+       core holds its snapshot through the ring reset, so the first one
+       stored after the release dates from the reset's assertion, and the
+       current count arrives about 1 us after the release. The plan, the
+       specification and the interface description now say so.
+     - The reset run's ring reset phase reads 0 right after the release and
+       the count again after the snapshot age.
+   * - E8
+     - Scan shift through the chains that gain flops. The nearest chain flop
+       would have put 14 new flops into chain 3, which holds the ring arm's
+       `clk_core` flops, against the specification's balanced chains and
+       the floorplan check's spread of at most one.
+     - medium
+     - The ECO spreads the 15 `clk_core` flops over the eight core chains,
+       one or two each (1,160 and 1,161 flops), and the 14 `clk_ring` flops
+       go into chain 8.
+     - The floorplan check's chains, chain clocks and balance items and the
+       scan shift of all nine chains with the ECO's chain report, on both
+       revisions (runs 19 and 20).
+   * - E9
+     - Hold at a new flop on an existing leaf, fast corner, and at the
+       existing sinks of a leaf that gains a sink.
+     - low
+     - The ECO repairs hold on the new nets and on every existing net that
+       gains a load, and sign-off's hold at the fast corner judges the
+       rest.
+     - Sign-off's slack check on both revisions (runs 19 and 20) and the
+       path report of `make eco-paths-eco1`, which times every group of new
+       flops at both corners in both modes.
+   * - E10
+     - Revision B's `pix_tready` path to a new flop at 4.6 ns.
+     - none
+     - No new flop lies in the fanout of `pix_tready`: `late_wait_q` reads
+       it only through `tile_sent`. The ECO taps `pix_tvalid` at its flop's
+       output net, not at the port side of the output buffer.
+     - The path report finds no timed path from `pix_tready` to a new flop
+       on either revision, and sign-off's slack check passes on revision B.
+   * - E11
+     - Where `late_wait_q` and `tile_late` sit. `tile_sent` is 1.2 mm from
+       the pixel register, and the pixel register's scan enable and reset
+       nets already have 8 loads, the fanout limit.
+     - low
+     - `late_wait_q` is placed between `tile_sent` and the pixel register,
+       and each new pin joins the copy of its signal with room for a load
+       nearest to it.
+     - Sign-off's electrical check (fanout, slew and capacitance) on both
+       revisions.
+   * - E12
+     - The frozen bench fails "reserved status bits 207:201 read nonzero" in
+       every run with a late tile, the heavy run included, and the plan had
+       no bench patch.
+     - medium
+     - The ECO 1 bench patch replaces that check, in the patched copy only,
+       with the count made at the pixel port.
+     - `make eco1-bench` in CI and the bench check of runs 19 and 20; the
+       patched bench fails 11 of 12 runs on the frozen RTL.
+   * - E13
+     - The plan named no equivalence, sign-off or project checks, and the
+       four-state reset run never read the status bits.
+     - medium
+     - The plan's Verification section names them, and the four-state run
+       now captures and shifts out the whole ring after reset.
+     - Both ECO'd revisions' sign-off runs and project checks (runs 19 and
+       20), and the four-state self-test, which sees the new ring readback
+       item fail with either reset left out.
+   * - E14
+     - With every start cell locked, the fill cells leave no free site for
+       the new cells.
+     - low
+     - The ECO removes the fill, legalizes the new cells and places the
+       fill again.
+     - Sign-off's placement check and `eco_instances_pct`, which counts no
+       fill, on both revisions.
+   * - E15
+     - The specification's clock gating table gives 1,227 `config_ring`
+       flops, which the ECO makes 1,248 under the same 8 gates.
+     - low
+     - The specification says so below the table.
+     - This row and the specification.
+   * - E16
+     - In the first ECO trial the counter was placed mid-die, where its
+       flops joined `clk_core` leaves that also clock gated groups. The long
+       clock wires delayed a bank's gated group by about 1.1 ns and left a
+       scan path there at -0.39 ns of hold.
+     - high
+     - New ring registers are kept inside the ring's fence before their leaf
+       is chosen, no new flop joins a leaf that also clocks a gate or a
+       macro, and each sits among its leaf's sinks.
+     - The flow's hold after the ECO: +0.07 ns at the fast corner on revision
+       A and +0.08 ns on B, and sign-off's slack check in runs 19 and 20.
