@@ -66,13 +66,23 @@ enable-duty:
 	@grep -q "^BENCH PASS" $(DUTY_DIR)/sim.log || { echo "enable-duty: the workload run did not pass"; exit 1; }
 	@$(PYTHON) scripts/gate_duty.py $(DUTY_DIR)/sim.log | tee $(DUTY_DIR)/duty.txt
 
-# Sign-off: the layout to GDS, the sign-off command and the project's own checks, then revision B by ECO, then
-# ECO 1 on both revisions
-# Every check runs even when one before it fails, and the run fails if any of them did.
-SIGNOFF_CHECKS = power-sources-check signoff-run latency scan-sim xsim clock-arrival utilization signoff-revb signoff-eco1
+# Sign-off: the layouts of both revisions of release 1.2 and of both with ECO 1 to GDS, the sign-off command on
+# each, and the project's own checks on each
+# The four sign-off runs go side by side, SIGNOFF_JOBS at a time with SIGNOFF_RUN_THREADS threads each, because each
+# spends most of its time in the DRC deck's single-threaded rules. Every check runs even when one before it fails,
+# and the target fails if any of them did.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RUN_THREADS ?= 4
+SIGNOFF_RUNS = signoff-run signoff-revb-run signoff-eco1-run signoff-revb-eco1-run
+SIGNOFF_CHECKS = power-sources-check latency scan-sim xsim clock-arrival utilization \
+  $(filter-out signoff-revb-run,$(REVB_SIGNOFF_CHECKS)) \
+  $(filter-out signoff-eco1-run signoff-revb-eco1-run,$(ECO1_SIGNOFF_CHECKS))
 
-signoff: gds
+signoff: gds revb eco1
 	@failed=""; \
+	echo "signoff: running $(SIGNOFF_RUNS), $(SIGNOFF_JOBS) at a time"; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) SIGNOFF_THREADS=$(SIGNOFF_RUN_THREADS) \
+	  || failed=" sign-off runs (see above)"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: running $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -82,7 +92,7 @@ signoff: gds
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN_NAME) $(SIGNOFF_RECORD)
 
 # Scan shift through every chain of the routed netlist
 # The chain order is followed through the netlist first, then every chain shifts a flush and a PRBS31

@@ -16,7 +16,9 @@ def main():
     args = parser.parse_args()
 
     lines = open(args.def_file).read().split("\n")
-    names = [line.split()[1] for line in lines if line.startswith("    - " + args.flop)]
+    first = next(index for index, line in enumerate(lines) if line.startswith("COMPONENTS "))
+    last = next(index for index, line in enumerate(lines) if line.startswith("END COMPONENTS"))
+    names = [line.split()[1] for line in lines[first:last] if line.startswith("    - " + args.flop)]
     if len(names) != 1:
         sys.exit(f"eco1_damage: {len(names)} components of {args.def_file} start with {args.flop}")
     args.flop = names[0]
