@@ -254,7 +254,7 @@ $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3)/6_final.def: $(FLOW_BUILD)
     $(FLOW_BUILD)/eco1/patch_$(3).tcl flow/eco1.tcl flow/eco_finish.tcl flow/eco_capacitance.tcl flow/global_route_hook.tcl $(REPORTS)/scan_chains.txt
 	@mkdir -p $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3) $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(3) \
 	  $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)
-	$(call timed,eco1_$(3),ECO_LIBS="$(SLOW_LIBS)" ECO_DB_IN=$$< ECO_SDC=$(FLOW_SDC) ECO_PATCH=$(FLOW_BUILD)/eco1/patch_$(3).tcl \
+	$$(call timed,eco1_$(3),ECO_LIBS="$(SLOW_LIBS)" ECO_DB_IN=$$< ECO_SDC=$(FLOW_SDC) ECO_PATCH=$(FLOW_BUILD)/eco1/patch_$(3).tcl \
 	  ECO_CHAINS_IN=$(REPORTS)/scan_chains.txt ECO_RESULTS=$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(3) \
 	  ECO_REPORTS=$(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(3) PLATFORM_DIR=$(PLATFORM_PATH) \
 	  $(PNR) -threads $(NUM_CORES) -exit flow/eco1.tcl > $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log 2>&1 \
