@@ -69,10 +69,11 @@ enable-duty:
 # Sign-off: the layouts of both revisions of release 1.2 and of both with ECO 1 to GDS, the sign-off command on
 # each, and the project's own checks on each
 # The four sign-off runs go side by side, SIGNOFF_JOBS at a time with SIGNOFF_RUN_THREADS threads each, because each
-# spends most of its time in the DRC deck's single-threaded rules. Every check runs even when one before it fails,
-# and the target fails if any of them did.
-SIGNOFF_JOBS ?= 4
-SIGNOFF_RUN_THREADS ?= 4
+# spends most of its time in the DRC deck's single-threaded rules. Four at a time took 46 of the machine's 47 GB, and
+# the kernel ended one of their checks, so two go at a time. Every check runs even when one before it fails, and the
+# target fails if any of them did.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_RUN_THREADS ?= 7
 SIGNOFF_RUNS = signoff-run signoff-revb-run signoff-eco1-run signoff-revb-eco1-run
 SIGNOFF_CHECKS = power-sources-check latency scan-sim xsim clock-arrival utilization \
   $(filter-out signoff-revb-run,$(REVB_SIGNOFF_CHECKS)) \
