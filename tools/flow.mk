@@ -389,10 +389,13 @@ picture: $(RESULTS)/3_place.def
 	  $(OPENROAD) -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
 	@grep "^picture:" $(FLOW_BUILD)/logs/picture.log
 
-# Routed layout picture
-picture-route: $(RESULTS)/6_final.def
+# Routed layout picture, of revision A by default
+PICTURE_ROUTE_DEF ?= $(RESULTS)/6_final.def
+PICTURE_ROUTE_OUT ?= $(FLOW_BUILD)/pictures/routed.png
+
+picture-route: $(PICTURE_ROUTE_DEF)
 	@mkdir -p $(FLOW_BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$(FLOW_BUILD)/pictures/routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_DEF=$< PICTURE_OUT=$(PICTURE_ROUTE_OUT) \
 	  $(OPENROAD) -exit flow/picture_route.tcl > $(FLOW_BUILD)/logs/picture_route.log 2>&1
 	@grep "^picture:" $(FLOW_BUILD)/logs/picture_route.log
 
