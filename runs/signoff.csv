@@ -18,6 +18,26 @@ bancroft_ras,setup_slack_ns,0.170291
 bancroft_ras,synth_cells,43484
 bancroft_ras,timed_endpoints,61360
 bancroft_ras,wire_length_um,4.4605e+06
+bancroft_ras_eco1,bench_clear_ready_cycles,516
+bancroft_ras_eco1,bench_drain_pixels_per_cycle,8
+bancroft_ras_eco1,bench_fill_pixels_per_cycle,22.834
+bancroft_ras_eco1,bench_heavy_drain_pixels_per_cycle,7.2581
+bancroft_ras_eco1,bench_queue_tile_ends_held,7
+bancroft_ras_eco1,bench_spill_first_tile_latency_cycles,1973
+bancroft_ras_eco1,cell_area_um2,1.07035e+06
+bancroft_ras_eco1,core_area_um2,4.73967e+06
+bancroft_ras_eco1,die_area_um2,4.73967e+06
+bancroft_ras_eco1,eco_instances_pct,0.1554
+bancroft_ras_eco1,excepted_endpoints,12564
+bancroft_ras_eco1,exceptions,15
+bancroft_ras_eco1,hold_slack_ns,0.073577
+bancroft_ras_eco1,max_delays_ns,8.7
+bancroft_ras_eco1,period_ns,8.7
+bancroft_ras_eco1,power_mw,44.3334
+bancroft_ras_eco1,setup_slack_ns,0.170271
+bancroft_ras_eco1,synth_cells,44082
+bancroft_ras_eco1,timed_endpoints,61534
+bancroft_ras_eco1,wire_length_um,4.49924e+06
 bancroft_ras_revb,bench_clear_ready_cycles,516
 bancroft_ras_revb,bench_drain_pixels_per_cycle,8
 bancroft_ras_revb,bench_fill_pixels_per_cycle,22.834
@@ -38,3 +58,23 @@ bancroft_ras_revb,setup_slack_ns,0.259434
 bancroft_ras_revb,synth_cells,43484
 bancroft_ras_revb,timed_endpoints,61360
 bancroft_ras_revb,wire_length_um,4.47786e+06
+bancroft_ras_revb_eco1,bench_clear_ready_cycles,516
+bancroft_ras_revb_eco1,bench_drain_pixels_per_cycle,8
+bancroft_ras_revb_eco1,bench_fill_pixels_per_cycle,22.834
+bancroft_ras_revb_eco1,bench_heavy_drain_pixels_per_cycle,7.2581
+bancroft_ras_revb_eco1,bench_queue_tile_ends_held,7
+bancroft_ras_revb_eco1,bench_spill_first_tile_latency_cycles,1973
+bancroft_ras_revb_eco1,cell_area_um2,1.07054e+06
+bancroft_ras_revb_eco1,core_area_um2,4.73967e+06
+bancroft_ras_revb_eco1,die_area_um2,4.73967e+06
+bancroft_ras_revb_eco1,eco_instances_pct,0.155395
+bancroft_ras_revb_eco1,excepted_endpoints,12564
+bancroft_ras_revb_eco1,exceptions,15
+bancroft_ras_revb_eco1,hold_slack_ns,0.075068
+bancroft_ras_revb_eco1,max_delays_ns,8.7
+bancroft_ras_revb_eco1,period_ns,8.7
+bancroft_ras_revb_eco1,power_mw,44.3699
+bancroft_ras_revb_eco1,setup_slack_ns,0.259364
+bancroft_ras_revb_eco1,synth_cells,44082
+bancroft_ras_revb_eco1,timed_endpoints,61534
+bancroft_ras_revb_eco1,wire_length_um,4.51663e+06
