@@ -29,6 +29,11 @@ Run   Change                                  Stage reached   WNS (ns)  TNS     
 15a   Gated RTL before review row H2          sign-off, some  +0.150    0        +0.057
 15    Release 1.2, gated, at 86cf892          sign-off        +0.170    0        +0.077    273       0      1.068 mm2
 16    Revision B by ECO on 15                 sign-off        +0.259    0        +0.077              0      1.069 mm2
+17    Release 1.2, revision A, at 5e340f2     sign-off        +0.170    0        +0.077    273       0      1.068 mm2
+18    Release 1.2, revision B, at 5e340f2     sign-off        +0.259    0        +0.077              0      1.068 mm2
+19a   ECO 1 trial on A, counter mid-die       route (flow)    +0.220    0        -0.390
+19    Release 1.3, A with ECO 1, at 5e340f2   sign-off        +0.170    0        +0.074    2         0      1.070 mm2
+20    Release 1.3, B with ECO 1, at 5e340f2   sign-off        +0.259    0        +0.075    2         0      1.071 mm2
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 
 The slack and hold of runs 03 and 05 are sign-off's, in the functional mode,
@@ -52,3 +57,12 @@ power, slack, electrical and clocks checks alone (44.05 mW); its output FIFO
 still loaded on `pix_tready`. Runs 15 and 16 are one `make signoff` from a
 clean clone of 86cf892, release 1.2 (runs/15_clock_gating.rst), with
 sign-off's slack and hold, and 44.26 and 44.30 mW on the workload.
+Run 19a is the first ECO 1 trial on revision A, judged on the flow's own
+extraction of its routed database (its hold is at the slow corner, -0.099 ns
+at the fast one); it put the counter's flops on leaves that clock gated
+groups (doc/design_review.rst, row E16). Runs 17 to 20 are one `make signoff`
+from a clean clone of 5e340f2, release 1.3 (runs/19_eco1_late_tiles.rst),
+with sign-off's slack and hold: 17 and 18 rebuild release 1.2, and 19 and 20
+are its two revisions with ECO 1. Their overflow is that of the incremental
+global route, in tracks over the adjusted capacity on 2 gcell edges.
+
