@@ -38,7 +38,8 @@ netlist with the patched one by 512 random signatures over the same leaves
    eco_cones: 7 register inputs of existing registers change: u_config_ring.chain_q[201]$_DFF_PP0_/D, ...
    eco_cones: 34 logic cells in the cones: 1 sg13g2_a21o_1, 1 sg13g2_a21oi_1, 7 sg13g2_a22oi_1, 9 sg13g2_inv_1, ...
 
-The full lines of both revisions are in runs/excerpts/19_eco_layout.txt.
+The full lines of both revisions are in runs/excerpts/19_eco_layout.txt, and
+the router's messages of the ECO in tools/excerpts/19_eco_router.txt.
 
 Every other register input, clock gate enable, macro input and output port
 of the two netlists gave the same signature. Each cone ends on a net that the
