@@ -47,7 +47,7 @@ ROUTE_SETTINGS = SKIP_ANTENNA_REPAIR_POST_DRT DETAILED_ROUTE_ARGS DETAILED_ROUTE
 FINISH_SETTINGS = USE_FILL ADDITIONAL_GDS GDS_ALLOW_EMPTY EXTRACTION_RULES SLOW_CAP_SCALE FAST_CAP_SCALE
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl $(FRONT_CONFIG)
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl $(FRONT_CONFIG) $(GRADE_CONFIG)
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SDC) $(FRONT_CONFIG) flow/floorplan.py flow/floorplan_hook.tcl \
   flow/regions.tcl flow/scan_replace.tcl flow/tracks.tcl flow/pdn.tcl flow/write_def.tcl $(HASHES)/synth.sha
 PLACE_INPUTS = $(FRONT_CONFIG) flow/rescue_place.tcl flow/place_hook.tcl flow/scan_stitch.tcl flow/check_place.tcl \
