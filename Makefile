@@ -35,6 +35,8 @@ LATENCY_FILES = $(LATENCY_RTL) tb/latency_pkg.sv tb/latency_probes.sv tb/bancrof
 LATENCY_RUNS ?= latency workload straddle overlap seam spill queue errors heavy backpressure:3 update:5 reset:7 \
   handshake:11
 LATENCY_PLUSARGS ?=
+# Core clock period of the runs, in ns
+LATENCY_PERIOD ?= 8.70
 
 latency:
 	@failed=""; \
@@ -43,7 +45,7 @@ latency:
 	  case $$run in *:*) plusargs="$$plusargs +seed=$${run#*:}";; esac; \
 	  log=$(LATENCY_DIR)/$$run/sim.log; \
 	  echo "latency: running $$plusargs $(LATENCY_PLUSARGS)"; \
-	  $(call simulate,bancroft_ras_tb,$(LATENCY_FILES),$(LATENCY_DIR)/$$run,$$plusargs +period_ns=8.70 $(LATENCY_PLUSARGS)) \
+	  $(call simulate,bancroft_ras_tb,$(LATENCY_FILES),$(LATENCY_DIR)/$$run,$$plusargs +period_ns=$(LATENCY_PERIOD) $(LATENCY_PLUSARGS)) \
 	    > /dev/null 2>&1 || failed="$$failed $$run"; \
 	  grep -q "^latency: probes bound" $$log || failed="$$failed $$run(probes)"; \
 	  grep -q "^BENCH PASS" $$log || failed="$$failed $$run"; \
@@ -355,6 +357,86 @@ power-sources-eco1: $(ECO1_RESULTS)/6_final.def
 
 power-sources-revb-eco1: $(REVB_ECO1_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory power-sources-check FLOORPLAN_DEF=$< POWER_CHECK_DIR=$(CI_BUILD)/power_sources_revb_eco1
+
+# 125 MHz speed grade: release 1.3's function, the ECO 1 copy with clk_core at 8.0 ns in its design description,
+# laid out again in a copy and build folder of its own, revision A by the flow and revision B by revision B's ECO
+# on the grade's routed revision A. Every target of the grade is a target above, made with the grade's settings
+# (flow/grade_125mhz.mk), so the release 1.2 and 1.3 builds are never touched.
+GRADE_COPY = build/grade125
+GRADE_PATCHES = $(ECO1_PATCHES) grade/design.patch $(wildcard grade/rtl.patch)
+GRADE_BUILD = build/bancroft_ras_125mhz
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_COPY)/design.json \
+  SPEED_GRADE=125mhz SIM_BUILD=build/sim/grade125 CI_BUILD=build/ci/grade125 SIGNOFF_THREADS=$(SIGNOFF_THREADS)
+GRADE_SIGNOFF_CONFIG = signoff/bancroft_ras_125mhz.toml
+GRADE_REVB_SIGNOFF_CONFIG = signoff/bancroft_ras_125mhz_revb.toml
+GRADE_SIGNOFF_CHECKS = latency-grade signoff-grade-run power-sources-grade scan-sim-grade xsim-grade \
+  clock-arrival-grade floorplan-grade signoff-grade-revb-run scan-sim-grade-revb xsim-grade-revb \
+  clock-arrival-grade-revb floorplan-grade-revb
+
+.PHONY: grade grade-copy grade-place grade-bench grade-early grade-equiv grade-floorplan signoff-grade \
+  signoff-grade-run signoff-grade-revb-run latency-grade power-sources-grade scan-sim-grade xsim-grade \
+  clock-arrival-grade floorplan-grade scan-sim-grade-revb xsim-grade-revb clock-arrival-grade-revb floorplan-grade-revb
+
+grade-copy: $(GRADE_BUILD)/hashes/grade_copy.sha
+
+$(GRADE_BUILD)/hashes/grade_copy.sha: FORCE
+	@mkdir -p $(@D)
+	$(call content_hash,$(GRADE_PATCHES) scripts/eco_copy.py design.json $(RTL_FILES) tb/*.sv $(wildcard model/*.py) \
+	  $(shell find tests/cases -type f | sort) doc/specification.rst,)
+	@[ -f $(GRADE_COPY)/design.json ] && [ $(GRADE_COPY)/design.json -nt $@ ] || \
+	  $(PYTHON) scripts/eco_copy.py --out $(GRADE_COPY) $(GRADE_PATCHES)
+
+# Both revisions of the grade to GDS
+grade: grade-copy
+	$(GRADE_MAKE) gds revb
+
+grade-place: grade-copy
+	$(GRADE_MAKE) place
+
+signoff-grade: grade
+	@failed=""; \
+	for check in $(GRADE_SIGNOFF_CHECKS); do \
+	  echo "signoff-grade: running $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-grade: failed:$$failed"; exit 1; fi; \
+	echo "signoff-grade: every check passed"
+
+signoff-grade-run:
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_125mhz $(SIGNOFF_RECORD)
+
+signoff-grade-revb-run:
+	signoff run $(GRADE_REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_125mhz_revb \
+	  $(SIGNOFF_RECORD)
+
+# Latency at 8.0 ns on the grade's RTL, which both revisions share
+latency-grade: grade-copy
+	$(MAKE) --no-print-directory latency LATENCY_DIR=build/sim/grade125/latency LATENCY_PERIOD=8.0 \
+	  LATENCY_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(GRADE_COPY)/design.json'))['files']))") \
+	  $(GRADE_COPY)/tb/latency_pkg.sv $(GRADE_COPY)/tb/latency_probes.sv $(GRADE_COPY)/tb/bancroft_ras_tb.sv"
+
+power-sources-grade scan-sim-grade xsim-grade clock-arrival-grade: grade-copy
+	$(GRADE_MAKE) $(patsubst %-grade,%,$(subst power-sources-grade,power-sources-check,$@))
+
+scan-sim-grade-revb xsim-grade-revb clock-arrival-grade-revb floorplan-grade-revb: grade-copy
+	$(GRADE_MAKE) $(patsubst %-grade-revb,%-revb,$@)
+
+floorplan-grade: grade-copy
+	$(GRADE_MAKE) utilization
+
+# CI's share of the grade: the bench at 8.0 ns, placement, the early sign-off, equivalence and the floorplan check
+grade-bench: grade-copy
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/ci/grade125/bench
+
+grade-early: grade-place
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base/3_place.def \
+	  -j $(SIGNOFF_THREADS) --out build/ci/grade125/early
+
+grade-equiv: grade-place
+	$(GRADE_MAKE) equiv
+
+grade-floorplan: grade-place
+	$(GRADE_MAKE) ci-floorplan
 
 # Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan, and
 # the model and bench of the ECO 1 copy

@@ -1,7 +1,22 @@
 # Bancroft-RAS flow constraints
 
+# Settings
+# The core clock's period and the bound on crossings and asynchronous inputs are release 1.2's 8.70 ns,
+# unless a speed grade gives CORE_PERIOD_NS and CROSSING_BOUND_NS, as Tcl or environment variables (the
+# 125 MHz grade's sign-off configurations and flow give both as 8.0). The bound defaults to the period.
+proc setting {name default} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
+  } elseif {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set core_period [setting CORE_PERIOD_NS 8.70]
+set crossing_bound [setting CROSSING_BOUND_NS $core_period]
+
 # Clocks
-create_clock -name clk_core -period 8.70 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -83,14 +98,14 @@ set_input_delay {*}$ring_clock -max 3.5 [get_ports rst_ring_n]
 set_input_delay {*}$ring_clock -min 0.0 [get_ports rst_ring_n]
 # Both resets assert asynchronously and release through reset_sync, so bound them to one core period
 # and drop their removal check, which the synchronizer's second stage makes safe.
-set_max_delay 8.7 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # Crossings between clk_core and clk_ring
 # The two clocks meet only in the handshakes of config_ring, whose request and acknowledge enter sync_cell
 # and whose data is held until acknowledged. Bound every crossing path to one core period and drop its hold check.
-set_max_delay 8.7 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 8.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 

@@ -1,5 +1,20 @@
 # Bancroft-RAS scan shift mode
 
+# Settings
+# The core clock's period and the bound on crossings and asynchronous inputs are release 1.2's 8.70 ns,
+# unless a speed grade gives CORE_PERIOD_NS and CROSSING_BOUND_NS, as Tcl or environment variables (the
+# 125 MHz grade's sign-off configurations and flow give both as 8.0). The bound defaults to the period.
+proc setting {name default} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
+  } elseif {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set core_period [setting CORE_PERIOD_NS 8.70]
+set crossing_bound [setting CROSSING_BOUND_NS $core_period]
+
 # Clocks
 create_clock -name clk_core -period 50.0 [get_ports clk_core]
 create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
@@ -57,7 +72,7 @@ set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
 # added to it.
 set_input_delay {*}$core_clock -max 0.0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
-set_max_delay 8.7 -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en]
 
 set_input_delay {*}$ring_clock -max 20.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[8]}]
@@ -78,8 +93,8 @@ set_case_analysis 1 [get_ports {rst_core_n rst_ring_n}]
 # No chain crosses between the clocks, which the tester may run from separate sources. The functional
 # handshakes of config_ring still join them, so bound those paths to one core period as in function and
 # drop their hold check.
-set_max_delay 8.7 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 8.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 

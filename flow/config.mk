@@ -109,3 +109,12 @@ EXTRACTION_RULES = $(FLOW_HOME)/platforms/$(PLATFORM)/IHP_rcx_patterns.rules
 SLOW_CAP_SCALE = 1.12
 TYP_CAP_SCALE = 1.0
 FAST_CAP_SCALE = 0.88
+
+# Speed grade
+# Empty for release 1.2's 115 MHz. A grade's own settings file comes last, so that its values take the
+# place of the ones above; 125mhz is the 125 MHz grade (flow/grade_125mhz.mk).
+SPEED_GRADE ?=
+GRADE_CONFIG = $(if $(SPEED_GRADE),flow/grade_$(SPEED_GRADE).mk)
+ifneq ($(SPEED_GRADE),)
+include $(GRADE_CONFIG)
+endif
