@@ -43,7 +43,7 @@ CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_ARGS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGI
 GRT_SETTINGS = HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN MAX_REPAIR_ANTENNAS_ITER_GRT ANTENNA_DIODE \
   ANTENNA_RATIO_MARGIN GLOBAL_ROUTE_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ROUTE_SETTINGS = SKIP_ANTENNA_REPAIR_POST_DRT DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION FILL_CELLS \
-  ECO_CAP_SHARE EXTRACTION_RULES SLOW_CAP_SCALE
+  ECO_CAP_SHARE EXTRACTION_RULES SLOW_CAP_SCALE ECO_SETUP_MARGIN
 FINISH_SETTINGS = USE_FILL ADDITIONAL_GDS GDS_ALLOW_EMPTY EXTRACTION_RULES SLOW_CAP_SCALE FAST_CAP_SCALE
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
@@ -54,7 +54,7 @@ PLACE_INPUTS = $(FRONT_CONFIG) flow/rescue_place.tcl flow/place_hook.tcl flow/sc
   flow/write_def.tcl $(HASHES)/floorplan.sha
 CTS_INPUTS = $(FLOW_SDC) flow/cts_hook.tcl $(HASHES)/place.sha
 GRT_INPUTS = flow/global_route_hook.tcl flow/antenna_hook.tcl $(HASHES)/cts.sha
-ROUTE_INPUTS = flow/eco_capacitance.tcl flow/extract.tcl $(HASHES)/grt.sha
+ROUTE_INPUTS = flow/eco_capacitance.tcl flow/extract.tcl $(if $(ECO_SETUP_MARGIN),flow/eco_setup.tcl) $(HASHES)/grt.sha
 FINISH_INPUTS = flow/report_timing.tcl flow/extract.tcl $(HASHES)/route.sha
 
 # Stage stamps follow the content of their inputs, not their dates
@@ -185,6 +185,12 @@ $(RESULTS)/5_route.odb: $(HASHES)/route.sha
 	  $(PNR) -threads $(NUM_CORES) -exit flow/eco_capacitance.tcl > $(FLOW_BUILD)/logs/eco_capacitance.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/eco_capacitance.log; exit 1; })
 	@grep "^eco_capacitance:" $(FLOW_BUILD)/logs/eco_capacitance.log
+	$(if $(ECO_SETUP_MARGIN),$(call timed,setup_eco,ECO_LIBS="$(SLOW_LIBS)" ECO_DB=$@ CONSTRAINTS_SDC=$(FLOW_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_PATH) EXTRACT_RULES=$(EXTRACTION_RULES) EXTRACT_CAP_SCALE=$(SLOW_CAP_SCALE) \
+	  EXTRACT_SPEF=$(REPORTS)/eco_setup.spef ECO_REPORTS=$(REPORTS) \
+	  $(PNR) -threads $(NUM_CORES) -exit flow/eco_setup.tcl > $(FLOW_BUILD)/logs/eco_setup.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/eco_setup.log; exit 1; }))
+	$(if $(ECO_SETUP_MARGIN),@grep "^eco_setup:" $(FLOW_BUILD)/logs/eco_setup.log)
 
 # Final database, DEF, netlist and parasitics, then the timing from extracted wires
 $(RESULTS)/6_final.def: $(HASHES)/final.sha
