@@ -421,6 +421,9 @@ power-sources-grade scan-sim-grade xsim-grade clock-arrival-grade: grade-copy
 scan-sim-grade-revb xsim-grade-revb clock-arrival-grade-revb floorplan-grade-revb: grade-copy
 	$(GRADE_MAKE) $(patsubst %-grade-revb,%-revb,$@)
 
+path-classes-grade: grade-copy
+	$(GRADE_MAKE) path-classes CLASSES_STAGE=$(CLASSES_STAGE)
+
 floorplan-grade: grade-copy
 	$(GRADE_MAKE) utilization
 
@@ -437,6 +440,29 @@ grade-equiv: grade-place
 
 grade-floorplan: grade-place
 	$(GRADE_MAKE) ci-floorplan
+
+# Worst setup and hold slack of each path class of the speed grade's plan (document The 125 MHz speed grade),
+# at both corners, and the clock windows of the SRAMs at the slow corner: on the routed layout from its
+# extraction, or with CLASSES_STAGE=place on the placement from estimated wires
+CLASSES_STAGE ?= final
+CLASSES_DIR = $(REPORTS)/path_classes_$(CLASSES_STAGE)
+
+.PHONY: path-classes
+
+path-classes:
+	@rm -rf $(CLASSES_DIR) && mkdir -p $(CLASSES_DIR)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  if [ $(CLASSES_STAGE) = place ]; then def=$(RESULTS)/3_place.def; spef=""; \
+	  else def=$(RESULTS)/6_final.def; spef=$(RESULTS)/6_final_$$corner.spef; fi; \
+	  CLASSES_DEF=$$def CLASSES_LEFS="$(SYNTH_LEFS)" CLASSES_LIBS="$$libs" CLASSES_SDC=constraints/$(DESIGN_NAME).func.sdc \
+	    CLASSES_CORNER=$$corner CLASSES_SPEF=$$spef CLASSES_RC=$(PLATFORM_PATH)/setRC.tcl \
+	    CLASSES_OUT=$$([ $$corner = slow ] && echo $(CLASSES_DIR)/paths) \
+	    $(OPENROAD) -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(CLASSES_DIR)/$$corner.log 2>&1; \
+	  grep "^path_classes:" $(CLASSES_DIR)/$$corner.log | tee -a $(CLASSES_DIR)/path_classes.txt; \
+	  grep -q "^path_classes: done" $(CLASSES_DIR)/$$corner.log || { echo "path-classes: the $$corner run failed"; exit 1; }; \
+	done
+	$(PYTHON) scripts/clock_windows.py $(CLASSES_DIR)/paths | tee $(CLASSES_DIR)/clock_windows.txt
 
 # Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan, and
 # the model and bench of the ECO 1 copy

@@ -126,3 +126,23 @@ if {[llength $plan_ring_fence] == 4} {
   check_members ring_fence $count
   puts [format "regions: ring_fence holds %d cells of the configuration ring and the drain's weight select, %.0f um2" $count $area]
 }
+
+# Hold the drain's output stage at the foot of the southeast corridor, where a speed grade's flow settings
+# give it a box (DRAIN_OUTPUT_REGION, x0 y0 x1 y1 in um; no box by default)
+# The stage is the pixel register and everything that pix_tready steers in the same cycle: the FIFO's
+# pointers and count, its entries and their clock gates, the product register that bypasses the FIFO,
+# and the tile_sent and late_wait registers. Revision A's pixel pins stand on the east edge beside the
+# corridor and revision B's at its foot, so a stage between the two reaches both, and revision B's ECO
+# moves only the pins. The FIFO entries come with it, because the pixel register's next value is a
+# 7-to-1 choice among them that pix_tready selects.
+if {[info exists ::env(DRAIN_OUTPUT_REGION)] && [llength $::env(DRAIN_OUTPUT_REGION)] == 4} {
+  set group [make_group drain_output $::env(DRAIN_OUTPUT_REGION) $dbu]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_tile_drain[./](pix_t|fifo_|product_|tile_sent|late_wait_q|gen_fifo)} [$inst getName]]} continue
+    $group addInst $inst
+    incr count
+  }
+  check_members drain_output $count
+  puts "regions: drain_output holds $count registers and clock gates of the drain's output stage"
+}
