@@ -314,6 +314,8 @@ $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.def
 VIEWS = $(FLOW_BUILD)/views
 VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
+# Words after the revision letter in the summaries' titles, such as the speed grade's name
+VIEW_TITLE ?=
 VIEW_COMMIT = $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
 HANDOFF_REPORT_A ?= build/signoff/$(DESIGN_NAME)/report.json
 HANDOFF_REPORT_B ?= build/signoff/$(DESIGN_NAME)_revb/report.json
@@ -326,10 +328,10 @@ views: views-A views-B views-A_eco1 views-B_eco1
 	@echo "views: revisions A and B of release 1.2 in $(VIEWS)/A and B, with ECO 1 in $(VIEWS)/A_eco1 and B_eco1"
 
 views-A: $(RESULTS)/6_final.gds
-	$(call revision_views,A,$(RESULTS),A,$(REPORTS)/scan_chains.txt,A)
+	$(call revision_views,A,$(RESULTS),A,$(REPORTS)/scan_chains.txt,A$(VIEW_TITLE))
 
 views-B: $(REVB_RESULTS)/6_final.gds
-	$(call revision_views,B,$(REVB_RESULTS),B,$(REPORTS)/scan_chains.txt,B)
+	$(call revision_views,B,$(REVB_RESULTS),B,$(REPORTS)/scan_chains.txt,B$(VIEW_TITLE))
 
 views-A_eco1: $(ECO1_RESULTS)/6_final.gds
 	$(call revision_views,A,$(ECO1_RESULTS),A_eco1,$(ECO1_REPORTS)/scan_chains.txt,A with ECO 1)
