@@ -68,29 +68,39 @@ enable-duty:
 	@grep -q "^BENCH PASS" $(DUTY_DIR)/sim.log || { echo "enable-duty: the workload run did not pass"; exit 1; }
 	@$(PYTHON) scripts/gate_duty.py $(DUTY_DIR)/sim.log | tee $(DUTY_DIR)/duty.txt
 
-# Sign-off: the layouts of both revisions of release 1.2 and of both with ECO 1 to GDS, the sign-off command on
-# each, and the project's own checks on each
-# The four sign-off runs go side by side, SIGNOFF_JOBS at a time with SIGNOFF_RUN_THREADS threads each, because each
+# Sign-off: the layouts of both revisions of release 1.2, of both with ECO 1 and of both revisions of the 125 MHz
+# grade to GDS, the sign-off command on each, the release bars on the grade's two, and the project's own checks
+# on each
+# The sign-off runs go side by side, SIGNOFF_JOBS at a time with SIGNOFF_RUN_THREADS threads each, because each
 # spends most of its time in the DRC deck's single-threaded rules. Four at a time took 46 of the machine's 47 GB, and
-# the kernel ended one of their checks, so two go at a time. Every check runs even when one before it fails, and the
-# target fails if any of them did.
+# the kernel ended one of their checks, so two go at a time. The grade's runs go first, so that its release bars,
+# which compare against the rows that those runs record, can start while release 1.2 and 1.3 are judged. The
+# project's checks run one after another beside the sign-off runs. Every check runs even when one before it fails,
+# and the target fails if any of them did.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_RUN_THREADS ?= 7
-SIGNOFF_RUNS = signoff-run signoff-revb-run signoff-eco1-run signoff-revb-eco1-run
+SIGNOFF_RUNS = signoff-grade-run signoff-grade-revb-run release-grade release-grade-revb signoff-run signoff-revb-run \
+  signoff-eco1-run signoff-revb-eco1-run
 SIGNOFF_CHECKS = power-sources-check latency scan-sim xsim clock-arrival utilization \
   $(filter-out signoff-revb-run,$(REVB_SIGNOFF_CHECKS)) \
-  $(filter-out signoff-eco1-run signoff-revb-eco1-run,$(ECO1_SIGNOFF_CHECKS))
+  $(filter-out signoff-eco1-run signoff-revb-eco1-run,$(ECO1_SIGNOFF_CHECKS)) \
+  $(filter-out signoff-grade-run signoff-grade-revb-run,$(GRADE_SIGNOFF_CHECKS))
 
-signoff: gds revb eco1
-	@failed=""; \
-	echo "signoff: running $(SIGNOFF_RUNS), $(SIGNOFF_JOBS) at a time"; \
+signoff: gds revb eco1 grade
+	@failed=""; mkdir -p build/signoff; \
+	echo "signoff: running $(SIGNOFF_RUNS), $(SIGNOFF_JOBS) at a time, beside the project's checks"; \
+	( checks_failed=""; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	    echo "signoff: running $$check"; \
+	    $(MAKE) --no-print-directory $$check || checks_failed="$$checks_failed $$check"; \
+	  done; \
+	  echo "$$checks_failed" > build/signoff/checks_failed.txt ) & \
+	checks=$$!; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) SIGNOFF_THREADS=$(SIGNOFF_RUN_THREADS) \
 	  || failed=" sign-off runs (see above)"; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  echo "signoff: running $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	wait $$checks || failed="$$failed checks"; \
+	failed="$$failed$$(cat build/signoff/checks_failed.txt)"; \
+	if [ -n "$$(echo $$failed)" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
@@ -219,17 +229,19 @@ clock-arrival-revb: $(REVB_RESULTS)/6_final.def
 floorplan-revb: $(REVB_RESULTS)/6_final.def $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --revision B --placed-def $(PLACED_DEF) $<
 
-# Hand-off summaries of both revisions of release 1.2 and of both with ECO 1, copied from the views for commit
+# Hand-off summaries of both revisions of release 1.2, of both with ECO 1 and of both revisions of the 125 MHz grade,
+# copied from the views for commit
 HANDOFF_DIR = doc/handoff
 HANDOFF_FILES = pin_order.txt timing.rst ir.rst
 
 handoff:
-	@for revision in A B A_eco1 B_eco1; do \
+	@for revision in A B A_eco1 B_eco1 A_125mhz B_125mhz; do \
+	  case $$revision in *_125mhz) views=$(GRADE_BUILD)/views/$${revision%_125mhz};; *) views=$(VIEWS)/$$revision;; esac; \
 	  for file in $(HANDOFF_FILES); do \
-	    [ -f $(VIEWS)/$$revision/$$file ] || { echo "handoff: $(VIEWS)/$$revision/$$file is missing, run make views first"; exit 1; }; \
+	    [ -f $$views/$$file ] || { echo "handoff: $$views/$$file is missing, run make views views-grade first"; exit 1; }; \
 	  done; \
 	  mkdir -p $(HANDOFF_DIR)/$$revision; \
-	  for file in $(HANDOFF_FILES); do cp $(VIEWS)/$$revision/$$file $(HANDOFF_DIR)/$$revision/$$file; done; \
+	  for file in $(HANDOFF_FILES); do cp $$views/$$file $(HANDOFF_DIR)/$$revision/$$file; done; \
 	  echo "handoff: copied revision $$revision to $(HANDOFF_DIR)/$$revision"; \
 	done
 
@@ -373,7 +385,7 @@ GRADE_SIGNOFF_CHECKS = latency-grade signoff-grade-run power-sources-grade scan-
   clock-arrival-grade floorplan-grade signoff-grade-revb-run scan-sim-grade-revb xsim-grade-revb \
   clock-arrival-grade-revb floorplan-grade-revb
 
-.PHONY: grade grade-copy grade-place grade-bench grade-early grade-equiv grade-floorplan signoff-grade \
+.PHONY: bench-cpu-grade bench-cpu-selftest views-grade release-grade release-grade-revb grade grade-copy grade-place grade-bench grade-early grade-equiv grade-floorplan signoff-grade \
   signoff-grade-run signoff-grade-revb-run latency-grade power-sources-grade scan-sim-grade xsim-grade \
   clock-arrival-grade floorplan-grade scan-sim-grade-revb xsim-grade-revb clock-arrival-grade-revb floorplan-grade-revb
 
@@ -409,6 +421,20 @@ signoff-grade-revb-run:
 	signoff run $(GRADE_REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_125mhz_revb \
 	  $(SIGNOFF_RECORD)
 
+# Hand-off views of the grade's two revisions, in the grade's build folder
+views-grade: grade-copy
+	$(GRADE_MAKE) views-A views-B VIEW_TITLE=" of the 125 MHz grade" \
+	  HANDOFF_REPORT_A=build/signoff/bancroft_ras_125mhz/report.json \
+	  HANDOFF_REPORT_B=build/signoff/bancroft_ras_125mhz_revb/report.json
+
+# Release bars of the grade's two revisions, after the runs that record their figures
+release-grade: signoff-grade-run
+	signoff run $(GRADE_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_125mhz_release
+
+release-grade-revb: signoff-grade-revb-run
+	signoff run $(GRADE_REVB_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) \
+	  --out build/signoff/bancroft_ras_125mhz_revb_release
+
 # Latency at 8.0 ns on the grade's RTL, which both revisions share
 latency-grade: grade-copy
 	$(MAKE) --no-print-directory latency LATENCY_DIR=build/sim/grade125/latency LATENCY_PERIOD=8.0 \
@@ -431,6 +457,16 @@ floorplan-grade: grade-copy
 grade-bench: grade-copy
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/ci/grade125/bench
 
+# CPU time of the grade's bench runs together, against the sign-off's guidance of 40 s
+bench-cpu-grade: grade-bench
+	$(PYTHON) scripts/bench_cpu.py build/ci/grade125/bench/bench
+
+bench-cpu-selftest: grade-bench
+	@echo "bench-cpu-selftest: a limit of 5 s must fail"
+	@if $(PYTHON) scripts/bench_cpu.py build/ci/grade125/bench/bench --limit 5; then \
+	  echo "bench-cpu-selftest: FAIL, a 5 s limit passed"; exit 1; fi
+	@echo "bench-cpu-selftest: pass"
+
 grade-early: grade-place
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base/3_place.def \
 	  -j $(SIGNOFF_THREADS) --out build/ci/grade125/early
@@ -443,7 +479,7 @@ grade-floorplan: grade-place
 
 # Worst setup and hold slack of each path class of the speed grade's plan (document The 125 MHz speed grade),
 # at both corners, and the clock windows of the SRAMs at the slow corner: on the routed layout from its
-# extraction, or with CLASSES_STAGE=place on the placement from estimated wires
+# extraction, or with CLASSES_STAGE=place on the placement from estimated wires and ideal clocks, with no windows
 CLASSES_STAGE ?= final
 CLASSES_DIR = $(REPORTS)/path_classes_$(CLASSES_STAGE)
 
@@ -457,16 +493,18 @@ path-classes:
 	  else def=$(RESULTS)/6_final.def; spef=$(RESULTS)/6_final_$$corner.spef; fi; \
 	  CLASSES_DEF=$$def CLASSES_LEFS="$(SYNTH_LEFS)" CLASSES_LIBS="$$libs" CLASSES_SDC=constraints/$(DESIGN_NAME).func.sdc \
 	    CLASSES_CORNER=$$corner CLASSES_SPEF=$$spef CLASSES_RC=$(PLATFORM_PATH)/setRC.tcl \
-	    CLASSES_OUT=$$([ $$corner = slow ] && echo $(CLASSES_DIR)/paths) \
+	    CLASSES_OUT=$$([ $$corner = slow ] && [ $(CLASSES_STAGE) = final ] && echo $(CLASSES_DIR)/paths) \
 	    $(OPENROAD) -threads $(NUM_CORES) -exit scripts/path_classes.tcl > $(CLASSES_DIR)/$$corner.log 2>&1; \
 	  grep "^path_classes:" $(CLASSES_DIR)/$$corner.log | tee -a $(CLASSES_DIR)/path_classes.txt; \
 	  grep -q "^path_classes: done" $(CLASSES_DIR)/$$corner.log || { echo "path-classes: the $$corner run failed"; exit 1; }; \
 	done
-	$(PYTHON) scripts/clock_windows.py $(CLASSES_DIR)/paths | tee $(CLASSES_DIR)/clock_windows.txt
+	$(if $(filter final,$(CLASSES_STAGE)),$(PYTHON) scripts/clock_windows.py $(CLASSES_DIR)/paths | tee $(CLASSES_DIR)/clock_windows.txt)
 
-# Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan, and
-# the model and bench of the ECO 1 copy
-ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power eco1-model-check eco1-bench
+# Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan, the
+# model and bench of the ECO 1 copy, and the 125 MHz grade's bench, CPU time, placement, early sign-off, equivalence and
+# floorplan check
+ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power eco1-model-check eco1-bench \
+  grade-bench bench-cpu-grade grade-early grade-equiv grade-floorplan
 	@echo "ci: all steps passed"
 
 ci-function:

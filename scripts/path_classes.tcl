@@ -19,10 +19,14 @@ foreach lib $::env(CLASSES_LIBS) {
   read_liberty $lib
 }
 read_def $::env(CLASSES_DEF)
-set ::clock_tree_built 1
+# A layout with extraction has its clock tree, timed propagated; a placement has none, timed with ideal clocks
+set routed [expr {[info exists ::env(CLASSES_SPEF)] && $::env(CLASSES_SPEF) ne ""}]
+set ::clock_tree_built $routed
 read_sdc $::env(CLASSES_SDC)
-set_propagated_clock [all_clocks]
-if {[info exists ::env(CLASSES_SPEF)] && $::env(CLASSES_SPEF) ne ""} {
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
+if {$routed} {
   read_spef $::env(CLASSES_SPEF)
   set wires "extraction"
 } else {
@@ -30,7 +34,7 @@ if {[info exists ::env(CLASSES_SPEF)] && $::env(CLASSES_SPEF) ne ""} {
     source $::env(CLASSES_RC)
   }
   estimate_parasitics -placement
-  set wires "placement estimates"
+  set wires "placement estimates, ideal clocks"
 }
 set corner $::env(CLASSES_CORNER)
 set period [get_property [get_clocks clk_core] period]
@@ -67,6 +71,7 @@ set classes [list \
   [list stall_to_warp_lanes [cells "u_bank_crossbar.*"] {} [cells "gen_lane*u_warp_lane.*"]] \
   [list mesh_rows_to_lanes [cells "u_mesh_ingress.*"] {} [cells "gen_lane*"]] \
   [list mesh_ingress_inner [cells "u_mesh_ingress.*"] {} [cells "u_mesh_ingress.*"]] \
+  [list lanes_to_mesh [cells "gen_lane*"] {} [cells "u_mesh_ingress.*"]] \
   [list stream_inputs [get_ports {trap_t* mesh_tvalid mesh_tdata* mesh_tlast}] {} {}] \
   [list stream_outputs {} {} [get_ports {trap_tready mesh_tready}]] \
   [list pix_tready [get_ports pix_tready] {} {}] \

@@ -1,0 +1,241 @@
+The 125 MHz speed grade
+=======================
+
+The 125 MHz speed grade of Bancroft-RAS is release 1.3's function, `late_tiles`
+included, closed again with `clk_core` at 8.0 ns on the outline, pins, pin
+order, power grid and feed points that the top already holds. Revision B of
+the grade is revision B's ECO run on the grade's routed revision A. This
+document is the grade's plan: its budgets, derived from the kit's Liberty, the
+path classes of its first placed and routed runs, and how each class is
+closed. The review of the plan is in the design review (rows P1 onwards).
+Figures name the run that made them (runs/21_speed_grade_125mhz.rst).
+
+What changes and what stays
+---------------------------
+
+* The period of `clk_core` in mode func is 8.0 ns, and so is the longest
+  crossing delay. Every other target of the specification stands: the
+  uncertainty (0.26 ns setup, 50 ps hold) and the 5% derates, the port budgets
+  (3.5 ns on revision A; 4.3 and 4.6 ns on revision B), the ring and scan shift
+  at 20 MHz, clock insertion of 3.0 ns or less, 50% utilization of the free
+  area, IR drop of 3% per rail, Metal1 to Metal5 for signals, the die bounding
+  box of 4.75e6 um2, 55 mW on the sustained workload (now at 125 MHz), fill
+  of 20 and drain of 8 pixels a cycle, and the latencies of 9 and 5 cycles.
+* The function is release 1.3's: the grade is built from the copy that ECO 1's
+  patches make (`eco/rtl.patch`, `eco/tb.patch`, `eco/model.patch`), with
+  `grade/design.patch`, which gives the copy's design description `clk_core`
+  at 8.0 ns, so that the bench runs with `+period_ns=8.0`. The copy is
+  `build/grade125` and the layout's build folder `build/bancroft_ras_125mhz`.
+  No RTL change was made for timing: none of the reports below asked for one.
+* The constraints take the core period and the crossing bound as settings
+  (`CORE_PERIOD_NS`, `CROSSING_BOUND_NS`), 8.70 ns by default. The grade's flow
+  settings (`flow/grade_125mhz.mk`) and sign-off configurations give 8.0.
+  Releases 1.2 and 1.3 are built with the defaults, and their routed DEFs and
+  netlists rebuilt from the grade's first commit were byte-equal to those of
+  5e340f2 (run 21, step 1).
+* The outline, pins, pin order, grid and macro placement are release 1.2's:
+  the floorplan script is unchanged, and the feed points of the IR check are
+  the committed ones. Macros did not move, because no report gave a reason.
+
+Budgets from the kit's Liberty
+------------------------------
+
+All figures are the slow corner (1.08 V, 125 C) of the SRAM
+`RM_IHPSG13_2P_512x32_c2_bm_bist` and of the standard cells, read from their
+Liberty tables over the whole table range, and the 5% late derate of the
+specification on top where the text says so.
+
+SRAM read path
+   `A_DOUT` and `B_DOUT` come 6.555 to 6.864 ns (rising) and 6.446 to 6.726 ns
+   (falling) after the clock; at the clock slews (0.06 to 0.09 ns) and the
+   loads (one buffer) of the layout, 6.56 to 6.70 ns, or 6.89 to 7.04 ns with
+   the derate (run 21b: 6.957 ns from bank 5's clock pin to its `A_DOUT[0]`).
+   The read register (`sg13g2_sdfrbpq_1`) takes 0.32 to 0.34 ns of setup, and
+   the uncertainty 0.26 ns. A read thus takes 7.5 to 7.6 of the 8.0 ns, and
+   leaves 0.4 to 0.5 ns for the wire from the pin to the register and for a
+   register clock earlier than the macro's.
+
+SRAM inputs
+   `A_MEN`, `A_REN`, `A_WEN` and the `B_` twins have a setup of -0.21 to 0.85 ns
+   (rising) and -0.08 to 0.97 ns (falling) over the table, growing with the
+   input's slew and falling with the clock's: about 0.3 ns at the clock slews
+   of the layout and input slews under 0.2 ns, 0.5 ns at 0.5 ns of input slew
+   and 0.85 ns at the table's end. Address, data and mask pins need less
+   (their setup is below 0). Their hold reaches 0.91 ns (enables) and 1.38 ns
+   (address), which is why the flow holds the SRAM clock pins to 0.15 ns of
+   hold uncertainty (`SRAM_HOLD_UNCERTAINTY`, release 1.2). An enable path
+   therefore has 8.0 - 0.26 - 0.3 to 0.5 = 7.2 to 7.4 ns from its launch clock
+   to the pin, plus the macro clock's lead over the launch register's, and a
+   driver whose slew stays under 0.3 ns keeps 0.2 ns of it.
+
+The window of the macro clock
+   Let d be the macro's clock arrival minus that of the registers facing it.
+   The read path's slack is 0.4 to 0.5 ns minus the pin-to-register wire minus
+   d, and the input path's grows with d. The two budgets meet at d = 0 with
+   about 0.4 ns on the read side, if the input paths leave 0.4 ns too. The
+   tree builder gives each SRAM clock pin a leaf of its own, balanced to the
+   registers within the skew bound of 0.2 ns that the flow gives it
+   (`CTS_ARGS -max_skew 0.2`). In release 1.3's settings at 8.0 ns (run 21a)
+   the SRAMs came 0.08 to 0.48 ns before their launch registers and 0.00 to
+   0.33 ns before their read registers; the grade's tree (run 21b) put them
+   0.26 to 0.46 ns before the launch registers and 0.15 to 0.28 ns before the
+   read registers. A macro clock that early helps every read and costs every
+   input path as much; the input paths had the room once their drivers were
+   sized (below), and the read paths kept 0.36 ns or more, so the grade keeps
+   the tree that the builder makes and moves no macro clock by hand. Moving
+   them later would take from the read side, which has the least to give, and
+   bring the inputs' 0.9 to 1.4 ns of hold closer at the fast corner.
+
+Read registers
+   The registers that take each SRAM's read data stay in a strip of three rows
+   along the macro's pin edge (flow/regions.tcl, release 1.2). They are within
+   12 um of the pins, which leaves the read path's 0.4 ns to the wire's
+   buffers and not to its length.
+
+Synthesis
+   The synthesis script and options are release 1.2's; only the period in the
+   constraints changes. At 8.0 ns, synthesis estimates the clock met with 0.03
+   ns to spare on its own layout estimate (its FLOW-040 note), with the latest
+   path in the warp lane's stage 2 to stage 3 (weight multiply and rounding);
+   the ideal-clock slack it prints (-1.324 ns, -1.348 ns at 8.70) does not
+   count the tree or the repairs. The logic that repair must shorten is the
+   fan-out of long wires with weak drivers: the crossbar's grant into the
+   banks' `A_MEN`, the mesh rows and the span lanes' group column into the
+   mesh, and `pix_tready` into the pixel register.
+
+Path classes at 8.0 ns
+----------------------
+
+Worst setup slack of each class at the slow corner, in ns (make
+path-classes-grade, scripts/path_classes.tcl). Run 21a is the grade's copy
+laid out with release 1.3's flow settings; its placement is timed with ideal
+clocks and estimated wires, its routed layout with the flow's extraction and
+the built tree. Run 21b is the grade as released, with the drain's output stage
+in the southeast corridor and the setup repair on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Class
+     - 21a placed
+     - 21a routed
+     - 21b routed
+     - Worst path in 21b
+   * - SRAM read data to the read registers
+     - +0.084
+     - +0.357
+     - +0.418
+     - bank 0 `A_DOUT[2]` to `rdata_q[2]`
+   * - SRAM inputs (enables, address, data)
+     - +1.447
+     - -0.297
+     - +0.373
+     - `fill_valid[0]` to bank 0 `A_MEN`
+   * - Crossbar grant to a bank's `A_MEN`
+     - +1.447
+     - -0.297
+     - +0.373
+     - `fill_valid[0]` to bank 0 `A_MEN`
+   * - Bank merge loop (with same-address forwarding)
+     - +0.084
+     - +0.357
+     - +0.418
+     - its worst path is the read path above
+   * - Arbiter stall to the warp lanes across the inner corner
+     - +2.075
+     - +0.317
+     - +0.947
+     - `lane_stall[0]` to `req_w0_data[28]`
+   * - Mesh rows to the lanes
+     - +0.418
+     - +0.858
+     - +0.713
+     - `node_top[104]` to `stage3_rounded_x[8]`
+   * - Inside the mesh ingress (span lanes' group column to the mesh rows)
+     - +0.321
+     - -0.172
+     - +0.260
+     - `group_column[0]` to `node_top[108]` (sign-off)
+   * - Trapezoid and mesh stream ports (3.5 ns)
+     - +2.400
+     - +1.614
+     - +1.390
+     - `mesh_tvalid` to `mesh_tready`
+   * - `pix_tready`, revision A (3.5 ns)
+     - -0.259
+     - -0.114
+     - +0.402
+     - `pix_tready` to `pix_tdata[1]`
+   * - `pix_tready`, revision B (4.6 ns)
+     - 
+     - -0.369
+     - +0.058
+     - `pix_tready` to `pix_tdata[20]` (sign-off)
+   * - Pixel outputs (3.5 ns)
+     - +1.978
+     - +1.700
+     - +3.426
+     - `pix_tlast`
+   * - Crossings (8.0 ns bound)
+     - +6.998
+     - +7.108
+     - +6.826
+     - `held_q[111]` to `update_capture_q[111]`
+
+The 21a placed column is before timing repair; the routed columns are after
+all of the flow's repairs. The classes' hold at the fast corner, and each
+class at both corners, are in the run record.
+
+How each class is closed
+------------------------
+
+Weak drivers on long wires (SRAM inputs, mesh ingress)
+   In run 21a the flow's repair met setup with +0.248 ns at global route, and
+   the routed layout's extraction missed by 0.299 ns. The worst path, the
+   grant `fill_valid[4]` to bank 4's `A_MEN`, had three stages over 1 ns of
+   slew (1.00, 1.24 and 1.17 ns), each a 1x or 2x cell driving a long Metal2
+   or Metal3 wire that global routing had estimated lighter. A new flow stage,
+   run by the grade alone (`ECO_SETUP_MARGIN = 0.35`, flow/eco_setup.tcl),
+   repairs setup on the routed layout's own extraction at the slow corner, by
+   sizing and buffering only (no cell of the layout moves, no buffer is
+   removed and no logic is rebuilt), legalizes the changed cells among the
+   locked others and routes only their nets again. In run 21b it sized 33
+   cells and took the flow's worst slack from -0.754 to +0.357 ns.
+
+`pix_tready` (both revisions)
+   `pix_tready` steers the pixel register, the FIFO's read pointer and count
+   and the bypass of the product register in the cycle it arrives. In run 21a
+   those sat up to 0.7 mm from the pixel pins. The grade holds the drain's
+   output stage (the pixel register, the FIFO's pointers, count, entries and
+   their clock gates, the product register, `tile_sent` and `late_wait_q`; 317
+   cells) in a region at the foot of the southeast corridor, x 3062 to 3238 and
+   y 120 to 400 um (`DRAIN_OUTPUT_REGION`, flow/regions.tcl): 0 to 280 um from
+   revision A's pins on the east edge (y 370 to 508 um) and 120 to 400 um from
+   revision B's at the corridor's foot. Revision A's `pix_tready` went from
+   -0.114 to +0.402 ns, and revision B's ECO, unchanged, meets 4.6 ns with
+   +0.058 ns at sign-off (-0.369 ns in run 21a).
+
+Crossings
+   The handshakes' request and acknowledge levels pass `sync_cell`, and the
+   data they qualify is held from the request until the acknowledge, so their
+   correctness does not depend on the ratio of the periods (specification,
+   section Clocks, modes and scan). The bound is one core period, now 8.0 ns,
+   which the paths meet by 6.8 ns or more.
+
+Revision B
+----------
+
+Revision B of the grade is `flow/eco_revb.tcl`, unchanged, run on the grade's
+routed revision A (make grade): the pixel pins move to the east half of the
+south edge, clock buffers stay, and it adds or moves 0.052% of the instances
+(12 added, 18 moved, in run 21b). Its sign-off configuration freezes ports,
+logic, clock tree and outline against the grade's revision A DEF, and its
+equivalence is proved by the sign-off's equiv check against the grade's RTL.
+
+What is not planned
+-------------------
+
+* No RTL change: the latency paths of 9 and 5 cycles gain no stage.
+* No macro move and no hand-set macro clock: see The window of the macro
+  clock.

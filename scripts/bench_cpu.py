@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+# Bench CPU time
+
+import argparse
+import os
+import resource
+import subprocess
+import sys
+from pathlib import Path
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run every bench run of a sign-off bench folder one after another "
+                                                 "and add up their CPU time")
+    parser.add_argument("folder", help="the bench folder of a sign-off run (its run.*.log.cmd files)")
+    parser.add_argument("--limit", type=float, default=40.0, help="most CPU seconds for all runs together")
+    args = parser.parse_args()
+
+    commands = sorted(Path(args.folder).glob("run.*.log.cmd"))
+    if not commands:
+        sys.exit(f"bench_cpu: FAIL no run commands in {args.folder}")
+    total = 0.0
+    failed = []
+    for command in commands:
+        name = command.name[len("run."):-len(".log.cmd")]
+        before = resource.getrusage(resource.RUSAGE_CHILDREN)
+        result = subprocess.run(["sh", str(command)], capture_output=True, text=True)
+        after = resource.getrusage(resource.RUSAGE_CHILDREN)
+        seconds = (after.ru_utime - before.ru_utime) + (after.ru_stime - before.ru_stime)
+        # The run's own last line, ahead of the simulator's closing report
+        lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith(("- ", "SIGNOFF "))]
+        passed = (result.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS"
+                  and not any(line.startswith("BENCH FAIL") for line in lines))
+        if not passed:
+            failed.append(name)
+        total += seconds
+        print(f"bench_cpu: {name:32s} {seconds:6.2f} s {'pass' if passed else 'FAIL'}", flush=True)
+    print(f"bench_cpu: {len(commands)} runs, {total:.2f} CPU seconds together, limit {args.limit:.0f} s")
+    if failed:
+        sys.exit(f"bench_cpu: FAIL runs that did not pass: {', '.join(failed)}")
+    if total > args.limit:
+        sys.exit(f"bench_cpu: FAIL {total:.2f} s is over the limit of {args.limit:.0f} s")
+    print("bench_cpu: pass")
+
+
+if __name__ == "__main__":
+    main()
