@@ -500,6 +500,16 @@ path-classes:
 	done
 	$(if $(filter final,$(CLASSES_STAGE)),$(PYTHON) scripts/clock_windows.py $(CLASSES_DIR)/paths | tee $(CLASSES_DIR)/clock_windows.txt)
 
+# Releases 1.2 and 1.3 rebuilt here against a build of another commit, such as release 1.3's 5e340f2: the routed
+# DEFs and netlists must be byte-equal and the GDS equal but for the dates of writing
+RELEASE_REFERENCE ?=
+
+.PHONY: release-compare
+
+release-compare:
+	@[ -n "$(RELEASE_REFERENCE)" ] || { echo "release-compare: set RELEASE_REFERENCE to the results folder of the other build"; exit 1; }
+	$(PYTHON) scripts/compare_builds.py $(RELEASE_REFERENCE) $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)
+
 # Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan, the
 # model and bench of the ECO 1 copy, and the 125 MHz grade's bench, CPU time, placement, early sign-off, equivalence and
 # floorplan check

@@ -220,7 +220,10 @@ Crossings
    The handshakes' request and acknowledge levels pass `sync_cell`, and the
    data they qualify is held from the request until the acknowledge, so their
    correctness does not depend on the ratio of the periods (specification,
-   section Clocks, modes and scan). The bound is one core period, now 8.0 ns,
+   sections Configuration transfer and Status snapshot). The core's 6-cycle
+   watch window of a configuration request is 48 ns at 8.0 ns against 52 ns at
+   8.70 ns, and still spans the 2 to 3 cycles in which the core's
+   synchronizer passes a fall of the request. The bound is one core period, now 8.0 ns,
    which the paths meet by 6.8 ns or more.
 
 Revision B

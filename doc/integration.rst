@@ -299,3 +299,55 @@ after the release, so read the status at least 2 us after releasing
 `rst_ring_n`. Nothing else reads differently: no port, no other ring bit and
 no cycle of the three streams changes.
 
+
+The 125 MHz speed grade (release 1.4)
+-------------------------------------
+
+Release 1.4 adds the 125 MHz speed grade: release 1.3's function, with
+`late_tiles`, laid out again and closed with `clk_core` at 8.0 ns. Its
+outline, every pin and its order, the macros, the power grid, the feed points
+and the port budgets are those of release 1.3, so your floorplan and pin
+plan stay. What changes for you is the period and the views that you time
+the block with.
+
+=========================  ============================  ============================
+Item                       Release 1.3 (115 MHz)         125 MHz grade
+=========================  ============================  ============================
+`clk_core` period          8.70 ns                       8.0 ns
+Crossing bound             8.70 ns                       8.0 ns
+`clk_ring`, scan shift     50 ns                         50 ns
+Port budgets, revision A   3.5 ns                        3.5 ns
+Port budgets, revision B   4.3 ns (streams), 4.6 ns      4.3 ns (streams), 4.6 ns
+                           (pixels)                      (pixels)
+Views, revision A          build/bancroft_ras/views/     build/bancroft_ras_125mhz/
+                           A_eco1                        views/A
+Views, revision B          build/bancroft_ras/views/     build/bancroft_ras_125mhz/
+                           B_eco1                        views/B
+Summaries                  doc/handoff/A_eco1, B_eco1    doc/handoff/A_125mhz,
+                                                         B_125mhz
+=========================  ============================  ============================
+
+You build the grade's views with::
+
+    make signoff        # every layout of releases 1.2 to 1.4 to GDS and signed off
+    make views-grade    # build/bancroft_ras_125mhz/views/A and B
+    make handoff        # the summaries into doc/handoff/, the grade's as A_125mhz and B_125mhz
+
+The grade's views have the same file names as above. Time the block at the
+top with the grade's own Liberty (`bancroft_ras_slow.lib` and
+`bancroft_ras_fast.lib` of its views folder) or, for flat timing, with its
+routed netlist and its own SPEF (`bancroft_ras_slow.spef` at the slow corner
+and `bancroft_ras_fast.spef` at the fast one). Release 1.3's views do not
+describe the grade: its cells, repair buffers and clock tree are its own, so
+its arcs and its clock insertion differ. The grade's constraints
+(`bancroft_ras.func.sdc` and `bancroft_ras.shift.sdc` of its views) carry the
+8.0 ns period and bound, resolved. In the block's own constraints the period
+and the bound are the settings `CORE_PERIOD_NS` and `CROSSING_BOUND_NS`,
+8.70 ns unless you give them.
+
+The register ring, the scan chains and their ports behave as in release 1.3.
+The handshakes at the crossings count their windows in cycles of the
+receiving clock and hold their data until acknowledged (specification,
+sections Configuration transfer and Status snapshot), so they work at either
+period, and the top needs no change to the ring's software or to the
+tester's shift program.

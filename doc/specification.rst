@@ -513,6 +513,9 @@ Clock        Function   Scan shift   Domain
 `clk_ring`   50 ns      50 ns        Chain, held configuration, status store
 ===========  =========  ===========  ==============================================
 
+The 125 MHz speed grade runs `clk_core` at 8.0 ns in function, with every
+other figure of the table unchanged (document The 125 MHz speed grade).
+
 The clocks are asynchronous. Crossings are the two handshakes (request and
 acknowledge through `sync_cell`, data held stable), the refetch request of the
 core and the two resets.

@@ -1,15 +1,4 @@
-# Setup repair on the routed database, timed on its own extraction at the slow corner
-#
-# Global routing estimates the wires of long nets lighter than their extraction: in the 125 MHz grade's
-# first layout (runs/21_speed_grade_125mhz.rst) the worst setup slack went from +0.248 ns at global route
-# to -0.299 ns after detailed routing, on weak drivers of long wires. This stage reads the routed layout's
-# extraction, repairs setup by sizing and buffering alone (no cell of the layout moves, no buffer is taken
-# out, no logic is rebuilt), legalizes the new and resized cells among the locked others and routes only
-# the nets that they touch again.
-#
-# Environment: ECO_LIBS, ECO_DB (read and written), CONSTRAINTS_SDC, PLATFORM_DIR, EXTRACT_RULES,
-# EXTRACT_CAP_SCALE, EXTRACT_SPEF, ECO_REPORTS, ECO_SETUP_MARGIN (ns), FILL_CELLS, MIN_ROUTING_LAYER and
-# MAX_ROUTING_LAYER.
+# Setup repair on the routed database
 
 foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
@@ -37,7 +26,10 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair with the placement frozen
+# Repair by sizing and buffering with the placement frozen
+# Global routing estimates the long nets lighter than their extraction, so their weak drivers are sized
+# here on the routed layout's own wires. No cell of the layout moves, no buffer is taken out and no
+# logic is rebuilt, so only the nets of the changed cells are routed again.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_buffer_removal -skip_pin_swap \

@@ -28,7 +28,7 @@ Run   Change                                  Stage reached   WNS (ns)  TNS     
 14    Revision B by ECO on 13                 sign-off        +0.145    0        +0.079              0      1.082 mm2
 15a   Gated RTL before review row H2          sign-off, some  +0.150    0        +0.057
 15    Release 1.2, gated, at 86cf892          sign-off        +0.170    0        +0.077    273       0      1.068 mm2
-16    Revision B by ECO on 15                 sign-off        +0.259    0        +0.077              0      1.069 mm2
+16    Revision B by ECO on 15                 sign-off        +0.259    0        +0.077              0      1.068 mm2
 17    Release 1.2, revision A, at 5e340f2     sign-off        +0.170    0        +0.077    273       0      1.068 mm2
 18    Release 1.2, revision B, at 5e340f2     sign-off        +0.259    0        +0.077              0      1.068 mm2
 19a   ECO 1 trial on A, counter mid-die       route (flow)    +0.220    0        -0.390
@@ -56,7 +56,9 @@ Run 15a is the first layout of the clock-gated RTL, judged by sign-off's
 power, slack, electrical and clocks checks alone (44.05 mW); its output FIFO
 still loaded on `pix_tready`. Runs 15 and 16 are one `make signoff` from a
 clean clone of 86cf892, release 1.2 (runs/15_clock_gating.rst), with
-sign-off's slack and hold, and 44.26 and 44.30 mW on the workload.
+sign-off's slack and hold, and 44.26 and 44.30 mW on the workload. Run 16's
+cell area was corrected in release 1.4 from 1.069 to 1.068 mm2: its report,
+and the table of its record, give 1.0683e6 um2.
 Run 19a is the first ECO 1 trial on revision A, judged on the flow's own
 extraction of its routed database (its hold is at the slow corner, -0.099 ns
 at the fast one); it put the counter's flops on leaves that clock gated

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-# Clock arrival at each SRAM's A_CLK and at the registers that face it, from the JSON paths that
-# scripts/path_classes.tcl writes: the launch clock of the worst path into A_MEN and the capture clock of
-# the worst path out of A_DOUT, with each path's slack
+# SRAM clock windows
 import json
 import sys
 from pathlib import Path
@@ -22,11 +20,13 @@ def load(path):
 
 
 def main():
+    # The launch clock of the worst path into each SRAM's enable and the capture clock of the worst path out
+    # of its read data, from the JSON paths of scripts/path_classes.tcl
     folder = Path(sys.argv[1])
     files = sorted(folder.glob("macro*_men.json"))
     if not files:
         sys.exit(f"clock_windows: FAIL no paths in {folder}")
-    print(f"{'macro':44s} {'A_CLK':>7s} {'launch':>7s} {'men slack':>9s} {'capture':>7s} {'dout slack':>10s}")
+    print(f"{'macro':44s} {'clock':>7s} {'launch':>7s} {'men slack':>9s} {'capture':>7s} {'dout slack':>10s}")
     for men_file in files:
         dout_file = men_file.with_name(men_file.name.replace("_men", "_dout"))
         men = load(men_file)

@@ -1,10 +1,4 @@
-# Worst setup and hold slack of each path class of the speed grade's plan, and the clock arrival at the macros
-# and at the registers that face them
-#
-# Reads a DEF with its SPEF (or placement estimates without one) at one corner, with the functional constraints.
-# Environment: CLASSES_DEF, CLASSES_LEFS, CLASSES_LIBS, CLASSES_SDC, CLASSES_CORNER (slow or fast), and optional
-# CLASSES_SPEF and CLASSES_RC (a wire RC script for estimates). Prints lines that start with 'path_classes:'.
-# A class whose pins match nothing, or which has no timed path, prints FAIL and the script exits 1.
+# Path classes of the speed grade
 
 foreach name {CLASSES_DEF CLASSES_LEFS CLASSES_LIBS CLASSES_SDC CLASSES_CORNER} {
   if {![info exists ::env($name)]} {
