@@ -328,10 +328,10 @@ views: views-A views-B views-A_eco1 views-B_eco1
 	@echo "views: revisions A and B of release 1.2 in $(VIEWS)/A and B, with ECO 1 in $(VIEWS)/A_eco1 and B_eco1"
 
 views-A: $(RESULTS)/6_final.gds
-	$(call revision_views,A,$(RESULTS),A,$(REPORTS)/scan_chains.txt,A$(VIEW_TITLE))
+	$(call revision_views,A,$(RESULTS),A,$(REPORTS)/scan_chains.txt,A$(if $(VIEW_TITLE), $(VIEW_TITLE)))
 
 views-B: $(REVB_RESULTS)/6_final.gds
-	$(call revision_views,B,$(REVB_RESULTS),B,$(REPORTS)/scan_chains.txt,B$(VIEW_TITLE))
+	$(call revision_views,B,$(REVB_RESULTS),B,$(REPORTS)/scan_chains.txt,B$(if $(VIEW_TITLE), $(VIEW_TITLE)))
 
 views-A_eco1: $(ECO1_RESULTS)/6_final.gds
 	$(call revision_views,A,$(ECO1_RESULTS),A_eco1,$(ECO1_REPORTS)/scan_chains.txt,A with ECO 1)
