@@ -15,7 +15,9 @@ section Clock gating), made against the requirements and the plan's new
 section. Rows E1 to E15 are the findings of the review of the ECO 1 plan
 (the late-tile counter, document ECO 1: late-tile counter), made against the
 requirements and the change before the patch, and row E16 is a fault of the
-first ECO trial on revision A. Each row gives the failing case, its severity, the fix or
+first ECO trial on revision A. Rows P1 to P13 are the findings of the review
+of the 125 MHz grade's plan (document The 125 MHz speed grade), made against
+the requirements, the grade's targets and its first full layout. Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it, with its result.
 
 .. list-table::
@@ -723,3 +725,105 @@ the reason for none, and the test or run that covers it, with its result.
        macro, and each sits among its leaf's sinks.
      - The flow's hold after the ECO: +0.07 ns at the fast corner on revision
        A and +0.08 ns on B, and sign-off's slack check in runs 19 and 20.
+   * - P1
+     - Revision B's `pix_tready` meets 4.6 ns by 0.058 ns in run 22. The ECO
+       moves the pin to the corridor's foot but leaves the port's input
+       buffer and the cone's first gates where revision A had them, 367 um
+       up the corridor, and the ECO's own repair stopped at +0.044 ns.
+     - medium
+     - Open: no further layout run was made for release 1.4. Letting the ECO
+       move the input buffer and the cone's first gates to the south pin, and
+       placing the latest pixel register bits at the region's foot, are the
+       next steps.
+     - Sign-off's setup/func/slow item of run 22 (+0.058 ns) and the run
+       record's `pix_tready` rows.
+   * - P2
+     - The path from `drain_read_addr[1]` to bank 5's `A_MEN` (+0.364 ns at
+       sign-off, +0.926 ns from `fill_valid[5]`) keeps two weak stages of
+       release 1.3, slews of 1.84 and 1.22 ns into 142 and 162 fF. The
+       setup repair stopped at its 0.35 ns margin on the flow's extraction,
+       where the path reads +0.443 ns.
+     - low
+     - Open. The path is above 0.3 ns of slack, so the issue's slew rule
+       does not bind it; a repair of every stage over 1 ns of slew on paths
+       under 0.5 ns is the next step. The plan's text was corrected.
+     - Sign-off setup/func/slow and make path-classes-grade.
+   * - P3
+     - The plan's routed columns came from the flow's extraction, which
+       differs from sign-off's by up to 0.18 ns either way (the span lanes'
+       group column into the mesh rows: +0.411 ns in the flow, +0.260 ns at
+       sign-off).
+     - low
+     - The plan names the extraction of each column, and the run record gives
+       sign-off's figures of runs 21 and 22.
+     - The run record and runs/excerpts/21_signoff_verdicts.txt.
+   * - P4
+     - The read path's budget and the read registers' strips (case 1).
+     - low
+     - No change: the slowest read, bank 0's `A_DOUT[2]` to `rdata_q[2]`,
+       has +0.397 ns at sign-off with the macro clock 0.15 ns before the
+       register's.
+     - Sign-off setup/func/slow of run 21.
+   * - P5
+     - The bank merge loop is not a class of its own in the report, and bank
+       0's loop crosses 3 mm.
+     - low
+     - Open: the loop's worst path shares the read path's class. It met 8.0 ns
+       in runs 21 and 22.
+     - Sign-off setup/func/slow.
+   * - P6
+     - The arbiter's stall to every warp lane across the inner corner.
+     - none
+     - No change: +0.947 ns in the flow's extraction of the grade.
+     - make path-classes-grade.
+   * - P7
+     - The crossing bound and the exceptions at 8.0 ns.
+     - none
+     - No change: the bound is a setting at 8.0 ns, the paths meet it by
+       6.8 ns or more, and the false hold paths keep their reasons, which do
+       not depend on the period.
+     - Sign-off sdc, exceptions and constrained checks of runs 21 and 22.
+   * - P8
+     - Hold at the fast corner is +0.018 ns on both grade revisions, on
+       `scan_in[0]` into bank 0's `rdata_q[22]` scan input, against +0.074 ns
+       in release 1.3. The worst hold into an SRAM is +0.137 ns.
+     - low
+     - No violation, so no fix in release 1.4; a hold margin on the scan
+       inputs' first flops would restore release 1.3's figure.
+     - Sign-off hold/func/fast of runs 21 and 22.
+   * - P9
+     - Clock insertion against 3.0 ns.
+     - none
+     - No change: 2.489 ns by make clock-arrival-grade, 2.672 ns with sign-off's
+       extraction and the late derate in the review's own timing.
+     - make clock-arrival-grade and the sign-off clocks check.
+   * - P10
+     - Power at 125 MHz against 55 mW.
+     - none
+     - No change: 48.00 and 48.05 mW at sign-off (release 1.3's 44.33 mW
+       scaled by 8.70/8.0 gives 48.21 mW).
+     - Sign-off power check and goal of runs 21 and 22.
+   * - P11
+     - The bench passes at 8.0 ns, but its late-tile gap phase releases the
+       next record a fixed count of core cycles after a ring read of fixed
+       ring time, which leaves 51 core cycles at 8.0 ns against 208 at
+       8.70 ns. The run fails below a period of about 7.8 ns.
+     - low
+     - Open: the bench is locked (ECO 1's bench patch), so the phase stays as
+       it is; it passes at 8.0 ns.
+     - The grade's bench check in runs 21 and 22 and in CI.
+   * - P12
+     - The plan named a run record and review rows that did not exist yet,
+       and the specification's figures derived from 8.70 ns (the 512-cycle
+       clear of 4.45 us, the read margin) stand unchanged.
+     - low
+     - The run record and these rows were written. The derived figures of the
+       specification stay those of 115 MHz; the grade's plan gives its own
+       read budget.
+     - This row.
+   * - P13
+     - The grade's first full sign-off runs failed only at record, because
+       runs/signoff.csv had no rows for the grade.
+     - low
+     - The release run recorded them (runs 21 and 22).
+     - runs/signoff.csv.

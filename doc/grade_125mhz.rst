@@ -8,7 +8,10 @@ the grade is revision B's ECO run on the grade's routed revision A. This
 document is the grade's plan: its budgets, derived from the kit's Liberty, the
 path classes of its first placed and routed runs, and how each class is
 closed. The review of the plan is in the design review (rows P1 onwards).
-Figures name the run that made them (runs/21_speed_grade_125mhz.rst).
+Figures name the run that made them (runs/21_speed_grade_125mhz.rst). The
+routed columns of the table below are the flow's own extraction, which reads
+up to 0.18 ns off sign-off's either way; sign-off's figures are in the run
+record.
 
 What changes and what stays
 ---------------------------
@@ -201,7 +204,10 @@ Weak drivers on long wires (SRAM inputs, mesh ingress)
    sizing and buffering only (no cell of the layout moves, no buffer is
    removed and no logic is rebuilt), legalizes the changed cells among the
    locked others and routes only their nets again. In run 21b it sized 33
-   cells and took the flow's worst slack from -0.754 to +0.357 ns.
+   cells and took the flow's worst slack from -0.754 to +0.357 ns. It stops
+   at its margin on the flow's extraction, so stages that the margin does not
+   reach stay: bank 5's `A_MEN` path keeps two stages of 1.84 and 1.22 ns of
+   slew at +0.364 ns of sign-off slack (design review, row P2).
 
 `pix_tready` (both revisions)
    `pix_tready` steers the pixel register, the FIFO's read pointer and count

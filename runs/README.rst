@@ -34,6 +34,14 @@ Run   Change                                  Stage reached   WNS (ns)  TNS     
 19a   ECO 1 trial on A, counter mid-die       route (flow)    +0.220    0        -0.390
 19    Release 1.3, A with ECO 1, at 5e340f2   sign-off        +0.170    0        +0.074    2         0      1.070 mm2
 20    Release 1.3, B with ECO 1, at 5e340f2   sign-off        +0.259    0        +0.075    2         0      1.071 mm2
+21a   Grade copy, 1.3's settings at 8.0 ns    route (flow)    -0.299    -0.597   +0.039    113              1.080 mm2
+21b   Drain output region, setup ECO          route (flow)    +0.357    0        +0.043    89               1.082 mm2
+21    Release 1.4, grade A, at 2a49d05        sign-off        +0.260    0        +0.018    89        0      1.082 mm2
+22    Release 1.4, grade B, at 2a49d05        sign-off        +0.058    0        +0.018              0      1.083 mm2
+23    Release 1.2, revision A, at 2a49d05     sign-off        +0.170    0        +0.077    273       0      1.068 mm2
+24    Release 1.2, revision B, at 2a49d05     sign-off        +0.259    0        +0.077              0      1.068 mm2
+25    Release 1.3, A with ECO 1, at 2a49d05   sign-off        +0.170    0        +0.074    2         0      1.070 mm2
+26    Release 1.3, B with ECO 1, at 2a49d05   sign-off        +0.259    0        +0.075    2         0      1.071 mm2
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 
 The slack and hold of runs 03 and 05 are sign-off's, in the functional mode,
@@ -68,3 +76,10 @@ with sign-off's slack and hold: 17 and 18 rebuild release 1.2, and 19 and 20
 are its two revisions with ECO 1. Their overflow is that of the incremental
 global route, in tracks over the adjusted capacity on 2 gcell edges.
 
+Runs 21a and 21b are the 125 MHz grade's first two layouts, judged on the
+flow's own extraction (21b's hold is at the fast corner). Runs 21 to 26 are
+one `make signoff` from a clean clone of 2a49d05, release 1.4
+(runs/21_speed_grade_125mhz.rst), with sign-off's slack and hold: 21 and 22
+are the grade's two revisions, 23 to 26 rebuild releases 1.2 and 1.3
+byte-equal to runs 17 to 20. Run 21's overflow is that of its global route
+over the adjusted capacity.

@@ -18,6 +18,45 @@ bancroft_ras,setup_slack_ns,0.170291
 bancroft_ras,synth_cells,43484
 bancroft_ras,timed_endpoints,61360
 bancroft_ras,wire_length_um,4.4605e+06
+bancroft_ras_125mhz,bench_clear_ready_cycles,516
+bancroft_ras_125mhz,bench_drain_pixels_per_cycle,8
+bancroft_ras_125mhz,bench_fill_pixels_per_cycle,22.834
+bancroft_ras_125mhz,bench_heavy_drain_pixels_per_cycle,7.2581
+bancroft_ras_125mhz,bench_queue_tile_ends_held,7
+bancroft_ras_125mhz,bench_spill_first_tile_latency_cycles,1973
+bancroft_ras_125mhz,cell_area_um2,1.08234e+06
+bancroft_ras_125mhz,core_area_um2,4.73967e+06
+bancroft_ras_125mhz,die_area_um2,4.73967e+06
+bancroft_ras_125mhz,excepted_endpoints,12564
+bancroft_ras_125mhz,exceptions,15
+bancroft_ras_125mhz,hold_slack_ns,0.017738
+bancroft_ras_125mhz,max_delays_ns,8
+bancroft_ras_125mhz,period_ns,8
+bancroft_ras_125mhz,power_mw,48.0005
+bancroft_ras_125mhz,setup_slack_ns,0.260004
+bancroft_ras_125mhz,synth_cells,44122
+bancroft_ras_125mhz,timed_endpoints,61534
+bancroft_ras_125mhz,wire_length_um,4.49606e+06
+bancroft_ras_125mhz_revb,bench_clear_ready_cycles,516
+bancroft_ras_125mhz_revb,bench_drain_pixels_per_cycle,8
+bancroft_ras_125mhz_revb,bench_fill_pixels_per_cycle,22.834
+bancroft_ras_125mhz_revb,bench_heavy_drain_pixels_per_cycle,7.2581
+bancroft_ras_125mhz_revb,bench_queue_tile_ends_held,7
+bancroft_ras_125mhz_revb,bench_spill_first_tile_latency_cycles,1973
+bancroft_ras_125mhz_revb,cell_area_um2,1.08253e+06
+bancroft_ras_125mhz_revb,core_area_um2,4.73967e+06
+bancroft_ras_125mhz_revb,die_area_um2,4.73967e+06
+bancroft_ras_125mhz_revb,eco_instances_pct,0.0516369
+bancroft_ras_125mhz_revb,excepted_endpoints,12564
+bancroft_ras_125mhz_revb,exceptions,15
+bancroft_ras_125mhz_revb,hold_slack_ns,0.017825
+bancroft_ras_125mhz_revb,max_delays_ns,8
+bancroft_ras_125mhz_revb,period_ns,8
+bancroft_ras_125mhz_revb,power_mw,48.0468
+bancroft_ras_125mhz_revb,setup_slack_ns,0.05778
+bancroft_ras_125mhz_revb,synth_cells,44122
+bancroft_ras_125mhz_revb,timed_endpoints,61534
+bancroft_ras_125mhz_revb,wire_length_um,4.51314e+06
 bancroft_ras_eco1,bench_clear_ready_cycles,516
 bancroft_ras_eco1,bench_drain_pixels_per_cycle,8
 bancroft_ras_eco1,bench_fill_pixels_per_cycle,22.834
