@@ -123,8 +123,9 @@ chains, the four-state reset run with the ring read back (7 of 7), clock
 arrival and the floorplan check. Releases 1.2 and 1.3 rebuilt exactly: make
 release-compare against the build of 5e340f2 (runs 17 to 20) found all four
 layouts' routed DEFs, routed netlists and release 1.2's synthesized netlist
-byte-equal, and their GDS equal but for the dates of writing, and their
-sign-off figures equal those of runs 17 to 20.
+byte-equal, and their GDS equal but for the dates of writing
+(runs/excerpts/21_release_compare.txt), and their sign-off setup and hold
+equal those of runs 17 to 20 to the digit.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +160,12 @@ sign-off figures equal those of runs 17 to 20.
    * - Mutants, control mutants
      - 96.7%, 100%
      - 96.7%, 100%
+
+`signoff run --release` on the same build passed on both grade revisions,
+with 31 checks on revision A and 32 on revision B, the record check 21 of 21
+and 22 of 22 against the rows that the release run wrote, the goals and the
+fault that times the grade at 8.70 ns (runs/excerpts/21_release_bars.txt).
+The whole `make signoff` took 165 minutes, the release bars last.
 
 The bench's twelve runs at 8.0 ns took 23.0 CPU seconds together alone
 (scripts/bench_cpu.py, the grade's CI bench build), against the sign-off's
