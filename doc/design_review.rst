@@ -760,21 +760,26 @@ the reason for none, and the test or run that covers it, with its result.
    * - P4
      - The read path's budget and the read registers' strips (case 1).
      - low
-     - No change: the slowest read, bank 0's `A_DOUT[2]` to `rdata_q[2]`,
-       has +0.397 ns at sign-off with the macro clock 0.15 ns before the
-       register's.
+     - No layout change: the slowest read, bank 0's `A_DOUT[2]` to
+       `rdata_q[2]`, has +0.397 ns at sign-off with the macro clock 0.15 ns
+       before the register's. The plan's text was corrected: the register
+       sits about 190 um along the edge from its pin, and the enables'
+       falling setup is about 0.46 ns.
      - Sign-off setup/func/slow of run 21.
    * - P5
      - The bank merge loop is not a class of its own in the report, and bank
        0's loop crosses 3 mm.
      - low
-     - Open: the loop's worst path shares the read path's class. It met 8.0 ns
-       in runs 21 and 22.
+     - Open: the report's merge-loop class still shows the read path. The
+       loop itself has +0.642 ns at bank 0, whose merge logic sits under bank
+       2, about 3 mm of wire.
      - Sign-off setup/func/slow.
    * - P6
      - The arbiter's stall to every warp lane across the inner corner.
      - none
-     - No change: +0.947 ns in the flow's extraction of the grade.
+     - No change: +0.947 ns in the flow's extraction of the grade. Its worst
+       endpoint is in a span lane, which the report's warp-lane class leaves
+       out.
      - make path-classes-grade.
    * - P7
      - The crossing bound and the exceptions at 8.0 ns.

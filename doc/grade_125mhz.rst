@@ -91,9 +91,10 @@ The window of the macro clock
 
 Read registers
    The registers that take each SRAM's read data stay in a strip of three rows
-   along the macro's pin edge (flow/regions.tcl, release 1.2). They are within
-   12 um of the pins, which leaves the read path's 0.4 ns to the wire's
-   buffers and not to its length.
+   along the macro's pin edge (flow/regions.tcl, release 1.2). The strip runs
+   the macro's width, so a register can sit up to about 190 um along the edge
+   from its pin (bank 0's `rdata_q[2]`, the slowest read at +0.397 ns at
+   sign-off).
 
 Synthesis
    The synthesis script and options are release 1.2's; only the period in the
