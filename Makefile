@@ -398,6 +398,20 @@ $(GRADE_BUILD)/hashes/grade_copy.sha: FORCE
 	@[ -f $(GRADE_COPY)/design.json ] && [ $(GRADE_COPY)/design.json -nt $@ ] || \
 	  $(PYTHON) scripts/eco_copy.py --out $(GRADE_COPY) $(GRADE_PATCHES)
 
+# ECO 2's copy: the grade's copy with the short-mesh change in RTL, model and bench
+ECO2_COPY = build/grade125_eco2
+ECO2_PATCHES = $(GRADE_PATCHES) $(wildcard eco/eco2_rtl.patch eco/eco2_model.patch eco/eco2_tb.patch)
+
+.PHONY: eco2-copy
+eco2-copy: $(GRADE_BUILD)/hashes/eco2_copy.sha
+
+$(GRADE_BUILD)/hashes/eco2_copy.sha: FORCE
+	@mkdir -p $(@D)
+	$(call content_hash,$(ECO2_PATCHES) scripts/eco_copy.py design.json $(RTL_FILES) tb/*.sv $(wildcard model/*.py) \
+	  $(shell find tests/cases -type f | sort) doc/specification.rst,)
+	@[ -f $(ECO2_COPY)/design.json ] && [ $(ECO2_COPY)/design.json -nt $@ ] || \
+	  $(PYTHON) scripts/eco_copy.py --out $(ECO2_COPY) $(ECO2_PATCHES)
+
 # Both revisions of the grade to GDS
 grade: grade-copy
 	$(GRADE_MAKE) gds revb
@@ -476,6 +490,126 @@ grade-equiv: grade-place
 
 grade-floorplan: grade-place
 	$(GRADE_MAKE) ci-floorplan
+
+# 125 MHz grade with spare cells (release 1.5): the grade's copy laid out with spare clusters beside every unit's
+# control logic (SPARES=1, flow/spares.mk), its revision B by revision B's ECO on its routed revision A, and ECO 2,
+# the short-mesh change made in metal by rewiring those spares, on both. The grade's own build is never touched.
+SPARES_BUILD = build/bancroft_ras_125mhz_spares
+SPARES_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(SPARES_BUILD) DESIGN_JSON=$(GRADE_COPY)/design.json \
+  SPEED_GRADE=125mhz SPARES=1 ECO2_COPY=$(ECO2_COPY) SIM_BUILD=build/sim/spares CI_BUILD=build/ci/spares \
+  SIGNOFF_THREADS=$(SIGNOFF_THREADS)
+SPARES_RESULTS = $(SPARES_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)
+SPARES_REPORTS = $(SPARES_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)
+SPARES_SIGNOFF_CONFIG = signoff/bancroft_ras_125mhz_spares.toml
+SPARES_REVB_SIGNOFF_CONFIG = signoff/bancroft_ras_125mhz_spares_revb.toml
+ECO2_SIGNOFF_CONFIG = signoff/bancroft_ras_125mhz_eco2.toml
+REVB_ECO2_SIGNOFF_CONFIG = signoff/bancroft_ras_125mhz_revb_eco2.toml
+SPARES_SIGNOFF_CHECKS = power-sources-spares latency-grade scan-sim-spares xsim-spares clock-arrival-spares \
+  floorplan-spares spare-reach-spares scan-sim-spares-revb xsim-spares-revb clock-arrival-spares-revb \
+  floorplan-spares-revb spare-reach-spares-revb
+ECO2_SIGNOFF_CHECKS = eco2-model-check latency-eco2 power-sources-eco2 scan-sim-eco2 xsim-eco2 clock-arrival-eco2 \
+  floorplan-eco2 spare-reach-eco2 layers-eco2 power-sources-revb-eco2 scan-sim-revb-eco2 xsim-revb-eco2 \
+  clock-arrival-revb-eco2 floorplan-revb-eco2 spare-reach-revb-eco2 layers-revb-eco2
+
+.PHONY: spares spares-place eco2 spares-early spares-equiv spares-floorplan eco2-bench eco2-model-check \
+  signoff-spares-run signoff-spares-revb-run signoff-eco2-run signoff-revb-eco2-run release-spares \
+  release-spares-revb release-eco2 release-revb-eco2 $(SPARES_SIGNOFF_CHECKS) $(ECO2_SIGNOFF_CHECKS)
+
+# Both revisions of the base with spares to GDS, and ECO 2 on each
+spares: grade-copy
+	$(SPARES_MAKE) gds revb
+
+spares-place: grade-copy
+	$(SPARES_MAKE) place
+
+eco2: spares eco2-copy
+	$(SPARES_MAKE) eco2
+
+# Sign-off runs of the four layouts, and their release bars after the runs that record their figures
+signoff-spares-run:
+	signoff run $(SPARES_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_125mhz_spares $(SIGNOFF_RECORD)
+
+signoff-spares-revb-run:
+	signoff run $(SPARES_REVB_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_125mhz_spares_revb \
+	  $(SIGNOFF_RECORD)
+
+signoff-eco2-run:
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_125mhz_eco2 $(SIGNOFF_RECORD)
+
+signoff-revb-eco2-run:
+	signoff run $(REVB_ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_125mhz_revb_eco2 \
+	  $(SIGNOFF_RECORD)
+
+release-spares: signoff-spares-run
+	signoff run $(SPARES_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_125mhz_spares_release
+
+release-spares-revb: signoff-spares-revb-run
+	signoff run $(SPARES_REVB_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) \
+	  --out build/signoff/bancroft_ras_125mhz_spares_revb_release
+
+release-eco2: signoff-eco2-run
+	signoff run $(ECO2_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_125mhz_eco2_release
+
+release-revb-eco2: signoff-revb-eco2-run
+	signoff run $(REVB_ECO2_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) \
+	  --out build/signoff/bancroft_ras_125mhz_revb_eco2_release
+
+# The project's checks on the base with spares, both revisions
+power-sources-spares scan-sim-spares xsim-spares clock-arrival-spares: grade-copy
+	$(SPARES_MAKE) $(patsubst %-spares,%,$(subst power-sources-spares,power-sources-check,$@))
+
+scan-sim-spares-revb xsim-spares-revb clock-arrival-spares-revb floorplan-spares-revb: grade-copy
+	$(SPARES_MAKE) $(patsubst %-spares-revb,%-revb,$@)
+
+floorplan-spares: grade-copy
+	$(SPARES_MAKE) utilization
+
+spare-reach-spares: grade-copy
+	$(PYTHON) scripts/spare_reach.py $(SPARES_RESULTS)/base/6_final.def
+
+spare-reach-spares-revb: grade-copy
+	$(PYTHON) scripts/spare_reach.py $(SPARES_RESULTS)/revb/6_final.def
+
+# The project's checks on ECO 2's two layouts
+eco2-model-check: eco2-copy
+	$(PYTHON) $(ECO2_COPY)/model/test_model.py
+	$(PYTHON) $(ECO2_COPY)/model/bancroft_model.py tests/cases/*
+
+latency-eco2: eco2-copy
+	$(MAKE) --no-print-directory latency LATENCY_DIR=build/sim/grade125_eco2/latency LATENCY_PERIOD=8.0 \
+	  LATENCY_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO2_COPY)/design.json'))['files']))") \
+	  $(ECO2_COPY)/tb/latency_pkg.sv $(ECO2_COPY)/tb/latency_probes.sv $(ECO2_COPY)/tb/bancroft_ras_tb.sv"
+
+power-sources-eco2 scan-sim-eco2 xsim-eco2 clock-arrival-eco2 floorplan-eco2 power-sources-revb-eco2 scan-sim-revb-eco2 \
+  xsim-revb-eco2 clock-arrival-revb-eco2 floorplan-revb-eco2: grade-copy eco2-copy
+	$(SPARES_MAKE) $@
+
+spare-reach-eco2: grade-copy
+	$(PYTHON) scripts/spare_reach.py $(SPARES_RESULTS)/eco2/6_final.def
+
+spare-reach-revb-eco2: grade-copy
+	$(PYTHON) scripts/spare_reach.py $(SPARES_RESULTS)/revb_eco2/6_final.def
+
+layers-eco2:
+	$(PYTHON_EXE) scripts/compare_layers.py $(SPARES_RESULTS)/base/6_final.gds $(SPARES_RESULTS)/eco2/6_final.gds
+
+layers-revb-eco2:
+	$(PYTHON_EXE) scripts/compare_layers.py $(SPARES_RESULTS)/revb/6_final.gds $(SPARES_RESULTS)/revb_eco2/6_final.gds
+
+# CI's share of the base with spares and of ECO 2: placement, the early sign-off, equivalence, the floorplan check,
+# and ECO 2's model and bench
+spares-early: spares-place
+	signoff run $(SPARES_SIGNOFF_CONFIG) --early $(SPARES_RESULTS)/base/3_place.def -j $(SIGNOFF_THREADS) \
+	  --out build/ci/spares/early
+
+spares-equiv: spares-place
+	$(SPARES_MAKE) equiv
+
+spares-floorplan: spares-place
+	$(SPARES_MAKE) ci-floorplan
+
+eco2-bench: eco2-copy
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/ci/grade125_eco2/bench
 
 # Worst setup and hold slack of each path class of the speed grade's plan (document The 125 MHz speed grade),
 # at both corners, and the clock windows of the SRAMs at the slow corner: on the routed layout from its
