@@ -103,9 +103,13 @@ Each beat carries one node of the tile's 19x19 mesh, `dx` in bits 15:0 and
 `dy` in bits 31:16, signed, in 1/256 pixel. Nodes come in row-major order, 361
 beats a tile, with `mesh_tlast` on the last. A mesh whose `mesh_tlast` comes
 early, or late, counts once in `mesh_errors`. Beats after the 361st up to
-`mesh_tlast` are discarded. A short mesh leaves its missing nodes undefined,
-so that tile's pixel values are undefined, and only its beat count,
-`pix_tlast` and the counters can be checked.
+`mesh_tlast` are discarded. From release 1.5 a short mesh is not used, and
+its tile is warped with the last complete mesh before it since the core reset.
+`mesh_tready` and the order of tiles are then exactly as for a complete mesh.
+Only a short mesh with no complete mesh before it since the core reset is
+used, and it leaves its missing nodes undefined, so that tile's pixel values
+are undefined, and only its beat count, `pix_tlast` and the counters can be
+checked. Release 1.4 and earlier treat every short mesh in that way.
 
 `mesh_tready` is low while the core is in reset or in the clear after reset,
 and while both mesh buffers are taken (see Tile order).

@@ -146,11 +146,17 @@ Mesh and warp
 The calibration mesh has 19x19 nodes, node `(i, j)` at `x = 8j - 8`,
 `y = 8i - 8`. A node is one 32-bit beat of the mesh stream: `dx` in bits 15:0
 and `dy` in bits 31:16, signed, in 1/256 pixel. Nodes come in row-major order
-(`i` outer), 361 beats a tile, and `mesh_tlast` marks the last. A mesh whose
-`mesh_tlast` comes before the 361st beat leaves the remaining nodes as the
-buffer last held them, so the pixels of that tile are undefined. Beats after
+(`i` outer), 361 beats a tile, and `mesh_tlast` marks the last. Beats after
 the 361st and before `mesh_tlast` are discarded, and that tile is painted
-normally. Both cases increment the `mesh_errors` counter.
+normally. A mesh whose `mesh_tlast` comes before the 361st beat is short. From
+release 1.5 a short mesh is not used, and its tile is warped with the last
+complete mesh before it on the mesh stream since the core reset. Several short
+meshes in a row therefore all take the same complete mesh, and the n-th mesh
+after a reset still belongs to the n-th tile. A short mesh with no complete
+mesh before it since the core reset is used as it is, and the nodes that it
+misses hold what that buffer last held, so the pixels of that tile are
+undefined. Release 1.4 and earlier use every short mesh in this way. Short and
+long meshes both increment the `mesh_errors` counter.
 
 A group at scanline `y` and word column `wx` lies in band `b = y >>> 3` at row
 `r = y & 7`. Its centre lies midway between node columns `c = wx + 1` and
