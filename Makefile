@@ -68,40 +68,58 @@ enable-duty:
 	@grep -q "^BENCH PASS" $(DUTY_DIR)/sim.log || { echo "enable-duty: the workload run did not pass"; exit 1; }
 	@$(PYTHON) scripts/gate_duty.py $(DUTY_DIR)/sim.log | tee $(DUTY_DIR)/duty.txt
 
-# Sign-off: the layouts of both revisions of release 1.2, of both with ECO 1 and of both revisions of the 125 MHz
-# grade to GDS, the sign-off command on each, the release bars on the grade's two, and the project's own checks
-# on each
+# Sign-off of release 1.5: every layout to GDS (releases 1.2 to 1.4, the grade's base with spares and ECO 2 on
+# both revisions), the sign-off command and its release bars on the four new layouts, the project's own checks on
+# each of them, and releases 1.2 to 1.4 compared with the build of another commit (RELEASE_REFERENCE_BUILD, the
+# build folder of 2a49d05 for release 1.5). Releases 1.2 to 1.4 get no sign-off run of their own here, because
+# their layouts must come out byte-equal to the ones that runs 17 to 26 signed off; `make signoff-earlier` runs
+# them.
 # The sign-off runs go side by side, SIGNOFF_JOBS at a time with SIGNOFF_RUN_THREADS threads each, because each
 # spends most of its time in the DRC deck's single-threaded rules. Four at a time took 46 of the machine's 47 GB, and
-# the kernel ended one of their checks, so two go at a time. The grade's runs go first, so that its release bars,
-# which compare against the rows that those runs record, can start while release 1.2 and 1.3 are judged. The
-# project's checks run one after another beside the sign-off runs. Every check runs even when one before it fails,
-# and the target fails if any of them did.
+# the kernel ended one of their checks, so two go at a time. Each layout's release bars follow its own run, whose
+# recorded rows they compare against. The project's checks run one after another beside the sign-off runs. Every
+# check runs even when one before it fails, and the target fails if any of them did.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_RUN_THREADS ?= 7
-SIGNOFF_RUNS = signoff-grade-run signoff-grade-revb-run release-grade release-grade-revb signoff-run signoff-revb-run \
-  signoff-eco1-run signoff-revb-eco1-run
-SIGNOFF_CHECKS = power-sources-check latency scan-sim xsim clock-arrival utilization \
-  $(filter-out signoff-revb-run,$(REVB_SIGNOFF_CHECKS)) \
-  $(filter-out signoff-eco1-run signoff-revb-eco1-run,$(ECO1_SIGNOFF_CHECKS)) \
-  $(filter-out signoff-grade-run signoff-grade-revb-run,$(GRADE_SIGNOFF_CHECKS))
+SIGNOFF_RUNS = signoff-spares-run signoff-spares-revb-run release-spares release-spares-revb signoff-eco2-run \
+  signoff-revb-eco2-run release-eco2 release-revb-eco2
+SIGNOFF_CHECKS = $(SPARES_SIGNOFF_CHECKS) $(ECO2_SIGNOFF_CHECKS) $(if $(RELEASE_REFERENCE_BUILD),release-compare-all)
 
-signoff: gds revb eco1 grade
+signoff: gds revb eco1 grade spares eco2
+	@[ -n "$(RELEASE_REFERENCE_BUILD)" ] || echo "signoff: NOTE releases 1.2 to 1.4 are not compared, RELEASE_REFERENCE_BUILD is unset"
+	@$(MAKE) --no-print-directory signoff-pool POOL_RUNS="$(SIGNOFF_RUNS)" POOL_CHECKS="$(SIGNOFF_CHECKS)"
+
+.PHONY: signoff-pool
+
+signoff-pool:
 	@failed=""; mkdir -p build/signoff; \
-	echo "signoff: running $(SIGNOFF_RUNS), $(SIGNOFF_JOBS) at a time, beside the project's checks"; \
+	echo "signoff: running $(POOL_RUNS), $(SIGNOFF_JOBS) at a time, beside the project's checks"; \
 	( checks_failed=""; \
-	  for check in $(SIGNOFF_CHECKS); do \
+	  for check in $(POOL_CHECKS); do \
 	    echo "signoff: running $$check"; \
 	    $(MAKE) --no-print-directory $$check || checks_failed="$$checks_failed $$check"; \
 	  done; \
 	  echo "$$checks_failed" > build/signoff/checks_failed.txt ) & \
 	checks=$$!; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) SIGNOFF_THREADS=$(SIGNOFF_RUN_THREADS) \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(POOL_RUNS) SIGNOFF_THREADS=$(SIGNOFF_RUN_THREADS) \
 	  || failed=" sign-off runs (see above)"; \
 	wait $$checks || failed="$$failed checks"; \
 	failed="$$failed$$(cat build/signoff/checks_failed.txt)"; \
 	if [ -n "$$(echo $$failed)" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
+
+# Releases 1.2 to 1.4 signed off again: their six sign-off runs, the grade's release bars and their project checks
+EARLIER_SIGNOFF_RUNS = signoff-grade-run signoff-grade-revb-run release-grade release-grade-revb signoff-run \
+  signoff-revb-run signoff-eco1-run signoff-revb-eco1-run
+EARLIER_SIGNOFF_CHECKS = power-sources-check latency scan-sim xsim clock-arrival utilization \
+  $(filter-out signoff-revb-run,$(REVB_SIGNOFF_CHECKS)) \
+  $(filter-out signoff-eco1-run signoff-revb-eco1-run,$(ECO1_SIGNOFF_CHECKS)) \
+  $(filter-out signoff-grade-run signoff-grade-revb-run,$(GRADE_SIGNOFF_CHECKS))
+
+.PHONY: signoff-earlier
+
+signoff-earlier: gds revb eco1 grade
+	$(MAKE) --no-print-directory signoff-pool POOL_RUNS="$(EARLIER_SIGNOFF_RUNS)" POOL_CHECKS="$(EARLIER_SIGNOFF_CHECKS)"
 
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
 signoff-run:
@@ -642,7 +660,20 @@ RELEASE_REFERENCE ?=
 
 release-compare:
 	@[ -n "$(RELEASE_REFERENCE)" ] || { echo "release-compare: set RELEASE_REFERENCE to the results folder of the other build"; exit 1; }
-	$(PYTHON) scripts/compare_builds.py $(RELEASE_REFERENCE) $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)
+	$(PYTHON) scripts/compare_builds.py $(RELEASE_REFERENCE) $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME) \
+	  $(if $(COMPARE_LAYOUTS),--layouts $(COMPARE_LAYOUTS))
+
+# Releases 1.2 and 1.3 (release 1.2's build with ECO 1) and release 1.4 (the grade's build) against another
+# commit's build folder, such as that of 2a49d05 (release 1.4)
+RELEASE_REFERENCE_BUILD ?=
+
+.PHONY: release-compare-all
+
+release-compare-all:
+	@[ -n "$(RELEASE_REFERENCE_BUILD)" ] || { echo "release-compare-all: set RELEASE_REFERENCE_BUILD to the other build folder"; exit 1; }
+	$(MAKE) --no-print-directory release-compare RELEASE_REFERENCE=$(RELEASE_REFERENCE_BUILD)/bancroft_ras/results/$(PLATFORM)/$(DESIGN_NAME)
+	$(PYTHON) scripts/compare_builds.py $(RELEASE_REFERENCE_BUILD)/bancroft_ras_125mhz/results/$(PLATFORM)/$(DESIGN_NAME) \
+	  $(GRADE_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME) --layouts base revb
 
 # Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan, the
 # model and bench of the ECO 1 copy, and the 125 MHz grade's bench, CPU time, placement, early sign-off, equivalence and

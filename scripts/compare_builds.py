@@ -32,14 +32,15 @@ def gds_digest(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the routed layouts of releases 1.2 and 1.3 in two builds")
+    parser = argparse.ArgumentParser(description="Compare the routed layouts of earlier releases in two builds")
     parser.add_argument("reference", help="results folder of the reference build (.../results/ihp-sg13g2/bancroft_ras)")
     parser.add_argument("rebuilt", help="results folder of the rebuilt one")
+    parser.add_argument("--layouts", nargs="+", default=LAYOUTS, help="variants to compare (default: %(default)s)")
     args = parser.parse_args()
 
     differ = 0
     compared = 0
-    for layout in LAYOUTS:
+    for layout in args.layouts:
         for name in TEXT_FILES + ["6_final.gds"]:
             reference = Path(args.reference) / layout / name
             rebuilt = Path(args.rebuilt) / layout / name
