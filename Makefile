@@ -87,7 +87,31 @@ SIGNOFF_CHECKS = $(SPARES_SIGNOFF_CHECKS) $(ECO2_SIGNOFF_CHECKS) $(if $(RELEASE_
 
 signoff: gds revb eco1 grade spares eco2
 	@[ -n "$(RELEASE_REFERENCE_BUILD)" ] || echo "signoff: NOTE releases 1.2 to 1.4 are not compared, RELEASE_REFERENCE_BUILD is unset"
-	@$(MAKE) --no-print-directory signoff-pool POOL_RUNS="$(SIGNOFF_RUNS)" POOL_CHECKS="$(SIGNOFF_CHECKS)"
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-pool POOL_RUNS="$(SIGNOFF_RUNS)" POOL_CHECKS="$(SIGNOFF_CHECKS)" || failed=" pool"; \
+	$(MAKE) --no-print-directory path-slews-release || failed="$$failed path-slews-release"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Every stage of sign-off's setup paths under 0.3 ns of slack at the slow corner, with its slew, load and wire,
+# read from a sign-off run's own database, parasitics and constraints
+SLEWS_RUN ?= build/signoff/bancroft_ras_125mhz_spares
+SLEWS_DIR ?= $(SLEWS_RUN)_slews
+
+.PHONY: path-slews path-slews-release
+
+path-slews:
+	@mkdir -p $(SLEWS_DIR)
+	@SLEWS_RUN=$(SLEWS_RUN) SLEWS_LIBS="$(SLOW_LIBS)" SLEWS_DIR=$(SLEWS_DIR) \
+	  $(OPENROAD) -threads $(NUM_CORES) -exit scripts/path_slews.tcl > $(SLEWS_DIR)/path_slews.log 2>&1 \
+	  || { grep "^path_slews:" $(SLEWS_DIR)/path_slews.log; echo "path-slews: FAIL on $(SLEWS_RUN)"; exit 1; }
+	@grep "^path_slews:" $(SLEWS_DIR)/path_slews.log
+
+path-slews-release:
+	@failed=""; for run in bancroft_ras_125mhz_spares bancroft_ras_125mhz_spares_revb bancroft_ras_125mhz_eco2 \
+	  bancroft_ras_125mhz_revb_eco2; do \
+	  $(MAKE) --no-print-directory path-slews SLEWS_RUN=build/signoff/$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "path-slews-release: failed:$$failed"; exit 1; fi
 
 .PHONY: signoff-pool
 
@@ -676,10 +700,10 @@ release-compare-all:
 	  $(GRADE_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME) --layouts base revb
 
 # Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan, the
-# model and bench of the ECO 1 copy, and the 125 MHz grade's bench, CPU time, placement, early sign-off, equivalence and
-# floorplan check
+# model and bench of the ECO 1 copy, the 125 MHz grade's bench and its CPU time, the placement of the grade's base
+# with spares with its early sign-off, equivalence and floorplan check, and ECO 2's model and bench
 ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power eco1-model-check eco1-bench \
-  grade-bench bench-cpu-grade grade-early grade-equiv grade-floorplan
+  grade-bench bench-cpu-grade spares-early spares-equiv spares-floorplan eco2-model-check eco2-bench
 	@echo "ci: all steps passed"
 
 ci-function:

@@ -744,10 +744,18 @@ the reason for none, and the test or run that covers it, with its result.
        setup repair stopped at its 0.35 ns margin on the flow's extraction,
        where the path reads +0.443 ns.
      - low
-     - Open. The path is above 0.3 ns of slack, so the issue's slew rule
-       does not bind it; a repair of every stage over 1 ns of slew on paths
-       under 0.5 ns is the next step. The plan's text was corrected.
-     - Sign-off setup/func/slow and make path-classes-grade.
+     - Open. The stage report (scripts/path_slews.tcl) times sign-off's
+       own layout, extraction and constraints and lists every stage of each
+       setup path under 0.3 ns at the slow corner, flagging slews over 1.0 ns
+       (40% of the cells' 2.507 ns limit). This path is not among them. Both
+       revisions share one weak stage there: on the span lanes' group column
+       into the mesh rows (+0.260 ns), `_59016_` (a22oi_1) drives 112 fF and
+       507 um of wire at 1.46 ns of slew and takes 1.29 ns. Revision B's 28
+       `pix_tready` paths (+0.058 to +0.293 ns) stay under 0.64 ns of slew.
+       Under 0.5 ns the report flags 17 drivers on 17 of 53 paths, this
+       path's two among them. Sizing those drivers is the next step.
+     - scripts/path_slews.tcl on the sign-off runs of runs 21 and 22 (modes
+       func and shift), and sign-off setup/func/slow.
    * - P3
      - The plan's routed columns came from the flow's extraction, which
        differs from sign-off's by up to 0.18 ns either way (the span lanes'
@@ -770,17 +778,29 @@ the reason for none, and the test or run that covers it, with its result.
      - The bank merge loop is not a class of its own in the report, and bank
        0's loop crosses 3 mm.
      - low
-     - Open: the report's merge-loop class still shows the read path. The
-       loop itself has +0.642 ns at bank 0, whose merge logic sits under bank
-       2, about 3 mm of wire.
-     - Sign-off setup/func/slow.
+     - No layout change. The report's merge-loop class now runs from the
+       bank's `rdata_q`, `last_write_data_q`, `older_write_data_q`,
+       `merge_data_q` and three source selects to `last_write_data_q` and
+       the macro's `B_DIN`, where it had shown the read path (+0.418 ns).
+       On run 21's layout the loop has +0.676 ns with the flow's extraction
+       and +0.642 ns with sign-off's, both from bank 0's `rdata_q[1]` to its
+       `B_DIN[1]`, and +0.173 and +0.176 ns of hold at the fast corner.
+     - scripts/path_classes.tcl (make path-classes-grade) on run 21's layout
+       with the flow's and with sign-off's extraction, and sign-off
+       setup/func/slow.
    * - P6
      - The arbiter's stall to every warp lane across the inner corner.
      - none
-     - No change: +0.947 ns in the flow's extraction of the grade. Its worst
-       endpoint is in a span lane, which the report's warp-lane class leaves
-       out.
-     - make path-classes-grade.
+     - No change. The report's stall class (`stall_to_lanes`) now runs from
+       the four `lane_stall` registers to the data and gate enable pins of
+       the span lanes, the warp lanes and the mesh ingress's node registers,
+       which the stall also holds. On run 21's layout its worst is lane 3's
+       `node_top[114]`, +0.782 ns with the flow's extraction and +0.705 ns
+       with sign-off's. The span lanes' worst is +0.867 and +0.947 ns (lane
+       3's `group_column[2]`), the warp lanes' +0.947 and +1.014 ns, and hold
+       at the fast corner +0.222 and +0.215 ns.
+     - scripts/path_classes.tcl (make path-classes-grade) on run 21's layout
+       with the flow's and with sign-off's extraction.
    * - P7
      - The crossing bound and the exceptions at 8.0 ns.
      - none
@@ -822,10 +842,14 @@ the reason for none, and the test or run that covers it, with its result.
        and the specification's figures derived from 8.70 ns (the 512-cycle
        clear of 4.45 us, the read margin) stand unchanged.
      - low
-     - The run record and these rows were written. The derived figures of the
-       specification stay those of 115 MHz; the grade's plan gives its own
-       read budget.
-     - This row.
+     - The run record and these rows were written. The specification gives
+       the figures derived from the period at 8.0 ns too: the 512-cycle clear
+       (4.45 us, 4.10 us at 8.0 ns), the read data's room for wire and setup
+       (less than 1.9 ns, less than 1.2 ns at 8.0 ns) and the warp lane's
+       decision enables at their gates (0.8 ns or more, 1.2 ns or more on the
+       grade's layout). The grade's plan gives its own read budget.
+     - The specification, sections Refetch after a core reset, Clock gating
+       and Floorplan, and scripts/gate_slack.tcl on run 21's layout.
    * - P13
      - The grade's first full sign-off runs failed only at record, because
        runs/signoff.csv had no rows for the grade.

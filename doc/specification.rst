@@ -280,8 +280,8 @@ commits a transfer. The ring synchronizes it and starts a transfer of its held
 configuration on its rising edge. If a transfer is already in progress, the
 held data is sent again after it. With both clocks running and the ring out of
 reset, the refetch completes within 20 `clk_ring` cycles (1 us), well before
-the 512-cycle clear (4.45 us) ends. The first tile after a core reset
-therefore uses the ring's held configuration, unless the ring is itself in
+the 512-cycle clear (4.45 us, or 4.10 us at 8.0 ns) ends. The first tile
+after a core reset therefore uses the ring's held configuration, unless the ring is itself in
 reset or updates keep arriving less than 12 `clk_ring` cycles apart, in which
 case it uses the weights of 16 or an earlier update.
 
@@ -555,7 +555,8 @@ corner). Most enables are register outputs, or a few levels of logic on
 register outputs and stream inputs. The four enables of the warp lane's spill,
 deferred and request words are the stage 4 decisions themselves (17 to 21
 levels of two-input logic after the round, the clamp and the spill word
-compare). They leave 0.8 ns or more at the gate on the routed layout, which
+compare). They leave 0.8 ns or more at the gate on the routed layout (1.2 ns
+or more on the 125 MHz grade's layout at 8.0 ns), which
 `make gate-slack` reports for every gate. Two signals are kept off every enable:
 
 * The lane stall. It is the registered result of the arbiter, whose cone across
@@ -729,7 +730,8 @@ placed with the ring, so 58 bits cross the upper row, each a clk_core cycle
 with no SRAM read in front. The ring therefore goes in the spare room.
 
 Every macro's read data comes 6.6 to 6.9 ns after the clock at the slow
-corner, which leaves less than 1.9 ns for wire and setup. The register that
+corner, which leaves less than 1.9 ns for wire and setup after the 0.26 ns
+uncertainty (less than 1.2 ns at 8.0 ns). The register that
 takes it (a bank's `rdata_q`, the queue's `captured_data`, the mesh buffer's
 `buffer0_node` and `buffer1_node`) is therefore held in a strip of three rows
 along the macro's pins, and only registered data crosses a macro row. The

@@ -56,13 +56,37 @@ foreach macro $macros {
 }
 puts "path_classes: [llength $macros] SRAMs, [llength $macro_pins_in] inputs and [llength $read_pins] read data pins"
 
+# Bank merge loop: the registered read data, the two forwarded writes, the merge operand and the source selects,
+# through the nibble-wise max, back into the last write and onto port B's write data
+set merge_starts {}
+foreach register {rdata_q last_write_data_q older_write_data_q merge_data_q use_read_q forward_last_q forward_older_q} {
+  lappend merge_starts {*}[cells "gen_bank*u_tile_bank.$register*"]
+}
+# Both classes end on data and gate enable pins only, so that their hold is not a scan stitch.
+set merge_ends [concat [pins "gen_bank*u_tile_bank.last_write_data_q*/D"] [pins "gen_bank*u_tile_bank.u_ram.u_macro/B_DIN*"]]
+
+# Stall: the crossbar's stall registers to every register they hold, in the span lanes, the warp lanes and the
+# mesh ingress's node registers
+set stall_starts [cells "u_bank_crossbar.lane_stall*"]
+set stall_ends {}
+foreach unit {gen_lane*u_span_lane.* gen_lane*u_warp_lane.* u_mesh_ingress.node_top* u_mesh_ingress.node_bottom*} {
+  lappend stall_ends {*}[pins "$unit/D"] {*}[pins "$unit/GATE"]
+}
+puts "path_classes: [llength $merge_starts] merge loop starts, [llength $merge_ends] ends, [llength $stall_starts] stall registers"
+foreach {name objects} [list merge_starts $merge_starts merge_ends $merge_ends stall_starts $stall_starts stall_ends $stall_ends] {
+  if {![llength $objects]} {
+    puts "path_classes: FAIL $name matches nothing"
+    exit 1
+  }
+}
+
 # Each class: name, -from objects, -through objects, -to objects (empty for none)
 set classes [list \
   [list sram_read {} $read_pins {}] \
   [list sram_inputs {} {} $macro_pins_in] \
-  [list bank_merge_loop [cells "gen_bank*u_tile_bank.*"] {} [cells "gen_bank*u_tile_bank.*"]] \
+  [list bank_merge_loop $merge_starts {} $merge_ends] \
   [list crossbar_grant_to_macro [cells "u_bank_crossbar.*"] {} $macro_pins_in] \
-  [list stall_to_warp_lanes [cells "u_bank_crossbar.*"] {} [cells "gen_lane*u_warp_lane.*"]] \
+  [list stall_to_lanes $stall_starts {} $stall_ends] \
   [list mesh_rows_to_lanes [cells "u_mesh_ingress.*"] {} [cells "gen_lane*"]] \
   [list mesh_ingress_inner [cells "u_mesh_ingress.*"] {} [cells "u_mesh_ingress.*"]] \
   [list lanes_to_mesh [cells "gen_lane*"] {} [cells "u_mesh_ingress.*"]] \
