@@ -138,3 +138,77 @@ The RTL keeps the check that the stream never writes the buffer that a row
 load reads, and adds three: a row load reads only a full buffer, a short
 mesh that ends while a tile holds its buffer finds that tile on
 `~write_buffer`, and no mesh ends while the buffers are shared.
+
+Verification
+------------
+
+The reference model chooses each tile's mesh by the rule above, from a core
+reset on, and its self-test covers a short mesh mid-run, two in a row, a short
+mesh as the first after a core reset, a long mesh after a short one and short
+meshes before any complete mesh. A tile whose short mesh has no complete mesh
+before it is marked undefined and is not compared. Run the self-test with
+`python3 build/grade125_eco2/model/test_model.py`. It passes on the patched
+model (86 checks in all), and 6 of its short-mesh checks fail on the release
+1.4 model, which refuses to paint with the missing nodes.
+
+The testbench checks the RTL in the `errors` run, which goes on after its own
+checks with a core reset and eight phases. The testbench computes the
+expected pixels itself. Every tile of these phases lies on a mesh that moves
+each group by whole pixels, and each has records in bands -1, 0, 5, 9 to 11
+and 15, so that it reads the first and the last mesh rows. A short tile is
+expected as painted on the complete mesh before it. The short meshes have 1,
+62 or 200 beats and move groups by (-6, +3) in the nodes that they bring.
+Consecutive complete meshes differ from each other and from that. A tile painted with a short mesh's
+nodes, with stale nodes or with a mesh one place off in the stream therefore
+fails its pixels, so the pixel check also proves that the n-th mesh is paired
+with the n-th tile. After each phase the testbench reads the status and
+compares `tiles_drained`, `fill_groups`, `mesh_errors` (every short or long
+mesh since the last core reset), `malformed_records` and `clamped_groups`
+(both 0) and `late_tiles`, and it counts the tiles that left the pixel port
+whole.
+
+=====================================  ==========================================  ======================================
+Phase                                  Meshes sent                                 Also checked
+=====================================  ==========================================  ======================================
+One short mesh, then two in a row      complete, short, complete, short, short,    Each short tile on the complete
+                                       complete                                    mesh before it
+Short mesh, previous mesh still held   complete, short, complete, with the         The short mesh ends before the
+                                       records held until the short mesh is in     previous tile's last record
+Short mesh, previous mesh released     complete, then short and complete once      The short mesh ends after the
+                                       the first tile's first pixel beat is out    previous tile's first pixel beat
+`mesh_tready` low on a short mesh      complete, complete, short, complete, with   `mesh_tready` holds the short mesh's
+                                       the records held for 100 cycles             first beat for 50 cycles or more
+Long mesh right after a short one      complete, short, long (373 beats), short,   The long tile on its first 361 nodes
+                                       complete                                    and the short tile after it on them
+Short meshes first after a core reset  core reset, short, short, complete, short   The first two tiles are not
+                                                                                   compared, the next two are
+Core reset in a short mesh             complete, short cut at its 100th beat by    Counts restart from the reset
+                                       a core reset, then complete, short,
+                                       complete
+Core reset in the cycle after one      complete, short, a core reset before the    No `clk_core` edge between the last
+                                       next edge, then complete, short, complete   beat and the reset
+=====================================  ==========================================  ======================================
+
+You run the testbench with `make eco2-copy` and then
+`signoff run signoff/bancroft_ras_125mhz_eco2.toml --only design,bench -j 4 --out build/ci/eco2_bench`.
+The CPU time of the runs comes from
+`python3 scripts/bench_cpu.py build/ci/eco2_bench/bench`. For the unpatched
+control the same testbench and model were run on a copy without the RTL
+patch.
+
+========================  ======================================================  ====================
+RTL                       Result                                                  CPU time, 12 runs
+========================  ======================================================  ====================
+Release 1.4 mesh control  `errors` fails. 9 of its 11 compared short tiles are    25.42 s
+                          wrong, and `clamped_groups` reads 241 where 0 is
+                          expected in 5 status reads. The other 11 runs pass.
+ECO 2                     All 12 runs pass, with 37 tiles checked in `errors`.    24.35 s (`errors`
+                                                                                  0.96 s), limit 40 s
+========================  ======================================================  ====================
+
+On the release 1.4 control, two of the short tiles of one beat pass by chance,
+because their buffer still held the complete mesh before them from two meshes
+earlier. The case in which the previous tile releases its mesh in the very
+cycle that the short mesh ends is not forced to that cycle, and
+`mesh_tready` is seen low only ahead of a short mesh's first beat, never
+between its beats. The runs were made in Verilator at 8.0 ns only.

@@ -1,0 +1,325 @@
+--- a/tb/bancroft_ras_tb.sv
++++ b/tb/bancroft_ras_tb.sv
+@@ -132,6 +132,25 @@
+   int built_trap_beats;
+   int built_mesh_beats;
+ 
++  // Tiles of the short-mesh phases: complete meshes, a long one, and short meshes by the complete mesh each takes
++  int complete_tiles [5];
++  int long_tile;
++  int short_after_first;
++  int short_after_second;
++  int single_after_second;
++  int short_after_fourth;
++  int half_after_second;
++  int short_after_long;
++  int half_after_fifth;
++  int short_undefined;
++
++  // Counts of the tiles that the short-mesh phases sent since the last core reset
++  int sent_tiles;
++  int sent_groups;
++  int sent_mesh_errors;
++  int phase_first_job;
++  int phase_checked;
++
+   // Weight tables that tiles are checked against
+   logic [159:0] tables [TABLES];
+ 
+@@ -168,6 +187,8 @@
+   int trap_ends_accepted;
+   bit trap_hold;
+   longint records_done_cycle [MAX_JOBS];
++  longint mesh_done_cycle [MAX_JOBS];
++  int mesh_held_cycles [MAX_JOBS];
+   int unsigned trap_random;
+ 
+   // Mesh source
+@@ -708,6 +729,7 @@
+     job_tile[job_count] = tile;
+     job_tables[job_count] = accepted_tables;
+     job_gap[job_count] = -1;
++    mesh_held_cycles[job_count] = 0;
+     job_count++;
+   endtask
+ 
+@@ -924,6 +946,8 @@
+   endtask
+ 
+   task automatic mesh_step;
++    if (mesh_tvalid === 1'b1 && mesh_tready !== 1'b1 && mesh_busy && !core_in_reset)
++      mesh_held_cycles[mesh_job]++;
+     if (mesh_tvalid === 1'b1 && mesh_tready === 1'b1) begin
+       if (core_in_reset || core_cycle < core_quiet_until)
+         fail("mesh beat accepted during core reset or clear");
+@@ -932,6 +956,7 @@
+       mesh_beat++;
+       if (mesh_beat >= tile_mesh_end[job_tile[mesh_job]]) begin
+         mesh_end_ns = $realtime;
++        mesh_done_cycle[mesh_job] = core_cycle;
+         mesh_busy = 0;
+         mesh_job++;
+       end
+@@ -1490,6 +1515,8 @@
+     ring_read({112'h0, case_ramp});
+     check_status(case_tiles + 2, case_group_pixels / 8 + tile_groups[clamp_tile] + tile_groups[band_spill_tile],
+                  case_malformed, case_clamped + tile_groups[clamp_tile] + tile_groups[band_spill_tile], case_mesh_errors);
++
++    run_short_meshes();
+   endtask
+ 
+   // Check that a trace in a column window runs unbroken across the seam of two tiles
+@@ -2309,6 +2336,253 @@
+   endtask
+ 
+   // Scanlines that emit no group, among the lanes
++  // Short meshes
++
++  // Append a mesh of any length that moves every group by whole pixels, with far offsets in beats past the 361st
++  task automatic add_mesh_beats(output int first, input int beats, input int shift_x, input int shift_y);
++    first = built_mesh_beats;
++    for (int i = 0; i < beats; i++)
++      if (i < MESH_NODES)
++        mesh_mem[built_mesh_beats + i] = {3'b0, i == beats - 1, 16'(256 * shift_y), 16'(256 * shift_x)};
++      else
++        mesh_mem[built_mesh_beats + i] = {3'b0, i == beats - 1, 16'sh8123, 16'sh7abc};
++    built_mesh_beats += beats;
++  endtask
++
++  // Records in bands -1, 0, 5, 9 to 11 and 15, so that they read the first and last mesh rows, expected on a mesh
++  // that moves every group by the given pixels
++  task automatic add_short_records(input int tile, input int variant, input int shift_x, input int shift_y);
++    add_painted_record(tile, -8, 8, 64 * variant, 900 + 64 * variant, 6, -4, shift_x, shift_y);
++    add_painted_record(tile, 0, 8, 300 + 16 * variant, 900, 4, -3, shift_x, shift_y);
++    add_painted_record(tile, 40, 8, 1000, 1600 + 32 * variant, -7, 5, shift_x, shift_y);
++    add_painted_record(tile, 72 + 8 * (variant % 3), 6, -64, 700, 8, 0, shift_x, shift_y);
++    add_painted_record(tile, 120, 8, 1500 - 40 * variant, 2176, -6, 0, shift_x, shift_y);
++  endtask
++
++  // A tile on a mesh of the given beats, painted as on the mesh of the complete tile that it follows
++  task automatic add_short_tile(output int tile, input int mesh_first, input int beats, input int variant,
++                                input int complete);
++    begin_tile(tile, mesh_first);
++    tile_mesh_end[tile] = mesh_first + beats;
++    add_short_records(tile, variant, short_shift_x(complete), short_shift_y(complete));
++  endtask
++
++  function automatic int short_shift_x(input int complete);
++    int shifts [6] = '{3, -2, 5, 1, -4, -3};
++    return shifts[complete];
++  endfunction
++
++  function automatic int short_shift_y(input int complete);
++    int shifts [6] = '{0, 1, -1, 2, 0, -1};
++    return shifts[complete];
++  endfunction
++
++  // Build the tiles behind those of the loaded case. Complete mesh k (k = 5 for the long one) moves groups by
++  // short_shift_x(k) and short_shift_y(k). Every short mesh moves them by (-6, +3) in the nodes it brings.
++  task automatic build_short_tiles;
++    int mesh_first;
++    int cut_mesh;
++    int half_mesh;
++    int single_mesh;
++    int cut_beats;
++    cut_beats = 3 * 19 + 5;
++
++    // complete tiles and the long one
++    for (int k = 0; k < 5; k++) begin
++      add_mesh_beats(mesh_first, MESH_NODES, short_shift_x(k), short_shift_y(k));
++      begin_tile(complete_tiles[k], mesh_first);
++      add_short_records(complete_tiles[k], k, short_shift_x(k), short_shift_y(k));
++    end
++    add_mesh_beats(mesh_first, MESH_NODES + 12, short_shift_x(5), short_shift_y(5));
++    begin_tile(long_tile, mesh_first);
++    tile_mesh_end[long_tile] = mesh_first + MESH_NODES + 12;
++    add_short_records(long_tile, 5, short_shift_x(5), short_shift_y(5));
++
++    // short meshes of 62, 200 and 1 beats
++    add_mesh_beats(cut_mesh, cut_beats, -6, 3);
++    add_mesh_beats(half_mesh, 200, -6, 3);
++    add_mesh_beats(single_mesh, 1, -6, 3);
++
++    // short tiles by the complete mesh that they take
++    add_short_tile(short_after_first, cut_mesh, cut_beats, 6, 0);
++    add_short_tile(short_after_second, cut_mesh, cut_beats, 8, 1);
++    add_short_tile(half_after_second, half_mesh, 200, 9, 1);
++    add_short_tile(single_after_second, single_mesh, 1, 10, 1);
++    add_short_tile(short_after_fourth, cut_mesh, cut_beats, 12, 3);
++    add_short_tile(half_after_fifth, half_mesh, 200, 13, 4);
++    add_short_tile(short_after_long, cut_mesh, cut_beats, 14, 5);
++
++    // a short mesh with no complete mesh since the core reset: bands -1 and 0 read only the nodes that it brings,
++    // so that the counters stay defined
++    begin_tile(short_undefined, cut_mesh);
++    tile_mesh_end[short_undefined] = cut_mesh + cut_beats;
++    tile_defined[short_undefined] = 0;
++    add_painted_record(short_undefined, -8, 8, 0, 2048, 0, 0);
++    add_painted_record(short_undefined, 0, 8, 200, 1200, 5, 5);
++    if (built_tiles > MAX_TILES)
++      fail($sformatf("short-mesh tiles: %0d tiles do not fit the testbench's %0d", built_tiles, MAX_TILES));
++    $display("short-mesh tiles: complete %0d to %0d, long %0d, short %0d to %0d, %0d mesh beats in all",
++             complete_tiles[0], complete_tiles[4], long_tile, short_after_first, short_undefined, built_mesh_beats);
++  endtask
++
++  task automatic send_tile(input int tile);
++    push_tile(tile, 1 << TABLE_RESET);
++    sent_tiles++;
++    sent_groups += tile_groups[tile];
++    if (tile_mesh_end[tile] - tile_mesh_first[tile] != MESH_NODES)
++      sent_mesh_errors++;
++  endtask
++
++  task automatic forget_sent_tiles;
++    sent_tiles = 0;
++    sent_groups = 0;
++    sent_mesh_errors = 0;
++  endtask
++
++  task automatic begin_short_phase(input string label);
++    $display("%0t ns: short-mesh phase: %s", $realtime, label);
++    phase_first_job = job_count;
++    phase_checked = tiles_checked;
++  endtask
++
++  // Each tile of a phase is painted as on the complete mesh of its own place in the stream, and each neighbour of a
++  // short tile on another mesh, so a tile paired with a mesh one place off fails its pixels.
++  task automatic end_short_phase(input string label);
++    wait_jobs_done();
++    if (tiles_checked - phase_checked != sent_tiles_in_phase())
++      fail($sformatf("%s: %0d tiles left the pixel port whole, expected %0d", label, tiles_checked - phase_checked,
++                     sent_tiles_in_phase()));
++    read_settled_status();
++    check_status(sent_tiles, sent_groups, 0, 0, sent_mesh_errors);
++  endtask
++
++  // Jobs of the phase after its last core reset
++  function automatic int sent_tiles_in_phase;
++    return job_count - (flush_mark > phase_first_job ? flush_mark : phase_first_job);
++  endfunction
++
++  // Start from a core reset on the small case's memories, so that the short-mesh tiles fit behind its one tile
++  task automatic run_short_meshes;
++    int job;
++    pulse_resets(1, 0);
++    load_case("small");
++    case_name = "short";
++    build_short_tiles();
++    forget_sent_tiles();
++
++    // one short mesh, then two in a row
++    begin_short_phase("one short mesh mid-run, then two in a row");
++    send_tile(complete_tiles[0]);
++    send_tile(short_after_first);
++    send_tile(complete_tiles[1]);
++    send_tile(half_after_second);
++    send_tile(single_after_second);
++    send_tile(complete_tiles[2]);
++    end_short_phase("one short mesh, then two in a row");
++
++    // hold the records back until the short mesh is in
++    begin_short_phase("short mesh ends while the tile before it holds its mesh");
++    trap_hold = 1;
++    job = job_count;
++    send_tile(complete_tiles[3]);
++    send_tile(short_after_fourth);
++    send_tile(complete_tiles[0]);
++    wait (mesh_job > job + 1);
++    wait_core(32);
++    trap_hold = 0;
++    wait_jobs_done();
++    $display("short mesh done in cycle %0d, records of the tile before it in cycle %0d", mesh_done_cycle[job + 1],
++             records_done_cycle[job]);
++    if (mesh_done_cycle[job + 1] >= records_done_cycle[job])
++      fail("short mesh while the tile before it holds its mesh: the short mesh ended after that tile's records");
++    end_short_phase("short mesh ends while the tile before it holds its mesh");
++
++    // send the short mesh once the tile before it is in the drain
++    begin_short_phase("short mesh ends after the tile before it released its mesh");
++    job = job_count;
++    send_tile(complete_tiles[1]);
++    wait_pixel_beats(job, 1);
++    send_tile(short_after_second);
++    send_tile(complete_tiles[2]);
++    wait_jobs_done();
++    $display("first pixel beat of the tile before the short mesh in cycle %0d, short mesh done in cycle %0d",
++             tile_first_cycle[job], mesh_done_cycle[job + 1]);
++    if (mesh_done_cycle[job + 1] <= tile_first_cycle[job])
++      fail("short mesh after the release: the short mesh ended before the tile before it reached the drain");
++    end_short_phase("short mesh ends after the tile before it released its mesh");
++
++    // both buffers held while the short mesh waits
++    begin_short_phase("mesh_tready low during a short mesh");
++    trap_hold = 1;
++    job = job_count;
++    send_tile(complete_tiles[3]);
++    send_tile(complete_tiles[0]);
++    send_tile(short_after_first);
++    send_tile(complete_tiles[1]);
++    wait (mesh_job >= job + 2);
++    wait_core(100);
++    trap_hold = 0;
++    wait_jobs_done();
++    $display("short mesh held off for %0d cycles with mesh_tvalid high", mesh_held_cycles[job + 2]);
++    if (mesh_held_cycles[job + 2] < 50)
++      fail($sformatf("mesh_tready was low for %0d cycles of the short mesh while both buffers were held, expected 50 or more",
++                     mesh_held_cycles[job + 2]));
++    end_short_phase("mesh_tready low during a short mesh");
++
++    begin_short_phase("long mesh right after a short one");
++    send_tile(complete_tiles[1]);
++    send_tile(single_after_second);
++    send_tile(long_tile);
++    send_tile(short_after_long);
++    send_tile(complete_tiles[3]);
++    end_short_phase("long mesh right after a short one");
++
++    // the short tiles before a complete mesh are counted, not compared
++    begin_short_phase("short meshes first after a core reset");
++    pulse_resets(1, 0);
++    forget_sent_tiles();
++    phase_checked = tiles_checked;
++    send_tile(short_undefined);
++    send_tile(short_undefined);
++    send_tile(complete_tiles[0]);
++    send_tile(short_after_first);
++    end_short_phase("short meshes first after a core reset");
++
++    begin_short_phase("core reset in the middle of a short mesh");
++    job = job_count;
++    send_tile(complete_tiles[1]);
++    send_tile(half_after_second);
++    wait (mesh_job == job + 1 && mesh_beat >= tile_mesh_first[half_after_second] + 100);
++    $display("%0t ns: core reset at beat %0d of the short mesh's 200", $realtime,
++             mesh_beat - tile_mesh_first[half_after_second]);
++    pulse_resets(1, 0);
++    forget_sent_tiles();
++    phase_checked = tiles_checked;
++    send_tile(complete_tiles[1]);
++    send_tile(single_after_second);
++    send_tile(complete_tiles[0]);
++    end_short_phase("core reset in the middle of a short mesh");
++
++    // the reset falls before the next edge after the edge that takes mesh_tlast
++    begin_short_phase("core reset in the cycle after a short mesh");
++    job = job_count;
++    send_tile(complete_tiles[3]);
++    send_tile(short_after_fourth);
++    wait (mesh_job > job + 1);
++    pulse_resets(1, 0);
++    if (core_edges_between(mesh_end_ns + 0.5, reset_asserted_ns) != 0)
++      fail($sformatf("core reset asserted %0.1f ns after the short mesh's last beat, not in the cycle after it",
++                     reset_asserted_ns - mesh_end_ns));
++    $display("core reset asserted %0.1f ns after the edge that took the short mesh's last beat",
++             reset_asserted_ns - mesh_end_ns);
++    forget_sent_tiles();
++    phase_checked = tiles_checked;
++    send_tile(complete_tiles[4]);
++    send_tile(half_after_fifth);
++    send_tile(complete_tiles[1]);
++    end_short_phase("core reset in the cycle after a short mesh");
++  endtask
++
+   task automatic run_straddle;
+     run_case("straddle");
+     $display("%0t ns: tile of scanlines that emit no group, %0d groups in the others", $realtime,
