@@ -152,7 +152,7 @@ model (86 checks in all), and 6 of its short-mesh checks fail on the release
 1.4 model, which refuses to paint with the missing nodes.
 
 The testbench checks the RTL in the `errors` run, which goes on after its own
-checks with a core reset and eight phases. The testbench computes the
+checks with a core reset and ten phases. The testbench computes the
 expected pixels itself. Every tile of these phases lies on a mesh that moves
 each group by whole pixels, and each has records in bands -1, 0, 5, 9 to 11
 and 15, so that it reads the first and the last mesh rows. A short tile is
@@ -187,6 +187,13 @@ Core reset in a short mesh             complete, short cut at its 100th beat by 
                                        complete
 Core reset in the cycle after one      complete, short, a core reset before the    No `clk_core` edge between the last
                                        next edge, then complete, short, complete   beat and the reset
+`mesh_tready` low within a short mesh  complete, short, short (both 200 beats),    The second short mesh stops after two
+                                       complete, with the records held for         beats for 50 cycles or more, and both
+                                       150 cycles                                  short tiles are on the complete mesh
+Short mesh ends across the release     complete, short, complete, 13 times, with   The next mesh waits as behind a
+                                       the short mesh's last beat held until a     complete mesh. The last beats are
+                                       chosen cycle, and 12 times with a           written from 6 cycles before the
+                                       complete mesh in its place                  release to 5 after it
 =====================================  ==========================================  ======================================
 
 You run the testbench with `make eco2-copy` and then
@@ -199,16 +206,39 @@ patch.
 ========================  ======================================================  ====================
 RTL                       Result                                                  CPU time, 12 runs
 ========================  ======================================================  ====================
-Release 1.4 mesh control  `errors` fails. 9 of its 11 compared short tiles are    25.42 s
-                          wrong, and `clamped_groups` reads 241 where 0 is
-                          expected in 5 status reads. The other 11 runs pass.
-ECO 2                     All 12 runs pass, with 37 tiles checked in `errors`.    24.35 s (`errors`
-                                                                                  0.96 s), limit 40 s
+Release 1.4 mesh control  `errors` fails with 29 errors. The 20 that it prints    28.76 s
+                          are 15 wrong short tiles, among them both short tiles
+                          of the phase with `mesh_tready` low within a short
+                          mesh and the first four of the sweep across the
+                          release, and 5 status reads in which `clamped_groups`
+                          reads 241 where 0 is expected. The other 11 runs
+                          pass.
+ECO 2                     All 12 runs pass, with 116 tiles checked in `errors`.   28.32 s (`errors`
+                                                                                  2.72 s), limit 40 s
 ========================  ======================================================  ====================
 
-On the release 1.4 control, two of the short tiles of one beat pass by chance,
-because their buffer still held the complete mesh before them from two meshes
-earlier. The case in which the previous tile releases its mesh in the very
-cycle that the short mesh ends is not forced to that cycle, and
-`mesh_tready` is seen low only ahead of a short mesh's first beat, never
-between its beats. The runs were made in Verilator at 8.0 ns only.
+On the release 1.4 control, some short tiles pass by chance, because their
+buffer still held the complete mesh before them from two meshes earlier. The
+testbench prints only its first 20 errors, so the sweep's later trials on that
+control were not seen one by one.
+
+The specification does not give the cycles from the release of a mesh to the
+first pixel beat of its tile, so the sweep takes the release from the mesh
+port. The next mesh waits behind a complete mesh until the release, and the
+first end of the short mesh at which it is not held is taken as the end
+written in the release cycle. That end is taken at the port 10 cycles before
+the first pixel beat. The testbench checks that this point lies inside the
+sweep and that the cycles from the tile's last record to its first pixel beat
+are the same in every trial. A probe of `mesh_release` and of the last beat's
+write, run once with a wider sweep on a scratch copy of the patched RTL and
+not kept in the testbench, showed the write in the release cycle at that
+point, so the sweep's ends run from 6 cycles before the release to 5 after
+it. The sweep uses one tile before the short mesh, on one mesh, with its
+records sent at once.
+
+`mesh_tready` falls within a short mesh only after its first two beats,
+which the input register and the skid entry take, so no stall at a later
+beat is tested. A stalled beat of a short mesh is not used, so its loss or
+repetition shows only where it moves the end of the mesh. The complete mesh
+in the same phase also stops after two beats, and a lost beat there would
+make it short and fail its tile. The runs were made in Verilator at 8.0 ns only.

@@ -1,6 +1,15 @@
 --- a/tb/bancroft_ras_tb.sv
 +++ b/tb/bancroft_ras_tb.sv
-@@ -132,6 +132,25 @@
+@@ -16,6 +16,8 @@
+   localparam int STRIP_SLACK = 16;
+   localparam int EXPECT_DEPTH = MAX_TILES * TILE_BEATS;
+   localparam int MAX_JOBS = 2048;
++  localparam int RELEASE_FIRST = -16;
++  localparam int RELEASE_SWEEP = 12;
+   localparam int TABLES = 3;
+   localparam int CLEAR_CYCLES = 512;
+   localparam int ERROR_LINES = 20;
+@@ -132,6 +134,25 @@
    int built_trap_beats;
    int built_mesh_beats;
  
@@ -26,33 +35,49 @@
    // Weight tables that tiles are checked against
    logic [159:0] tables [TABLES];
  
-@@ -168,6 +187,8 @@
+@@ -168,6 +189,12 @@
    int trap_ends_accepted;
    bit trap_hold;
    longint records_done_cycle [MAX_JOBS];
 +  longint mesh_done_cycle [MAX_JOBS];
 +  int mesh_held_cycles [MAX_JOBS];
++  int mesh_stall_beat [MAX_JOBS];
++  bit mesh_last_hold;
++  int mesh_last_job;
++  longint mesh_last_cycle;
    int unsigned trap_random;
  
    // Mesh source
-@@ -708,6 +729,7 @@
+@@ -708,6 +735,8 @@
      job_tile[job_count] = tile;
      job_tables[job_count] = accepted_tables;
      job_gap[job_count] = -1;
 +    mesh_held_cycles[job_count] = 0;
++    mesh_stall_beat[job_count] = -1;
      job_count++;
    endtask
  
-@@ -924,6 +946,8 @@
+@@ -923,7 +952,19 @@
+     end
    endtask
  
++  // Keep the last beat of a mesh back until it can be taken at the edge that closes cycle mesh_last_cycle
++  function automatic bit mesh_last_held;
++    if (!mesh_last_hold || mesh_job != mesh_last_job || mesh_beat != tile_mesh_end[job_tile[mesh_job]] - 1)
++      return 0;
++    return mesh_last_cycle < 0 || core_cycle + 1 < mesh_last_cycle;
++  endfunction
++
    task automatic mesh_step;
-+    if (mesh_tvalid === 1'b1 && mesh_tready !== 1'b1 && mesh_busy && !core_in_reset)
++    if (mesh_tvalid === 1'b1 && mesh_tready !== 1'b1 && mesh_busy && !core_in_reset) begin
++      if (mesh_held_cycles[mesh_job] == 0)
++        mesh_stall_beat[mesh_job] = mesh_beat - tile_mesh_first[job_tile[mesh_job]];
 +      mesh_held_cycles[mesh_job]++;
++    end
      if (mesh_tvalid === 1'b1 && mesh_tready === 1'b1) begin
        if (core_in_reset || core_cycle < core_quiet_until)
          fail("mesh beat accepted during core reset or clear");
-@@ -932,6 +956,7 @@
+@@ -932,6 +973,7 @@
        mesh_beat++;
        if (mesh_beat >= tile_mesh_end[job_tile[mesh_job]]) begin
          mesh_end_ns = $realtime;
@@ -60,7 +85,16 @@
          mesh_busy = 0;
          mesh_job++;
        end
-@@ -1490,6 +1515,8 @@
+@@ -946,7 +988,7 @@
+       mesh_beat = tile_mesh_first[job_tile[mesh_job]];
+       mesh_busy = 1;
+     end
+-    if (mesh_busy && !mesh_present && int'(step_random(mesh_random) % 100) >= mesh_gap_percent)
++    if (mesh_busy && !mesh_present && !mesh_last_held() && int'(step_random(mesh_random) % 100) >= mesh_gap_percent)
+       mesh_present = 1;
+     mesh_tvalid <= mesh_present;
+     if (mesh_present) begin
+@@ -1490,6 +1532,8 @@
      ring_read({112'h0, case_ramp});
      check_status(case_tiles + 2, case_group_pixels / 8 + tile_groups[clamp_tile] + tile_groups[band_spill_tile],
                   case_malformed, case_clamped + tile_groups[clamp_tile] + tile_groups[band_spill_tile], case_mesh_errors);
@@ -69,7 +103,7 @@
    endtask
  
    // Check that a trace in a column window runs unbroken across the seam of two tiles
-@@ -2309,6 +2336,253 @@
+@@ -2309,6 +2353,360 @@
    endtask
  
    // Scanlines that emit no group, among the lanes
@@ -318,6 +352,113 @@
 +    send_tile(half_after_fifth);
 +    send_tile(complete_tiles[1]);
 +    end_short_phase("core reset in the cycle after a short mesh");
++
++    run_short_stall();
++    run_release_sweep();
++  endtask
++
++  // A short mesh that ends on a held buffer stops the stream within the next mesh, behind the beats in the skid entry
++  task automatic run_short_stall;
++    int job;
++    begin_short_phase("mesh_tready low between two beats of a short mesh");
++    trap_hold = 1;
++    job = job_count;
++    send_tile(complete_tiles[4]);
++    send_tile(half_after_fifth);
++    send_tile(half_after_fifth);
++    send_tile(complete_tiles[1]);
++    wait (mesh_job >= job + 2);
++    wait_core(150);
++    trap_hold = 0;
++    wait_jobs_done();
++    for (int j = job + 1; j <= job + 3; j++)
++      $display("mesh of job %0d: %0d beats, mesh_tready first low with beat %0d waiting, held for %0d cycles", j,
++               tile_mesh_end[job_tile[j]] - tile_mesh_first[job_tile[j]], mesh_stall_beat[j], mesh_held_cycles[j]);
++    if (mesh_stall_beat[job + 2] < 1 || mesh_held_cycles[job + 2] < 50)
++      fail($sformatf("second short mesh: mesh_tready first low with beat %0d waiting for %0d cycles, expected a beat after the first and 50 cycles or more",
++                     mesh_stall_beat[job + 2], mesh_held_cycles[job + 2]));
++    end_short_phase("mesh_tready low between two beats of a short mesh");
++  endtask
++
++  // Hold back the last beat of the middle mesh until the given cycle after the last record of the tile before it.
++  // Returns the cycles from that record to the tile's first pixel beat, the last beat's cycle relative to that
++  // pixel beat, and the cycles for which the next mesh was held.
++  task automatic send_release_trial(input int middle, input int delay, output int record_to_pixel,
++                                    output int offset, output int next_held);
++    int job;
++    job = job_count;
++    trap_hold = 1;
++    mesh_last_hold = 1;
++    mesh_last_job = job + 1;
++    mesh_last_cycle = -1;
++    send_tile(complete_tiles[1]);
++    send_tile(middle);
++    send_tile(complete_tiles[2]);
++    wait (mesh_job == job + 1 && mesh_beat == tile_mesh_end[middle] - 1);
++    wait_core(8);
++    trap_hold = 0;
++    wait (trap_job > job);
++    mesh_last_cycle = records_done_cycle[job] + delay;
++    if (mesh_last_cycle <= core_cycle + 1)
++      fail($sformatf("release trial: cycle %0d for the last mesh beat has passed", mesh_last_cycle));
++    wait_jobs_done();
++    mesh_last_hold = 0;
++    if (mesh_done_cycle[job + 1] != mesh_last_cycle)
++      fail($sformatf("release trial: last beat of the middle mesh taken in cycle %0d, offered from cycle %0d",
++                     mesh_done_cycle[job + 1], mesh_last_cycle));
++    record_to_pixel = int'(tile_first_cycle[job] - records_done_cycle[job]);
++    offset = int'(mesh_done_cycle[job + 1] - tile_first_cycle[job]);
++    next_held = mesh_held_cycles[job + 2];
++  endtask
++
++  // Sweep the end of a short mesh across the release of the tile before it, against a complete mesh in its place.
++  // The release lies a fixed number of cycles before that tile's first pixel beat, so the sweep runs by that beat.
++  task automatic run_release_sweep;
++    int record_to_pixel;
++    int reference;
++    int offset;
++    int short_held [RELEASE_SWEEP];
++    int complete_held [RELEASE_SWEEP];
++    int hit [int];
++    int boundary;
++    string line;
++    begin_short_phase("short mesh ends across the release of the tile before it");
++    send_release_trial(short_after_second, 600, reference, offset, short_held[0]);
++    $display("tile before the short mesh: first pixel beat %0d cycles after its last record", reference);
++    if (offset <= 0)
++      fail($sformatf("release sweep: short mesh ended %0d cycles before the first pixel beat, expected after it", -offset));
++
++    for (int i = 0; i < RELEASE_SWEEP; i++) begin
++      send_release_trial(short_after_second, reference + RELEASE_FIRST + i, record_to_pixel, offset, short_held[i]);
++      if (record_to_pixel != reference || offset != RELEASE_FIRST + i)
++        fail($sformatf("release sweep: trial %0d ended the short mesh %0d cycles from the first pixel beat at %0d, expected %0d at %0d",
++                       i, offset, record_to_pixel, RELEASE_FIRST + i, reference));
++      hit[offset] = 1;
++      send_release_trial(complete_tiles[3], reference + RELEASE_FIRST + i, record_to_pixel, offset, complete_held[i]);
++      if (short_held[i] != complete_held[i])
++        fail($sformatf("release sweep: mesh after a short mesh ending %0d cycles from the first pixel beat held for %0d cycles, behind a complete mesh %0d",
++                       RELEASE_FIRST + i, short_held[i], complete_held[i]));
++    end
++
++    // The next mesh waits behind the complete mesh until the release, so the first offset at which it is not held
++    // is the one whose last beat is written in the release cycle.
++    boundary = RELEASE_SWEEP;
++    while (boundary > 0 && complete_held[boundary - 1] == 0)
++      boundary--;
++    line = "";
++    for (int i = 0; i < RELEASE_SWEEP; i++)
++      line = {line, $sformatf(" %0d:%0d", RELEASE_FIRST + i, short_held[i])};
++    $display("short mesh end from the first pixel beat : next mesh held cycles,%s", line);
++    $display("next mesh no longer held from offset %0d, so the sweep ends the short mesh %0d to %0d cycles from the release",
++             RELEASE_FIRST + boundary, -boundary, RELEASE_SWEEP - 1 - boundary);
++    for (int i = boundary - 1; i <= boundary + 1; i++)
++      if (!hit.exists(RELEASE_FIRST + i))
++        fail($sformatf("release sweep: no short mesh ended %0d cycles from the release", i - boundary));
++    for (int i = 1; i < boundary; i++)
++      if (complete_held[i] != complete_held[i - 1] - 1)
++        fail($sformatf("release sweep: next mesh held %0d then %0d cycles at offsets %0d and %0d, expected one cycle less",
++                       complete_held[i - 1], complete_held[i], RELEASE_FIRST + i - 1, RELEASE_FIRST + i));
++    end_short_phase("short mesh ends across the release of the tile before it");
 +  endtask
 +
    task automatic run_straddle;
