@@ -5,6 +5,7 @@
 include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/eco2.mk
 
 SIGNOFF_CONFIG = signoff/bancroft_ras.toml
 SIGNOFF_THREADS ?= 8
@@ -549,11 +550,11 @@ REVB_ECO2_SIGNOFF_CONFIG = signoff/bancroft_ras_125mhz_revb_eco2.toml
 SPARES_SIGNOFF_CHECKS = power-sources-spares latency-grade scan-sim-spares xsim-spares clock-arrival-spares \
   floorplan-spares spare-reach-spares scan-sim-spares-revb xsim-spares-revb clock-arrival-spares-revb \
   floorplan-spares-revb spare-reach-spares-revb
-ECO2_SIGNOFF_CHECKS = eco2-model-check latency-eco2 power-sources-eco2 scan-sim-eco2 xsim-eco2 clock-arrival-eco2 \
+ECO2_SIGNOFF_CHECKS = eco2-model-check latency-eco2 equiv-eco2 power-sources-eco2 scan-sim-eco2 xsim-eco2 clock-arrival-eco2 \
   floorplan-eco2 spare-reach-eco2 layers-eco2 power-sources-revb-eco2 scan-sim-revb-eco2 xsim-revb-eco2 \
   clock-arrival-revb-eco2 floorplan-revb-eco2 spare-reach-revb-eco2 layers-revb-eco2
 
-.PHONY: spares spares-place eco2 spares-early spares-equiv spares-floorplan eco2-bench eco2-model-check \
+.PHONY: spares spares-place eco2 equiv-eco2 spares-early spares-equiv spares-floorplan eco2-bench eco2-model-check \
   signoff-spares-run signoff-spares-revb-run signoff-eco2-run signoff-revb-eco2-run release-spares \
   release-spares-revb release-eco2 release-revb-eco2 $(SPARES_SIGNOFF_CHECKS) $(ECO2_SIGNOFF_CHECKS)
 
@@ -565,7 +566,11 @@ spares-place: grade-copy
 	$(SPARES_MAKE) place
 
 eco2: spares eco2-copy
-	$(SPARES_MAKE) eco2
+	$(SPARES_MAKE) eco2-synth eco2-layouts
+
+# ECO 2's two netlists proved equal to the patched RTL
+equiv-eco2: eco2
+	$(SPARES_MAKE) eco2-equiv
 
 # Sign-off runs of the four layouts, and their release bars after the runs that record their figures
 signoff-spares-run:
@@ -622,9 +627,29 @@ latency-eco2: eco2-copy
 	  LATENCY_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO2_COPY)/design.json'))['files']))") \
 	  $(ECO2_COPY)/tb/latency_pkg.sv $(ECO2_COPY)/tb/latency_probes.sv $(ECO2_COPY)/tb/bancroft_ras_tb.sv"
 
-power-sources-eco2 scan-sim-eco2 xsim-eco2 clock-arrival-eco2 floorplan-eco2 power-sources-revb-eco2 scan-sim-revb-eco2 \
-  xsim-revb-eco2 clock-arrival-revb-eco2 floorplan-revb-eco2: grade-copy eco2-copy
-	$(SPARES_MAKE) $@
+# ECO 2 leaves every chain as the base stitched it, spare flops included, so the base's chain report serves
+ECO2_CHECK = $(if $(findstring revb,$@),revb_eco2,eco2)
+
+power-sources-eco2 power-sources-revb-eco2:
+	$(SPARES_MAKE) power-sources-check FLOORPLAN_DEF=$(SPARES_RESULTS)/$(ECO2_CHECK)/6_final.def \
+	  POWER_CHECK_DIR=build/ci/spares/power_sources_$(ECO2_CHECK)
+
+scan-sim-eco2 scan-sim-revb-eco2:
+	$(SPARES_MAKE) scan-sim SIM_NETLIST=$(SPARES_RESULTS)/$(ECO2_CHECK)/6_final.v \
+	  SCAN_DIR=build/sim/spares/$(ECO2_CHECK)/scan_shift
+
+xsim-eco2 xsim-revb-eco2:
+	$(SPARES_MAKE) xsim SIM_NETLIST=$(SPARES_RESULTS)/$(ECO2_CHECK)/6_final.v XSIM_DIR=build/sim/spares/$(ECO2_CHECK)/reset_xsim
+
+clock-arrival-eco2 clock-arrival-revb-eco2:
+	$(if $(findstring revb,$@),REVISION=B) CLOCK_DEF=$(SPARES_RESULTS)/$(ECO2_CHECK)/6_final.def CLOCK_LEFS="$(SYNTH_LEFS)" \
+	  CLOCK_LIBS="$(SLOW_LIBS)" CLOCK_SDC=constraints/$(DESIGN_NAME).func.sdc \
+	  CLOCK_SPEF=$(SPARES_RESULTS)/$(ECO2_CHECK)/6_final_slow.spef CLOCK_REPORT=$(SPARES_REPORTS)/$(ECO2_CHECK)/clock_arrival.txt \
+	  $(OPENROAD) -threads $(NUM_CORES) -exit scripts/clock_arrival.tcl
+
+floorplan-eco2 floorplan-revb-eco2:
+	$(PYTHON) scripts/check_floorplan.py $(if $(findstring revb,$@),--revision B) --placed-def $(SPARES_RESULTS)/base/3_place.def \
+	  $(SPARES_RESULTS)/$(ECO2_CHECK)/6_final.def
 
 spare-reach-eco2: grade-copy
 	$(PYTHON) scripts/spare_reach.py $(SPARES_RESULTS)/eco2/6_final.def

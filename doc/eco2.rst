@@ -242,3 +242,139 @@ beat is tested. A stalled beat of a short mesh is not used, so its loss or
 repetition shows only where it moves the end of the mesh. The complete mesh
 in the same phase also stops after two beats, and a lost beat there would
 make it short and fail its tile. The runs were made in Verilator at 8.0 ns only.
+
+Spares used
+-----------
+
+ECO 2 is made in metal on the routed base of the 125 MHz grade with spares,
+by the same script on revision A and on revision B. The cone finder compares
+the patched netlist with the base's and finds the added register
+`mesh_complete`, the four changed data inputs of `write_buffer`,
+`read_buffer` and `buffer_full`, and the 20 cells of their cones. The cones
+are then synthesized again with the spare gate types alone, once with every
+type, once without A21OI and once without MUX2, and the script takes the
+result that fits the mesh control cluster. That was the one without A21OI,
+35 gates, of which 6 NAND2 are placed on A21OI spares whose B1 input stays
+tied low.
+
+Each gate goes on the free spare of its type nearest its loads, from the
+registers back to the cones' inputs. `mesh_complete` is placed on
+`spare_mesh_control_sdfrbpq_1`, which the base already clocks from the tree
+leaf `clknet_leaf_246_clk_core`, resets from the mesh ingress's core reset and
+stitches into a scan chain. The script checks these three and passes over a
+spare flop that lacks one. No other cluster was used, and both revisions use
+the same spares.
+
+========================  ==============  ====  ====
+Spare type                In the cluster  Used  Left
+========================  ==============  ====  ====
+`sg13g2_sdfrbpq_1`        10              1     9
+`sg13g2_nand2_1`          12              12    0
+`sg13g2_a21oi_1`          6               6     0
+`sg13g2_nor2_1`           12              5     7
+`sg13g2_inv_1`            10              7     3
+`sg13g2_mux2_1`           6               3     3
+`sg13g2_xor2_1`           4               2     2
+`sg13g2_buf_1`            6               0     6
+`sg13g2_dlygate4sd3_1`    6               0     6
+All                       72              36    36
+========================  ==============  ====  ====
+
+The other twelve clusters keep all of their 44 spares. A later change in the
+mesh buffer control has no NAND2 or A21OI left beside it, so it must build
+NAND2 from NOR2 and inverters or take the mesh rows cluster, about 1.1 mm away.
+
+The estimated slack at the five rewired data inputs was 0.34 ns for setup and
+0.74 ns for hold, so no repair was needed. The script stops where a repair
+would be, because a repair may only take the clusters' delay cells and
+buffers.
+
+Routing and masks
+-----------------
+
+No cell of the base is added, removed, moved or resized, and the fill stays in
+place. The rewiring makes 35 new nets. The 18 nets that lose a pin, the tie
+nets of the used inputs and the old data nets of the changed registers, are
+routed anew. The 16 nets that only gain a pin keep their wires and get a
+branch. During the route every net with a wire or via on Metal5 or above, and
+every clock net, is held as special wiring with its own shapes, and the router
+works between Metal2 and Metal4. It left no violation, and it moved two other
+nets to make way (three in revision B).
+
+The route runs on the ECO's own database, after an incremental global route.
+In a trial, a separate session read from the rewired DEF, with the same nets
+held, left 1,500 to 2,200 violations in the channel between the mesh SRAMs
+where the cluster stands, even with Metal5 free.
+
+The layers that changed are listed by `scripts/compare_layers.py`, which
+compares the base's GDS with ECO 2's. A via of the router is a cell of the
+GDS, so a via placed anew shows on its three layers.
+
+==================================  ============================
+Layers                              Revisions A and B
+==================================  ============================
+Metal1, Via1                        changed (vias on pins)
+Metal2, Via2, Metal3, Via3, Metal4  changed
+Via4, Metal5                        changed (two nets)
+TopVia1, TopMetal1                  unchanged
+TopVia2, TopMetal2                  empty in both
+==================================  ============================
+
+Metal1 changes wherever a pin gains or loses a via, because sign-off counts
+the Metal1 shape of each Via1. A spare's output has no via in the base, so
+this change can't be avoided unless the base gives each spare output a via
+and a stub. Metal5 and Via4 change on two nets whose old routes reached
+Metal5. `_34634_`, the old data net of `read_buffer`, loses its only load and
+its wire. `_34789_`, the data net of `mesh_error_pulse`, gains a load and is
+routed again below Metal5, since the router routes a net with wire above its
+top layer anew.
+
+You make both layouts and their equivalence runs from the project's root, on
+the grade's build with spares:
+
+.. code-block:: text
+
+   make eco2-copy
+   make -f Makefile -f tools/eco2.mk FLOW_BUILD=build/bancroft_ras_125mhz_spares SPEED_GRADE=125mhz \
+     SPARES=1 DESIGN_JSON=build/grade125/design.json eco2-synth eco2-layouts eco2-equiv
+
+The spares used and left in every cluster are listed in `eco2_spares.txt`, and
+the changed layers in `layers.txt`, in each layout's reports folder.
+
+Checks
+------
+
+Sign-off ran `rtl`, `equiv` and `frozen` on each revision with `--only`, and
+the equivalence tool proved each layout's netlist equal to the patched RTL.
+The tool pairs registers by name, so the copy of the netlist that it reads
+names the spare flop after `mesh_complete`. With the spare's own name it found
+no relation between the registers and gave no answer.
+
+===================================  ==================  ==================
+Check                                Revision A          Revision B
+===================================  ==================  ==================
+Sign-off `rtl`                       pass                pass
+Sign-off `equiv`                     pass                pass
+Sign-off `frozen`, 13 items          10 pass             10 pass
+`frozen`, layer Metal1               52 changes          52 changes
+`frozen`, layers Metal5 and Via4     2 changes each      2 changes each
+Equivalence tool                     equivalent          equivalent
+Setup slack, slow corner             0.201 ns            0.127 ns
+Hold slack, slow corner              0.160 ns            0.163 ns
+Hold slack, fast corner              0.046 ns            0.047 ns
+===================================  ==================  ==================
+
+The `frozen` items that pass are the base layers (0 cells added, removed,
+moved or resized), the ports, pins, pin order, outline and clock tree, and the
+TopMetal and TopVia layers. Sign-off counts 71 nets rerouted on revision A
+and 72 on revision B.
+The slacks are the flow's own, from the extraction of each routed layout.
+They equal the base's but for the setup slack of revision A, which falls from
+0.352 ns to 0.201 ns at the mesh row sums (`u_mesh_ingress.gen_row[*].sums[594]`).
+Sign-off's timing, DRC and LVS checks were not run on ECO 2.
+
+The checks were seen to fail on a wrong ECO. A first mapping read nets that
+agree with the cones on the cone finder's 512 random values but differ where
+`node_index` is 360 or 361. Sign-off's `rtl` and `equiv` failed on exactly the
+four changed registers, and the equivalence tool found a difference. The cone
+finder now takes 65,536 values for ECO 2.

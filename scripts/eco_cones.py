@@ -231,6 +231,7 @@ def tcl(value):
 
 
 def main():
+    global SIGNATURE_BITS
     parser = argparse.ArgumentParser(description="Find the registers that a resynthesized netlist adds or changes "
                                      "and write their fan-in cones")
     parser.add_argument("--old", required=True, help="netlist of the frozen design")
@@ -239,9 +240,12 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco1_", help="prefix of the names of copied gates and nets")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--signature-bits", type=int, default=SIGNATURE_BITS,
+                        help="random values a net is evaluated on; conditions on wide counters need many")
     parser.add_argument("--out", required=True, help="patch as JSON")
     parser.add_argument("--tcl", help="patch as Tcl, for the layout's ECO script")
     args = parser.parse_args()
+    SIGNATURE_BITS = args.signature_bits
 
     library = read_liberty(args.liberty)
     old = Design(args.old, library)

@@ -1,0 +1,515 @@
+# ECO 2 short-mesh change on spare cells
+
+foreach lib $::env(ECO_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ECO_DB_IN)
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ECO_PATCH)
+
+set block [ord::get_db_block]
+set results $::env(ECO_RESULTS)
+set reports $::env(ECO_REPORTS)
+set max_fanout 8
+file mkdir $results $reports
+
+# Record the cells of the base
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc db_name {name} {
+  if {[[ord::get_db_block] findBTerm $name] ne "NULL"} {
+    return $name
+  }
+  return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc mean {places} {
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+proc net_place {net} {
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    return [centre [$driver getInst]]
+  }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_tie_net {net} {
+  return [expr {$net ne "NULL" && [regexp {^spare_.*_low_\d+$} [$net getName]]}]
+}
+
+# Say whether a net has wires or vias on a held layer, which routing it again would change
+proc on_held_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set layer [[[$shape getTechVia] getTopLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer in $::env(ECO_HELD_LAYERS)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find the free spares by their names and ties
+# A gate is free while its output drives nothing and every input sits on a tie net, and a flop while
+# its data input does.
+set free [dict create]
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_.+_(sdfrbpq|nand2|nor2|inv|buf|mux2|xor2|a21oi|dlygate4sd3)_\d+$} [$inst getName]]} {
+    continue
+  }
+  incr spare_count
+  set master [[$inst getMaster] getName]
+  set is_free 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {$master ne "sg13g2_sdfrbpq_1" && $net ne "NULL" && [load_count $net] > 0} {
+        set is_free 0
+      }
+    } elseif {[$iterm isInputSignal] && $pin ni {CLK RESET_B SCD SCE} && ![is_tie_net $net]} {
+      set is_free 0
+    }
+  }
+  if {$is_free} {
+    dict lappend free $master $inst
+  }
+}
+puts "eco2: $spare_count spare cells, of which [tcl::mathop::+ {*}[lmap {master insts} $free {llength $insts}]] free"
+
+# Take the nearest free spare of a type to a place
+proc take_spare {master place} {
+  if {![dict exists $::free $master]} {
+    return NULL
+  }
+  set best NULL
+  foreach inst [dict get $::free $master] {
+    set gap [distance [centre $inst] $place]
+    if {$best eq "NULL" || $gap < $best_gap} {
+      set best $inst
+      set best_gap $gap
+    }
+  }
+  if {$best ne "NULL"} {
+    set rest [lsearch -all -inline -not -exact [dict get $::free $master] $best]
+    dict set ::free $master $rest
+  }
+  return $best
+}
+
+# Resolve an input of the cones to the nets of the base that carry it
+proc input_nets {reference} {
+  set block [ord::get_db_block]
+  if {[dict exists $reference register]} {
+    return [list [[[dict get $::mapped_registers [dict get $reference register]] findITerm Q] getNet]]
+  }
+  set nets {}
+  foreach candidate [dict get $reference existing] {
+    set net [$block findNet [db_name [dict get $candidate net]]]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] == 0} {
+    utl::error FLW 80 "eco2: no net of the base carries $reference"
+  }
+  return $nets
+}
+
+# Choose the copy of a signal nearest a place with room for one more load, where possible one that
+# routing again leaves off the held layers
+proc nearest_with_room {nets place} {
+  set best ""
+  foreach net $nets {
+    set full [expr {[load_count $net] >= $::max_fanout}]
+    set held [on_held_layers $net]
+    set gap [expr {[distance [net_place $net] $place] + ($full ? 1e12 : 0) + ($held ? 1e9 : 0)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
+# Map the added registers onto spare flops beside the registers that the cones change
+# A spare flop serves only where its clock comes from a leaf of the tree, its reset carries the
+# register's reset and it sits in a scan chain; otherwise it is listed and passed over.
+set sink_places {}
+foreach sink $eco2_sinks {
+  if {![dict get $sink added]} {
+    lappend sink_places [centre [$block findInst [db_name [dict get $sink register]]]]
+  }
+}
+set sink_centre [mean $sink_places]
+set mapped_registers [dict create]
+set used {}
+set touched_nets {}
+set passed_over {}
+foreach register $eco2_registers {
+  if {![dict get $register added]} continue
+  set reset_nets [input_nets [dict get $register pins RESET_B]]
+  while {1} {
+    set spare [take_spare sg13g2_sdfrbpq_1 $sink_centre]
+    if {$spare eq "NULL"} {
+      utl::error FLW 81 "eco2: no free spare flop for [dict get $register name]"
+    }
+    set clock_driver [driver_of [[$spare findITerm CLK] getNet]]
+    set scan_in [[$spare findITerm SCD] getNet]
+    set reset [[$spare findITerm RESET_B] getNet]
+    set problems {}
+    if {$clock_driver eq "NULL" || ![string match clkbuf* [[$clock_driver getInst] getName]]} {
+      lappend problems "clock not from a tree leaf"
+    }
+    if {$scan_in eq "NULL" || [driver_of $scan_in] eq "NULL"} {
+      lappend problems "not in a scan chain"
+    }
+    if {[lsearch -exact $reset_nets $reset] < 0} {
+      lappend problems "reset [$reset getName] is not the register's"
+    }
+    if {[llength $problems] == 0} break
+    lappend passed_over [list [$spare getName] [join $problems ", "]]
+    puts "eco2: passes over [$spare getName]: [join $problems {, }]"
+  }
+  dict set mapped_registers [dict get $register name] $spare
+  lappend used [list [$spare getName] sg13g2_sdfrbpq_1 [dict get $register name]]
+  puts "eco2: [dict get $register name] on [$spare getName], clock leaf [[[$spare findITerm CLK] getNet] getName]"
+}
+
+# Find the loads of each new net: gates of the cones and the registers' data inputs
+set net_loads [dict create]
+foreach gate $eco2_gates {
+  foreach {pin value} [dict get $gate pins] {
+    if {[dict exists $value new] && [dict get $gate spare_pins $pin] ni {X Y}} {
+      dict lappend net_loads [dict get $value new] [dict get $gate name]
+    }
+  }
+}
+set sink_of [dict create]
+foreach sink $eco2_sinks {
+  dict lappend sink_of [dict get $sink net] $sink
+}
+
+# Place each gate on the nearest free spare to its mapped loads, from the registers back
+set mapped [dict create]
+set gate_by_name [dict create]
+foreach gate $eco2_gates {
+  dict set gate_by_name [dict get $gate name] $gate
+}
+set left [dict keys $gate_by_name]
+while {[llength $left]} {
+  set progress 0
+  foreach name $left {
+    set gate [dict get $gate_by_name $name]
+    set places {}
+    set ready 1
+    foreach {pin value} [dict get $gate pins] {
+      if {![dict exists $value new] || [dict get $gate spare_pins $pin] ni {X Y}} continue
+      set net [dict get $value new]
+      foreach load [expr {[dict exists $net_loads $net] ? [dict get $net_loads $net] : {}}] {
+        if {![dict exists $mapped $load]} {
+          set ready 0
+        } else {
+          lappend places [centre [dict get $mapped $load]]
+        }
+      }
+      foreach sink [expr {[dict exists $sink_of $net] ? [dict get $sink_of $net] : {}}] {
+        if {[dict get $sink added]} {
+          lappend places [centre [dict get $mapped_registers [dict get $sink register]]]
+        } else {
+          lappend places [centre [$block findInst [db_name [dict get $sink register]]]]
+        }
+      }
+    }
+    if {!$ready} continue
+    if {[llength $places] == 0} {
+      set places [list $sink_centre]
+    }
+    set spare [take_spare [dict get $gate spare] [mean $places]]
+    if {$spare eq "NULL"} {
+      utl::error FLW 82 "eco2: no free spare [dict get $gate spare] for $name"
+    }
+    dict set mapped $name $spare
+    lappend used [list [$spare getName] [dict get $gate master] $name]
+    set left [lsearch -all -inline -not -exact $left $name]
+    set progress 1
+  }
+  if {!$progress} {
+    utl::error FLW 83 "eco2: the cones loop outside their registers at $left"
+  }
+}
+puts "eco2: [dict size $mapped] gates on spares"
+
+# Open the incremental global route before the edits
+source flow/global_route_hook.tcl
+global_route -start_incremental
+
+# Release the used spares' hold for the edits, to be set again after them
+set used_insts [lmap entry $used {$block findInst [lindex $entry 0]}]
+foreach inst $used_insts {
+  $inst setDoNotTouch 0
+}
+
+# Make the new nets and join the spares' outputs to them
+set new_nets [dict create]
+proc new_net {name} {
+  if {![dict exists $::new_nets $name]} {
+    dict set ::new_nets $name [odb::dbNet_create [ord::get_db_block] $name]
+  }
+  return [dict get $::new_nets $name]
+}
+foreach gate $eco2_gates {
+  set spare [dict get $mapped [dict get $gate name]]
+  foreach {pin value} [dict get $gate pins] {
+    set spare_pin [dict get $gate spare_pins $pin]
+    if {$spare_pin ni {X Y}} continue
+    [$spare findITerm $spare_pin] connect [new_net [dict get $value new]]
+  }
+}
+
+# Free the used inputs from their ties and join them to the cones' nets
+set lost_nets {}
+proc rewire {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::touched_nets $old
+    lappend ::lost_nets $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend ::touched_nets $net
+}
+foreach gate $eco2_gates {
+  set spare [dict get $mapped [dict get $gate name]]
+  foreach {pin value} [dict get $gate pins] {
+    set spare_pin [dict get $gate spare_pins $pin]
+    if {$spare_pin in {X Y}} continue
+    if {[dict exists $value new]} {
+      set net [new_net [dict get $value new]]
+    } else {
+      set reference [dict get $eco2_inputs [dict get $value input]]
+      set net [nearest_with_room [input_nets $reference] [centre $spare]]
+    }
+    rewire [$spare findITerm $spare_pin] $net
+  }
+}
+
+# Move the registers' data inputs to the cones
+foreach sink $eco2_sinks {
+  if {[dict get $sink added]} {
+    set inst [dict get $mapped_registers [dict get $sink register]]
+  } else {
+    set inst [$block findInst [db_name [dict get $sink register]]]
+  }
+  rewire [$inst findITerm [dict get $sink pin]] [new_net [dict get $sink net]]
+  puts "eco2: [dict get $sink register]/[dict get $sink pin] now reads [dict get $sink net]"
+}
+puts "eco2: [dict size $new_nets] new nets"
+foreach inst $used_insts {
+  $inst setDoNotTouch 1
+}
+
+# Check timing on the rewired cells from estimated wires
+# Hold and slew repair may only take spare delay cells and buffers, so every other cell and net is held.
+estimate_parasitics -placement
+set worst_hold ""
+set worst_setup ""
+foreach sink $eco2_sinks {
+  if {[dict get $sink added]} {
+    set inst [dict get $mapped_registers [dict get $sink register]]
+  } else {
+    set inst [$block findInst [db_name [dict get $sink register]]]
+  }
+  set pin [get_pins [$inst getName]/[dict get $sink pin]]
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  puts [format "eco2: %s/%s setup slack %.3f ns, hold slack %.3f ns" [$inst getName] [dict get $sink pin] $setup $hold]
+  if {$worst_hold eq "" || $hold < $worst_hold} {
+    set worst_hold $hold
+  }
+  if {$worst_setup eq "" || $setup < $worst_setup} {
+    set worst_setup $setup
+  }
+}
+puts [format "eco2: worst estimated setup slack %.3f ns, hold slack %.3f ns at the changed registers" \
+  $worst_setup $worst_hold]
+# Stop where repair would be needed, because it may only take the clusters' delay cells and buffers,
+# which this script does not place
+if {$worst_hold < $::env(HOLD_SLACK_MARGIN) || $worst_setup < 0} {
+  utl::error FLW 85 "eco2: the changed registers need repair with spare delay cells or buffers"
+}
+
+# List the nets to route: the new ones, the ties that lost inputs, the registers' old data nets and
+# the nets that gained loads
+set route_names [lsort -unique [concat [lmap {name net} $new_nets {$net getName}] \
+  [lmap net $touched_nets {$net getName}]]]
+set held_route 0
+set listing [open $results/eco2_route_nets.txt w]
+foreach name $route_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  puts $listing $name
+  if {[on_held_layers $net]} {
+    puts "eco2: $name has wires on held layers, which its new route leaves"
+    incr held_route
+  }
+}
+close $listing
+set lost_names [lsort -unique [lmap net $lost_nets {$net getName}]]
+set listing [open $results/eco2_unroute_nets.txt w]
+puts $listing [join $lost_names \n]
+close $listing
+puts "eco2: [llength $route_names] nets to route, [llength $lost_names] of them lose pins and are routed anew,\
+$held_route have wires on held layers"
+
+# Check that no cell of the base was added, removed, moved or resized
+set changes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]
+      || [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    incr changes
+  }
+}
+incr changes [expr {[dict size $start_cells] - [llength [$block getInsts]]}]
+puts "eco2: $changes cells added, removed, moved or resized"
+if {$changes} {
+  utl::error FLW 84 "eco2: the rewiring changed cells of the base"
+}
+
+# Report the spares used and those left in each cluster
+set listing [open $reports/eco2_spares.txt w]
+puts $listing "# used SPARE TYPE FUNCTION CELL, passed_over SPARE REASON, left CLUSTER TYPE COUNT"
+foreach entry $used {
+  lassign $entry spare role_master role
+  puts $listing "used $spare [[[$block findInst $spare] getMaster] getName] $role_master $role"
+}
+foreach entry $passed_over {
+  puts $listing "passed_over [lindex $entry 0] [lindex $entry 1]"
+}
+set left_counts [dict create]
+dict for {master insts} $free {
+  foreach inst $insts {
+    regexp {^spare_(.+)_[a-z0-9]+_\d+$} [$inst getName] -> cluster
+    dict incr left_counts "$cluster $master"
+  }
+}
+foreach key [lsort [dict keys $left_counts]] {
+  puts $listing "left $key [dict get $left_counts $key]"
+}
+close $listing
+puts "eco2: [llength $used] spares used, wrote $reports/eco2_spares.txt"
+
+# Write the rewired layout, into which the routed nets' wiring is copied after routing
+write_def $results/eco2_rewired.def
+puts "eco2: wrote $results/eco2_rewired.def"
+
+# Route the touched nets: those that lost pins anew, the others from their wires
+# The nets with wires on held layers and the clock nets are held as special wiring, each with its
+# wires and vias as special shapes of its own, which the router leaves alone whatever their wire type.
+# Every other net may be moved to make way, on the layers between the bottom and top layers.
+foreach name $lost_names {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set route_set [dict create]
+foreach name $route_names {
+  dict set route_set $name 1
+}
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $route_set [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![on_held_layers $net])} continue
+  $net setSpecial
+  set swire [odb::dbSWire_create $net ROUTED]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set origin [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$origin xMin]}] [expr {[$shape yMin] - [$origin yMin]}] NONE
+    } else {
+      # Widen a patch of odd size by one grid step, because the DEF writer can't write it as special
+      # wiring. The held shapes serve only as obstacles and never reach the final DEF.
+      set x [$shape xMax]
+      if {($x - [$shape xMin]) % 2 && ([$shape yMax] - [$shape yMin]) % 2} {
+        incr x 5
+      }
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] $x [$shape yMax] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  incr held
+}
+puts "eco2: $held nets held as special wiring"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco2.rpt
+detailed_route -output_drc $reports/eco2_route_drc.rpt -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) \
+  -top_routing_layer $::env(ECO_TOP_LAYER) -verbose 1
+set channel [open $reports/eco2_route_drc.rpt]
+set violations [llength [regexp -all -inline {violation type:} [read $channel]]]
+close $channel
+set open 0
+foreach name $route_names {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" && [load_count $net] > 0} {
+    puts "eco2: $name has no wire"
+    incr open
+  }
+}
+puts "eco2: routed between $::env(ECO_BOTTOM_LAYER) and $::env(ECO_TOP_LAYER), $violations violations left, $open nets open"
+write_def $results/eco2_routed.def
+puts "eco2: wrote $results/eco2_routed.def"
