@@ -152,7 +152,7 @@ model (86 checks in all), and 6 of its short-mesh checks fail on the release
 1.4 model, which refuses to paint with the missing nodes.
 
 The testbench checks the RTL in the `errors` run, which goes on after its own
-checks with a core reset and ten phases. The testbench computes the
+checks with a core reset and twelve phases. The testbench computes the
 expected pixels itself. Every tile of these phases lies on a mesh that moves
 each group by whole pixels, and each has records in bands -1, 0, 5, 9 to 11
 and 15, so that it reads the first and the last mesh rows. A short tile is
@@ -176,8 +176,14 @@ Short mesh, previous mesh still held   complete, short, complete, with the      
                                        records held until the short mesh is in     previous tile's last record
 Short mesh, previous mesh released     complete, then short and complete once      The short mesh ends after the
                                        the first tile's first pixel beat is out    previous tile's first pixel beat
+Short mesh behind an untaken mesh      complete, complete, short, complete, with   The short mesh ends after the first
+                                       the second tile's records held until the    tile's records, before the second
+                                       short mesh is in                            tile's first record
 `mesh_tready` low on a short mesh      complete, complete, short, complete, with   `mesh_tready` holds the short mesh's
                                        the records held for 100 cycles             first beat for 50 cycles or more
+Short mesh behind two held meshes      complete, complete, short (200 beats),      The short mesh takes beats before
+                                       complete, with the records held for 2000    `mesh_tready` falls and is then held
+                                       cycles                                      for 2000 cycles or more
 Long mesh right after a short one      complete, short, long (373 beats), short,   The long tile on its first 361 nodes
                                        complete                                    and the short tile after it on them
 Short meshes first after a core reset  core reset, short, short, complete, short   The first two tiles are not
@@ -185,8 +191,10 @@ Short meshes first after a core reset  core reset, short, short, complete, short
 Core reset in a short mesh             complete, short cut at its 100th beat by    Counts restart from the reset
                                        a core reset, then complete, short,
                                        complete
-Core reset in the cycle after one      complete, short, a core reset before the    No `clk_core` edge between the last
-                                       next edge, then complete, short, complete   beat and the reset
+Core reset after a short mesh          complete, short, a core reset in cycle 0,   That many `clk_core` edges between
+                                       1, 2, 3 or 4 after the edge that takes the  the last beat and the reset
+                                       last beat, then complete, short, complete,
+                                       five trials
 `mesh_tready` low within a short mesh  complete, short, short (both 200 beats),    The second short mesh stops after two
                                        complete, with the records held for         beats for 50 cycles or more, and both
                                        150 cycles                                  short tiles are on the complete mesh
@@ -206,21 +214,22 @@ patch.
 ========================  ======================================================  ====================
 RTL                       Result                                                  CPU time, 12 runs
 ========================  ======================================================  ====================
-Release 1.4 mesh control  `errors` fails with 29 errors. The 20 that it prints    28.76 s
-                          are 15 wrong short tiles, among them both short tiles
-                          of the phase with `mesh_tready` low within a short
-                          mesh and the first four of the sweep across the
-                          release, and 5 status reads in which `clamped_groups`
-                          reads 241 where 0 is expected. The other 11 runs
-                          pass.
-ECO 2                     All 12 runs pass, with 116 tiles checked in `errors`.   28.32 s (`errors`
-                                                                                  2.72 s), limit 40 s
+Release 1.4 mesh control  `errors` fails with 35 errors. The 20 that it prints    28.46 s
+                          are 15 wrong short tiles, among them the short tile
+                          after the reset in each of the five reset trials and
+                          the short tiles behind an untaken mesh and behind two
+                          held meshes, and 5 status reads in which
+                          `clamped_groups` reads 241 where 0 is expected. The
+                          other 11 runs pass.
+ECO 2                     All 12 runs pass, with 136 tiles checked in `errors`.   31.46 s (`errors`
+                                                                                  3.43 s), limit 40 s
 ========================  ======================================================  ====================
 
 On the release 1.4 control, some short tiles pass by chance, because their
 buffer still held the complete mesh before them from two meshes earlier. The
-testbench prints only its first 20 errors, so the sweep's later trials on that
-control were not seen one by one.
+testbench prints only its first 20 errors, so the phase with `mesh_tready` low
+within a short mesh and the sweep across the release were not seen one by one
+on that control.
 
 The specification does not give the cycles from the release of a mesh to the
 first pixel beat of its tile, so the sweep takes the release from the mesh
@@ -236,12 +245,23 @@ point, so the sweep's ends run from 6 cycles before the release to 5 after
 it. The sweep uses one tile before the short mesh, on one mesh, with its
 records sent at once.
 
+Behind the untaken mesh, the short mesh ends about 490 cycles after the first
+tile's last record, once that tile has released its buffer, and no other end
+in that state is tried.
+
+The core writes a mesh's last beat one or two cycles after the port takes
+it, and the testbench does not see which, so the reset trials show only that
+one of cycles 1 to 3 is the cycle after the short mesh ended inside the core.
+In cycle 0 the reset is asserted before the core has written that beat.
+
 `mesh_tready` falls within a short mesh only after its first two beats,
 which the input register and the skid entry take, so no stall at a later
 beat is tested. A stalled beat of a short mesh is not used, so its loss or
 repetition shows only where it moves the end of the mesh. The complete mesh
 in the same phase also stops after two beats, and a lost beat there would
-make it short and fail its tile. The runs were made in Verilator at 8.0 ns only.
+make it short and fail its tile. The short mesh queued behind two held
+meshes also stops after two beats. The runs were made in Verilator at 8.0 ns
+only.
 
 Spares used
 -----------

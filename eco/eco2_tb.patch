@@ -103,7 +103,7 @@
    endtask
  
    // Check that a trace in a column window runs unbroken across the seam of two tiles
-@@ -2309,6 +2353,360 @@
+@@ -2309,6 +2353,429 @@
    endtask
  
    // Scanlines that emit no group, among the lanes
@@ -334,27 +334,96 @@
 +    send_tile(complete_tiles[0]);
 +    end_short_phase("core reset in the middle of a short mesh");
 +
-+    // the reset falls before the next edge after the edge that takes mesh_tlast
-+    begin_short_phase("core reset in the cycle after a short mesh");
-+    job = job_count;
-+    send_tile(complete_tiles[3]);
-+    send_tile(short_after_fourth);
-+    wait (mesh_job > job + 1);
-+    pulse_resets(1, 0);
-+    if (core_edges_between(mesh_end_ns + 0.5, reset_asserted_ns) != 0)
-+      fail($sformatf("core reset asserted %0.1f ns after the short mesh's last beat, not in the cycle after it",
-+                     reset_asserted_ns - mesh_end_ns));
-+    $display("core reset asserted %0.1f ns after the edge that took the short mesh's last beat",
-+             reset_asserted_ns - mesh_end_ns);
-+    forget_sent_tiles();
-+    phase_checked = tiles_checked;
-+    send_tile(complete_tiles[4]);
-+    send_tile(half_after_fifth);
-+    send_tile(complete_tiles[1]);
-+    end_short_phase("core reset in the cycle after a short mesh");
++    run_reset_after_short();
++    run_short_untaken();
++    run_short_queued();
 +
 +    run_short_stall();
 +    run_release_sweep();
++  endtask
++
++  // Assert the core reset in cycle 0 to 4 after the edge that took mesh_tlast. The core writes the last beat one or
++  // two cycles after the port takes it, so one of cycles 1 to 3 is the cycle after the mesh ended inside the core,
++  // and cycle 0 lies before that end.
++  task automatic run_reset_after_short;
++    int job;
++    string label;
++    for (int edges = 0; edges <= 4; edges++) begin
++      label = $sformatf("core reset in cycle %0d after a short mesh's last beat", edges);
++      begin_short_phase(label);
++      job = job_count;
++      send_tile(complete_tiles[3]);
++      send_tile(short_after_fourth);
++      wait (mesh_job > job + 1);
++      repeat (edges) @(posedge clk_core);
++      pulse_resets(1, 0);
++      if (core_edges_between(mesh_end_ns + 0.5, reset_asserted_ns) != edges)
++        fail($sformatf("%s: core reset asserted %0.1f ns after the short mesh's last beat, %0d edges after it", label,
++                       reset_asserted_ns - mesh_end_ns, core_edges_between(mesh_end_ns + 0.5, reset_asserted_ns)));
++      $display("core reset asserted %0.1f ns after the edge that took the short mesh's last beat",
++               reset_asserted_ns - mesh_end_ns);
++      forget_sent_tiles();
++      phase_checked = tiles_checked;
++      send_tile(complete_tiles[4]);
++      send_tile(half_after_fifth);
++      send_tile(complete_tiles[1]);
++      end_short_phase(label);
++    end
++  endtask
++
++  // Let the first tile's records through and hold the second's, so that the short mesh ends in the buffer that the
++  // first tile releases while the second tile's mesh waits untaken
++  task automatic run_short_untaken;
++    int job;
++    bit untaken;
++    begin_short_phase("short mesh ends while the mesh before it waits untaken");
++    trap_hold = 1;
++    job = job_count;
++    send_tile(complete_tiles[2]);
++    send_tile(complete_tiles[3]);
++    send_tile(short_after_fourth);
++    send_tile(complete_tiles[0]);
++    wait (mesh_job >= job + 2);
++    wait_core(8);
++    trap_hold = 0;
++
++    // hold the records again once the first tile's last record is offered
++    wait (trap_job == job && trap_present && trap_beat == tile_trap_end[job_tile[job]] - 1);
++    trap_hold = 1;
++    wait (mesh_job > job + 2);
++    wait_core(32);
++    untaken = trap_job == job + 1 && !trap_present && trap_beat == tile_trap_first[job_tile[job + 1]];
++    trap_hold = 0;
++    wait_jobs_done();
++    $display("records of the first tile done in cycle %0d, short mesh done in cycle %0d, second tile's records %s",
++             records_done_cycle[job], mesh_done_cycle[job + 2], untaken ? "not started" : "started");
++    if (!untaken)
++      fail("short mesh behind an untaken mesh: the second tile's records started before the short mesh ended");
++    if (mesh_done_cycle[job + 2] <= records_done_cycle[job])
++      fail("short mesh behind an untaken mesh: the short mesh ended before the first tile's records");
++    end_short_phase("short mesh ends while the mesh before it waits untaken");
++  endtask
++
++  // Hold both buffers while a 200-beat short mesh waits behind them for 2000 cycles
++  task automatic run_short_queued;
++    int job;
++    begin_short_phase("short mesh queued behind two held meshes");
++    trap_hold = 1;
++    job = job_count;
++    send_tile(complete_tiles[3]);
++    send_tile(complete_tiles[4]);
++    send_tile(half_after_fifth);
++    send_tile(complete_tiles[2]);
++    wait (mesh_job >= job + 2 && mesh_held_cycles[job + 2] > 0);
++    wait_core(2000);
++    trap_hold = 0;
++    wait_jobs_done();
++    $display("queued short mesh: mesh_tready first low with beat %0d waiting, held for %0d cycles",
++             mesh_stall_beat[job + 2], mesh_held_cycles[job + 2]);
++    if (mesh_stall_beat[job + 2] < 1 || mesh_held_cycles[job + 2] < 2000)
++      fail($sformatf("queued short mesh: mesh_tready first low with beat %0d waiting for %0d cycles, expected a beat after the first and 2000 cycles or more",
++                     mesh_stall_beat[job + 2], mesh_held_cycles[job + 2]));
++    end_short_phase("short mesh queued behind two held meshes");
 +  endtask
 +
 +  // A short mesh that ends on a held buffer stops the stream within the next mesh, behind the beats in the skid entry
