@@ -65,7 +65,7 @@ endef
 # ECO 2 on a routed database: revision letter, variant of the start, variant of the result
 # The rewiring and routing, and the final views, each run in a session of their own. The routing holds
 # the nets on held layers as special wiring, so the wiring of the other nets is copied from its DEF
-# into the rewired DEF.
+# into the rewired DEF, and the trimmed nets' wiring is cut down there.
 define eco2_layout
 eco2-layout-$(3): export REVISION = $(1)
 eco2-layout-$(3):
@@ -92,7 +92,7 @@ eco2-layout-$(3):
 	  || { tail -20 $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log; exit 1; }
 	@grep "^eco2:" $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log
 	$(PYTHON) scripts/eco2_splice.py --patched $(ECO2_BASE)/$(3)/eco2_rewired.def --routed $(ECO2_BASE)/$(3)/eco2_routed.def \
-	  --nets $(ECO2_BASE)/$(3)/eco2_route_nets.txt --out $(ECO2_BASE)/$(3)/6_final.def \
+	  --nets $(ECO2_BASE)/$(3)/eco2_route_nets.txt --trim $(ECO2_BASE)/$(3)/eco2_trimmed_shapes.txt --out $(ECO2_BASE)/$(3)/6_final.def \
 	  --changed $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco2_rerouted_nets.txt
 	ECO_LEFS="$(SYNTH_LEFS)" ECO_LIBS="$(SLOW_LIBS)" ECO_DEF_IN=$(ECO2_BASE)/$(3)/6_final.def ECO_SDC=$(ECO2_BASE)/$(2)/6_final.sdc \
 	  ECO_RESULTS=$(ECO2_BASE)/$(3) $(PNR) -exit flow/eco2_finish.tcl > $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/finish.log 2>&1 \

@@ -47,11 +47,15 @@ ROUTE_SETTINGS = SKIP_ANTENNA_REPAIR_POST_DRT DETAILED_ROUTE_ARGS DETAILED_ROUTE
 FINISH_SETTINGS = USE_FILL ADDITIONAL_GDS GDS_ALLOW_EMPTY EXTRACTION_RULES SLOW_CAP_SCALE FAST_CAP_SCALE
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
+# Settings of the spare cell variant, hashed by placement and the later stages only where SPARES is set
+SPARE_SETTINGS = SPARES SPARE_MIX SPARE_MIX_MESH SPARE_TIE_FANOUT SPARE_CLUSTER_WIDTH
+spare_settings = $(if $(SPARES), $(call settings,$(SPARE_SETTINGS)))
+
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl $(FRONT_CONFIG) $(GRADE_CONFIG)
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SDC) $(FRONT_CONFIG) flow/floorplan.py flow/floorplan_hook.tcl \
   flow/regions.tcl flow/scan_replace.tcl flow/tracks.tcl flow/pdn.tcl flow/write_def.tcl $(HASHES)/synth.sha
 PLACE_INPUTS = $(FRONT_CONFIG) flow/rescue_place.tcl flow/place_hook.tcl flow/scan_stitch.tcl flow/check_place.tcl \
-  flow/write_def.tcl $(HASHES)/floorplan.sha
+  flow/write_def.tcl $(HASHES)/floorplan.sha $(if $(SPARES),flow/spares.tcl $(SPARES_CONFIG))
 CTS_INPUTS = $(FLOW_SDC) flow/cts_hook.tcl $(HASHES)/place.sha
 GRT_INPUTS = flow/global_route_hook.tcl flow/antenna_hook.tcl $(HASHES)/cts.sha
 ROUTE_INPUTS = flow/eco_capacitance.tcl flow/extract.tcl $(if $(ECO_SETUP_MARGIN),flow/eco_setup.tcl) $(HASHES)/grt.sha
@@ -97,10 +101,10 @@ $(HASHES)/floorplan.sha: FORCE | $(RESULTS)/1_synth.odb
 	$(call content_hash,$(FLOORPLAN_INPUTS),$(MACRO_LEF) $(FLOORPLAN_ARGS))
 
 $(HASHES)/place.sha: FORCE | $(RESULTS)/2_floorplan.def
-	$(call content_hash,$(PLACE_INPUTS),)
+	$(call content_hash,$(PLACE_INPUTS),$(spare_settings))
 
 $(HASHES)/cts.sha: FORCE | $(RESULTS)/3_place.def
-	$(call content_hash,$(CTS_INPUTS),$(call settings,$(CTS_SETTINGS)))
+	$(call content_hash,$(CTS_INPUTS),$(call settings,$(CTS_SETTINGS))$(spare_settings))
 
 $(HASHES)/grt.sha: FORCE | $(RESULTS)/4_cts.odb
 	$(call content_hash,$(GRT_INPUTS),$(call settings,$(GRT_SETTINGS)))
@@ -211,7 +215,7 @@ REVB_LOGS = $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/revb
 revb: $(REVB_RESULTS)/6_final.gds
 
 $(REVB_RESULTS)/6_final.def: export REVISION = B
-$(REVB_RESULTS)/6_final.def: $(RESULTS)/6_final.odb flow/eco_revb.tcl flow/global_route_hook.tcl
+$(REVB_RESULTS)/6_final.def: $(RESULTS)/6_final.odb flow/eco_revb.tcl flow/global_route_hook.tcl $(SPARES_CONFIG)
 	@mkdir -p $(REVB_RESULTS) $(REVB_REPORTS) $(REVB_LOGS)
 	ECO_LIBS="$(SLOW_LIBS)" ECO_DB_IN=$(RESULTS)/6_final.odb ECO_SDC=$(FLOW_SDC) ECO_RESULTS=$(REVB_RESULTS) \
 	  ECO_REPORTS=$(REVB_REPORTS) PLATFORM_DIR=$(PLATFORM_PATH) FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
@@ -316,7 +320,11 @@ VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
 # Words after the revision letter in the summaries' titles, such as the speed grade's name
 VIEW_TITLE ?=
-VIEW_COMMIT = $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+# The commit of the views' summaries. The sign-off record (runs/signoff.csv), which a release run's --record
+# writes before the views are made, doesn't make the tree dirty, so that a release run from a clean checkout
+# stamps its commit.
+VIEW_COMMIT = $(shell git describe --always --abbrev=12 2>/dev/null || echo unknown)$(shell \
+  git status --porcelain --untracked-files=no 2>/dev/null | grep -v ' runs/signoff.csv$$' | grep -q . && echo -dirty)
 HANDOFF_REPORT_A ?= build/signoff/$(DESIGN_NAME)/report.json
 HANDOFF_REPORT_B ?= build/signoff/$(DESIGN_NAME)_revb/report.json
 HANDOFF_REPORT_A_eco1 ?= build/signoff/$(DESIGN_NAME)_eco1/report.json
@@ -338,6 +346,15 @@ views-A_eco1: $(ECO1_RESULTS)/6_final.gds
 
 views-B_eco1: $(REVB_ECO1_RESULTS)/6_final.gds
 	$(call revision_views,B,$(REVB_ECO1_RESULTS),B_eco1,$(REVB_ECO1_REPORTS)/scan_chains.txt,B with ECO 1)
+
+# ECO 2 keeps the base's chains, spare flops included, so both revisions list the base's stitch report
+.PHONY: views-A_eco2 views-B_eco2
+
+views-A_eco2: $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/eco2/6_final.gds
+	$(call revision_views,A,$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/eco2,A_eco2,$(REPORTS)/scan_chains.txt,A with ECO 2$(VIEW_TITLE))
+
+views-B_eco2: $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/revb_eco2/6_final.gds
+	$(call revision_views,B,$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/revb_eco2,B_eco2,$(REPORTS)/scan_chains.txt,B with ECO 2$(VIEW_TITLE))
 
 # Views and summaries of one revision: its letter, its results folder, the views' folder name, its stitch
 # report and its title
