@@ -249,3 +249,324 @@ What is not planned
 * No RTL change: the latency paths of 9 and 5 cycles gain no stage.
 * No macro move and no hand-set macro clock: see The window of the macro
   clock.
+
+Spare cells
+-----------
+
+The grade's base with spare cells is the grade's layout with a cluster of
+unused cells beside the control logic of every unit, so that a later change
+of function can be made in the metal layers alone, by rewiring spares. It is
+built from the grade's copy with the grade's settings and `SPARES=1`, in a
+build folder of its own:
+
+.. code-block:: text
+
+   make FLOW_BUILD=build/bancroft_ras_125mhz_spares DESIGN_JSON=build/grade125/design.json \
+     SPEED_GRADE=125mhz SPARES=1 SIM_BUILD=build/sim/spares CI_BUILD=build/ci/spares gds revb
+
+`SPARES` is empty by default. Every line that the variant adds to the hooks
+and to the flow's make include does nothing while it is empty, and the stage
+hashes take the variant's settings (flow/spares.mk) only where it is set, so
+releases 1.2 to 1.4 are built as before. Revision B is revision B's ECO run on
+this base's routed revision A, as for the grade.
+
+Count and mix
+   Release 1.4's routed revision A holds 58,017 standard cells besides fill,
+   and about 1% of that (580) is set aside. The variant places 13 clusters: 12
+   of 44 cells and one of 72 at the mesh ingress's buffer selection, where the
+   short-mesh change lands. That is 600 spare cells (1.03%), with 136 tie cells
+   to hold their inputs. A standard cluster holds 6 scan flops for new state,
+   8 NAND2, 8 NOR2 and 6 inverters for any small function, 4 AOI21 for enables
+   merged into a register's next value, 2 MUX2 for a select or a hold, 2 XOR2
+   for a compare or a toggle, 4 buffers to drive a long rewired net, and 4
+   delay cells (`sg13g2_dlygate4sd3_1`) to mend hold on a rewired path. The
+   mesh cluster holds 10 flops, 12 NAND2, 12 NOR2, 10 inverters, 6 MUX2, 4
+   XOR2, 6 AOI21, 6 buffers and 6 delay cells. The mixes are the
+   `SPARE_MIX` and `SPARE_MIX_MESH` settings.
+
+Placement
+   flow/spares.tcl runs in the global placement hook, before the scan stitch.
+   It finds each unit's registers by their instance names, takes the median of
+   their placed positions and anchors the cluster at the unit's register
+   nearest that point, so that the cluster always lands in placeable area
+   among the unit's own cells. The cells are laid out in a block 50 um wide
+   around the anchor (`SPARE_CLUSTER_WIDTH`), and detailed placement
+   legalizes them with the rest. A cluster whose anchor stands in a region
+   (the record landing, the drain's output stage, the ring's fence) joins
+   that region's group, so that legalization keeps it inside. The mesh
+   ingress gets two clusters, because its buffer selection stands beside the
+   mesh SRAMs in the north arm and its row registers 750 um away in the core
+   band.
+
+.. list-table:: Clusters, with the centre of their cells on the routed layout
+   :header-rows: 1
+   :widths: 18 44 16 22
+
+   * - Cluster
+     - Registers that place it
+     - Centre (um)
+     - Cells
+   * - queue_dispatch
+     - queue's output buffer and counts, the dispatcher
+     - 1446, 482
+     - standard
+   * - mesh_control
+     - `write_buffer`, `read_buffer`, `buffer_full`, `node_index`
+     - 328, 1202
+     - mesh
+   * - mesh_rows
+     - `node_top`, `node_bottom`, `node_previous`, the read control
+     - 712, 461
+     - standard
+   * - lane0 to lane3
+     - each lane's span and warp registers
+     - 1191, 348; 2043, 495; 2880, 480; 3061, 578
+     - standard
+   * - crossbar
+     - the arbiter's priority masks, pending bits, pointers and stalls
+     - 2557, 416
+     - standard
+   * - banks_lower
+     - merge, forwarding and fetch registers of banks 0 to 3
+     - 2140, 276
+     - standard
+   * - banks_upper
+     - merge, forwarding and fetch registers of banks 4 to 7
+     - 2306, 605
+     - standard
+   * - drain
+     - the drain's read control (access, address, fetch, hold, word)
+     - 2639, 495
+     - standard
+   * - drain_output
+     - the output FIFO's pointers and count, the pixel and product valids
+     - 3074, 174
+     - standard
+   * - ring
+     - the configuration ring, on `clk_ring`
+     - 1709, 1263
+     - standard
+
+Spare flops
+   Each spare flop is `sg13g2_sdfrbpq_1`, the flow's scan flop. Its `CLK` is
+   joined to the root net of `clk_core` (`clk_ring` for the ring's cluster)
+   before the clock tree is built, so the tree builder clocks it from a leaf
+   like any other register and a later ECO flop needs no clock edit. It joins
+   the scan chains, which are stitched by location after it is placed, with
+   `SCE` on the unit's own scan enable net, so that the chains keep their
+   balance of one flop and their shift test covers the spare. `RESET_B` is on
+   the reset net that most of the unit's registers on the cluster's clock
+   use, so that a spare flop resets with its own domain. The ring's unit
+   also holds `clk_core` registers on the core's reset, and a `clk_ring`
+   spare on that reset is an unlisted crossing, which sign-off's crossing
+   check failed in the first trial. `D` is tied low. An ECO therefore rewires
+   only `D` and `Q`. A flop that is dont_touch stops the tree builder
+   (ODB-0370), so the flops stay free until the tree is built and the clock
+   tree hook then sets dont_touch on them.
+
+Spare gates
+   Every input of a spare gate, and the `D` of every spare flop, is tied low
+   by `sg13g2_tielo`, eight inputs to a tie cell at most (the library's
+   default fanout limit). Outputs are left open. Gates and tie cells are set
+   dont_touch when they are created, so that the repairs neither size,
+   buffer nor remove them, and revision B's ECO, which releases its own holds
+   after each repair, sets them again.
+
+Utilization
+   The spares and their ties add 10,923 um2. The floorplan check (make
+   utilization, scripts/check_floorplan.py) measures 1.041 mm2 of cells in the
+   2.085 mm2 left by macros and halos at placement, 49.9% against the grade's
+   49.4%, inside the specification's 50%. The flow's final report gives 49.6%
+   of the rows on revision A and 49.7% on revision B.
+
+Revision B's `pix_tready`
+   In release 1.4, revision B's ECO moved the pixel pins to the corridor's foot
+   but left `pix_tready`'s input buffer and the gates it drives where revision
+   A's pin had been, 367 um up the corridor, so that the board's driver took
+   that wire alone and the path met 4.6 ns by 0.058 ns at sign-off (design
+   review, row P1). Where `REVB_INPUT_AT_PIN` is set (flow/spares.mk), the ECO
+   puts the input buffer at the new pin and its first gates in the row above
+   it before its repair, and legalizes and routes them with the repaired
+   cells. The setting is empty for releases 1.2 to 1.4.
+
+Reach
+   scripts/spare_reach.py reads a routed DEF and reports each cluster's
+   contents and, for every unit, the Manhattan distance from its registers to
+   the nearest spare of each function. It fails on a DEF without spares.
+   Both revisions give the same figures, because revision B moves no spare. The
+   mesh buffer selection, which the short-mesh change edits, has a spare of
+   every function within 24 to 68 um of half its registers. Its worst
+   figures come from `buffer_taken` and `load_active`, which stand in the core
+   band. Elsewhere the clusters sit at the units' medians, and the units'
+   registers spread over several hundred um of the band, so the worst
+   registers are 250 to 850 um from a spare. Banks 0 and 4 are worst, because
+   each bank row has one cluster and the row's control registers lean east.
+
+.. list-table:: Reach on the routed revision A, Manhattan distance in um
+   :header-rows: 1
+   :widths: 26 12 20 20 22
+
+   * - Unit
+     - Registers
+     - Scan flop, median / worst
+     - NAND2, median / worst
+     - Worst of any function
+   * - `gen_bank[0]`
+     - 196
+     - 269 / 793
+     - 256 / 845
+     - 852
+   * - `gen_bank[1]`
+     - 196
+     - 190 / 402
+     - 190 / 408
+     - 442
+   * - `gen_bank[2]`
+     - 196
+     - 184 / 457
+     - 192 / 468
+     - 487
+   * - `gen_bank[3]`
+     - 196
+     - 218 / 338
+     - 206 / 350
+     - 366
+   * - `gen_bank[4]`
+     - 196
+     - 304 / 691
+     - 316 / 721
+     - 734
+   * - `gen_bank[5]`
+     - 196
+     - 264 / 465
+     - 268 / 457
+     - 468
+   * - `gen_bank[6]`
+     - 196
+     - 147 / 436
+     - 135 / 448
+     - 449
+   * - `gen_bank[7]`
+     - 196
+     - 156 / 249
+     - 157 / 256
+     - 266
+   * - `gen_lane[0]`
+     - 592
+     - 166 / 414
+     - 181 / 383
+     - 414
+   * - `gen_lane[1]`
+     - 592
+     - 121 / 451
+     - 130 / 424
+     - 481
+   * - `gen_lane[2]`
+     - 592
+     - 126 / 376
+     - 127 / 403
+     - 417
+   * - `gen_lane[3]`
+     - 592
+     - 140 / 422
+     - 133 / 422
+     - 425
+   * - `u_bank_crossbar`
+     - 1133
+     - 156 / 409
+     - 170 / 438
+     - 445
+   * - `u_config_ring`
+     - 1394
+     - 199 / 422
+     - 203 / 419
+     - 434
+   * - `u_lane_dispatch`
+     - 202
+     - 156 / 386
+     - 161 / 365
+     - 415
+   * - `u_mesh_ingress`
+     - 2312
+     - 277 / 698
+     - 285 / 749
+     - 757
+   * - mesh buffer selection (`write_buffer`, `read_buffer`, `buffer_full`, `buffer_taken`, `node_index`, `mesh_error_pulse`, `load_active`)
+     - 16
+     - 38 / 288
+     - 26 / 327
+     - 341
+   * - `u_reset_sync_core`
+     - 2
+     - 676 / 685
+     - 703 / 711
+     - 713
+   * - `u_reset_sync_ring`
+     - 2
+     - 387 / 391
+     - 427 / 430
+     - 444
+   * - `u_tile_control`
+     - 17
+     - 393 / 422
+     - 384 / 437
+     - 447
+   * - `u_tile_drain`
+     - 456
+     - 178 / 624
+     - 164 / 651
+     - 653
+   * - `u_trap_ingress`
+     - 506
+     - 279 / 686
+     - 272 / 710
+     - 740
+
+Closure
+   Both revisions were built with the grade's settings and `SPARES=1`. The
+   flow's figures are its own extraction, setup at the slow corner and hold
+   at the fast one. Revision B adds or moves 72 of 58,763 placed cells
+   (0.123%), against a limit of 3%. Sign-off ran on revision B of this base.
+   Its first trial on revision A, before the ring's spare flops took the
+   ring's reset, failed only the crossing check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - A, flow
+     - B, flow
+     - B, sign-off
+   * - Setup, slow corner
+     - +0.352 ns
+     - +0.127 ns
+     - +0.187 ns
+   * - Hold, fast corner
+     - +0.046 ns
+     - +0.047 ns
+     - +0.043 ns
+   * - `pix_tready` at 4.6 ns (release 1.4: +0.058 ns at sign-off)
+     - 
+     - +0.127 ns
+     - +0.187 ns
+   * - Clock insertion of `clk_core`, latest pin, slow corner
+     - 2.566 ns
+     - 2.566 ns
+     - 2.524 ns
+   * - Static IR drop of VDD
+     - 
+     - 
+     - 0.08%
+   * - Power on the sustained workload (sum of the power check's cells)
+     - 
+     - 
+     - 47.95 mW
+   * - Utilization (floorplan check, at placement)
+     - 49.9%
+     - 49.9%
+     - 
+   * - Router violations, DRC and LVS
+     - 0
+     - 0
+     - DRC and LVS pass

@@ -118,3 +118,12 @@ GRADE_CONFIG = $(if $(SPEED_GRADE),flow/grade_$(SPEED_GRADE).mk)
 ifneq ($(SPEED_GRADE),)
 include $(GRADE_CONFIG)
 endif
+
+# Spare cells
+# Empty for releases 1.2 to 1.4. SPARES=1 adds the spare cell clusters after global placement, with the
+# settings of flow/spares.mk.
+SPARES ?=
+SPARES_CONFIG = $(if $(SPARES),flow/spares.mk)
+ifneq ($(SPARES),)
+include $(SPARES_CONFIG)
+endif

@@ -13,6 +13,19 @@ set sram_clocks [get_pins -of_objects $sram_cells -filter "name == A_CLK || name
 set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_clocks
 puts "cts_hook: hold uncertainty $::env(SRAM_HOLD_UNCERTAINTY) ns at [llength $sram_clocks] SRAM clock pins"
 
+# Hold the spare flops, now sinks of the built tree, against the repairs
+# A flop held before the tree is built stops the tree builder (ODB-0370), so they stay free until here.
+if {[info exists ::env(SPARES)] && $::env(SPARES) ne ""} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "cts_hook: $held spare flops held"
+}
+
 # Repair setup and hold on the built tree, then legalize
 estimate_parasitics -placement
 repair_timing_helper

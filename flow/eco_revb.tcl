@@ -24,6 +24,16 @@ foreach inst [$block getInsts] {
   dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Record the spare cells, which stay held after each repair below releases its holds
+set spare_cells {}
+if {[info exists ::env(SPARES)] && $::env(SPARES) ne ""} {
+  set spare_cells [lmap inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![$inst isDoNotTouch]} continue
+    set inst
+  }]
+  puts "eco_revb: [llength $spare_cells] spare cells held"
+}
+
 # Find the pixel ports in their east edge order, south to north
 set pixel_terms [lmap entry [lsort -real -index 0 [lmap term [$block getBTerms] {
   if {![string match pix_* [$term getName]]} continue
@@ -116,6 +126,51 @@ foreach term $pixel_terms {
 puts [format "eco_revb: pins placed from x %.2f to %.2f um at the south edge, %d tracks apart" \
   $first $x $tracks]
 
+# Move pix_tready's input buffer to its new pin and the gates that it drives beside it, where
+# REVB_INPUT_AT_PIN is set
+# Left at revision A's pin on the east edge, the buffer and its gates stood 367 um up the corridor from
+# the south pin, and the board's driver took that wire alone.
+set moved_cells {}
+if {[info exists ::env(REVB_INPUT_AT_PIN)] && $::env(REVB_INPUT_AT_PIN) ne ""} {
+  set ready_term [$block findBTerm pix_tready]
+  set input_buffer ""
+  foreach iterm [[$ready_term getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_buffer [$iterm getInst]
+    }
+  }
+  if {$input_buffer eq ""} {
+    puts "eco_revb: pix_tready drives no cell"
+    exit 1
+  }
+  set first_gates {}
+  foreach iterm [$input_buffer getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set gate [$load getInst]
+      if {$gate ne $input_buffer && [$gate findITerm CLK] eq "NULL" && [lsearch -exact $first_gates $gate] < 0} {
+        lappend first_gates $gate
+      }
+    }
+  }
+  set pin_box [$ready_term getBBox]
+  set core [$block getCoreArea]
+  set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$input_buffer getMaster] getWidth] / 2}]
+  set y [$core yMin]
+  $input_buffer setLocation $x $y
+  lappend moved_cells $input_buffer
+  set index 0
+  foreach gate $first_gates {
+    set gate_x [expr {$x + (($index % 2) ? 1 : -1) * (($index / 2) + 1) * [[$gate getMaster] getWidth]}]
+    $gate setLocation $gate_x [expr {$y + $row_step}]
+    lappend moved_cells $gate
+    incr index
+  }
+  puts [format "eco_revb: %s moved to x %.2f um at the pix_tready pin, %d first gates beside it" \
+    [$input_buffer getName] [expr {double($x) / $dbu}] [llength $first_gates]]
+}
+
 # Buffer the pixel nets where the longer wire needs it
 # Every other net and cell is held by dont_touch during the repair, so that only the moved nets get
 # buffers, and released before routing because the router leaves dont_touch nets alone.
@@ -134,6 +189,9 @@ foreach net [$block getNets] {
 }
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
+}
+foreach inst $spare_cells {
+  $inst setDoNotTouch 1
 }
 
 # Repair setup in the logic between pix_tready and its registers
@@ -173,6 +231,9 @@ foreach net [$block getNets] {
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
+foreach inst $spare_cells {
+  $inst setDoNotTouch 1
+}
 
 # Legalize the new cells around the locked revision A cells
 # Remove and place the fill again only when the repair adds cells, because every new fill cell takes
@@ -182,6 +243,10 @@ set new_insts [lmap inst [$block getInsts] {
       && [dict get $start_masters [$inst getName]] eq [[$inst getMaster] getName]} continue
   set inst
 }]
+set new_insts [concat $new_insts [lmap inst $moved_cells {
+  if {[lsearch -exact $new_insts $inst] >= 0} continue
+  set inst
+}]]
 puts "eco_revb: [llength $new_insts] cells added or resized by the repair"
 
 # Route again every net of an added or resized cell

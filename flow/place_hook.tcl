@@ -3,6 +3,11 @@
 # Return stranded core logic to the core band
 source flow/rescue_place.tcl
 
+# Add the spare cell clusters where SPARES is set, ahead of the stitch so that their flops join the chains
+if {[info exists ::env(SPARES)] && $::env(SPARES) ne ""} {
+  source flow/spares.tcl
+}
+
 # Stitch the scan chains by the placement
 source flow/scan_stitch.tcl
 
