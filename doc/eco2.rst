@@ -313,13 +313,23 @@ Routing and masks
 -----------------
 
 No cell of the base is added, removed, moved or resized, and the fill stays in
-place. The rewiring makes 35 new nets. The 18 nets that lose a pin, the tie
-nets of the used inputs and the old data nets of the changed registers, are
-routed anew. The 16 nets that only gain a pin keep their wires and get a
-branch. During the route every net with a wire or via on Metal5 or above, and
-every clock net, is held as special wiring with its own shapes, and the router
-works between Metal2 and Metal4. It left no violation, and it moved two other
-nets to make way (three in revision B).
+place. The rewiring makes 35 new nets. The nets that lose a pin, the tie nets
+of the used inputs and the old data nets of the changed registers, are routed
+anew, and the nets that gain a pin are routed again from their guides, since
+the incremental global route takes the wire of every net whose pins changed
+(seen on `_34789_`). During the route every net with a wire or via on Metal5
+or above, and every clock net, is held as special wiring with its own shapes,
+and the router works between Metal2 and Metal4. It left no violation, and it
+moved three other nets to make way on each revision.
+
+A net that loses a pin and reaches Metal5 is trimmed instead of routed anew.
+It keeps its wiring except the path from the lost pin up to Metal3 (wires on
+Metal1 to Metal3 and vias Via1 to Via3), so its Metal4 patches, Via4s and
+Metal5 wires stay and remain joined to its driver. The kept shapes are held
+during the route, and the splice cuts the same shapes out of the net's entry in
+the rewired DEF. Where the path would reach a pin that the net keeps, the net
+is routed anew. This applies to `_34634_`, the old data net of `read_buffer`,
+which keeps 11 of its 26 routing statements as an unloaded stub.
 
 The route runs on the ECO's own database, after an incremental global route.
 In a trial, a separate session read from the rewired DEF, with the same nets
@@ -335,7 +345,7 @@ Layers                              Revisions A and B
 ==================================  ============================
 Metal1, Via1                        changed (vias on pins)
 Metal2, Via2, Metal3, Via3, Metal4  changed
-Via4, Metal5                        changed (two nets)
+Via4, Metal5                        changed (`_34789_` only)
 TopVia1, TopMetal1                  unchanged
 TopVia2, TopMetal2                  empty in both
 ==================================  ============================
@@ -343,11 +353,19 @@ TopVia2, TopMetal2                  empty in both
 Metal1 changes wherever a pin gains or loses a via, because sign-off counts
 the Metal1 shape of each Via1. A spare's output has no via in the base, so
 this change can't be avoided unless the base gives each spare output a via
-and a stub. Metal5 and Via4 change on two nets whose old routes reached
-Metal5. `_34634_`, the old data net of `read_buffer`, loses its only load and
-its wire. `_34789_`, the data net of `mesh_error_pulse`, gains a load and is
-routed again below Metal5, since the router routes a net with wire above its
-top layer anew.
+and a stub. Spare inputs and changed base pins get a via from the router,
+which need not be the base's via at that pin.
+
+Metal5 and Via4 still change on `_34789_`, the data net of `mesh_error_pulse`,
+which gains `spare_mesh_control_inv_3/A`. The router routes a net with wire
+above its top layer anew, so the net is routed below Metal5 and its 33 Metal5
+and Via4 statements go. In a trial, this net was routed alone up to Metal5 in
+a first pass, with the other touched nets held. The router then rebuilt every
+old shape, but it ran the 150 um branch to the spare on Metal5, which added a
+Via4 at (355.2, 1208.76) and one Metal5 wire. The second pass also moved 18
+other nets instead of three, and sign-off then counted 56 Metal1 changes on
+revision A, so the trial was not kept. Moving the branch's Metal5 guides to
+Metal3 did not change the router's result.
 
 You make both layouts and their equivalence runs from the project's root, on
 the grade's build with spares:
@@ -364,8 +382,9 @@ the changed layers in `layers.txt`, in each layout's reports folder.
 Checks
 ------
 
-Sign-off ran `rtl`, `equiv` and `frozen` on each revision with `--only`, and
-the equivalence tool proved each layout's netlist equal to the patched RTL.
+Sign-off ran `rtl`, `equiv` and `frozen` on each revision with `--only`. The
+equivalence tool proved each layout's netlist equal to the patched RTL before
+the trim of `_34634_` and was not run again after it.
 The tool pairs registers by name, so the copy of the netlist that it reads
 names the spare flop after `mesh_complete`. With the spare's own name it found
 no relation between the registers and gave no answer.
@@ -376,9 +395,8 @@ Check                                Revision A          Revision B
 Sign-off `rtl`                       pass                pass
 Sign-off `equiv`                     pass                pass
 Sign-off `frozen`, 13 items          10 pass             10 pass
-`frozen`, layer Metal1               52 changes          52 changes
-`frozen`, layers Metal5 and Via4     2 changes each      2 changes each
-Equivalence tool                     equivalent          equivalent
+`frozen`, layer Metal1               51 changes          51 changes
+`frozen`, layers Metal5 and Via4     1 change each       1 change each
 Setup slack, slow corner             0.201 ns            0.127 ns
 Hold slack, slow corner              0.160 ns            0.163 ns
 Hold slack, fast corner              0.046 ns            0.047 ns
@@ -386,8 +404,11 @@ Hold slack, fast corner              0.046 ns            0.047 ns
 
 The `frozen` items that pass are the base layers (0 cells added, removed,
 moved or resized), the ports, pins, pin order, outline and clock tree, and the
-TopMetal and TopVia layers. Sign-off counts 71 nets rerouted on revision A
-and 72 on revision B.
+TopMetal and TopVia layers. Sign-off counts 72 nets rerouted on each revision.
+Before the trim, `frozen` counted 52 Metal1 changes and 2 changes each on
+Metal5 and Via4 (`_34634_` and `_34789_`), with 71 nets rerouted on revision A
+and 72 on revision B, and `scripts/compare_layers.py` found 6 Metal5 polygons
+(224.5 um2) different on revision A, against 5 (187.8 um2) now.
 The slacks are the flow's own, from the extraction of each routed layout.
 They equal the base's but for the setup slack of revision A, which falls from
 0.352 ns to 0.201 ns at the mesh row sums (`u_mesh_ingress.gen_row[*].sums[594]`).

@@ -184,7 +184,7 @@ From power-on you bring the block up as follows:
 2. Release `rst_ring_n` and write the configuration through the ring (see
    Configuration ring).
 3. Release `rst_core_n`. The core clears both tile buffers for 512 cycles
-   (4.45 us), with `trap_tready` and `mesh_tready` low, and fetches the ring's
+   (4.45 us, or 4.10 us at 8.0 ns), with `trap_tready` and `mesh_tready` low, and fetches the ring's
    configuration meanwhile, so the first tile uses it.
 4. Start both streams at a tile boundary once `tready` is high.
 

@@ -318,11 +318,13 @@ foreach gate $eco2_gates {
 
 # Free the used inputs from their ties and join them to the cones' nets
 set lost_nets {}
+set lost_pins {}
 proc rewire {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend ::touched_nets $old
     lappend ::lost_nets $old
+    lappend ::lost_pins [list [$old getName] $iterm]
     $iterm disconnect
   }
   $iterm connect $net
@@ -453,13 +455,148 @@ puts "eco2: [llength $used] spares used, wrote $reports/eco2_spares.txt"
 write_def $results/eco2_rewired.def
 puts "eco2: wrote $results/eco2_rewired.def"
 
+# Describe a net's wiring as shapes: kind, lowest and highest metal level, box, and for a via its
+# name and the point at which it is placed
+set metal_levels [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    dict set metal_levels [$layer getName] [$layer getRoutingLevel]
+  }
+}
+set held_level [tcl::mathfunc::min {*}[lmap name $::env(ECO_HELD_LAYERS) {dict get $metal_levels $name}]]
+proc wire_shapes {net} {
+  set shapes {}
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set origin [$via getBBox]
+      lappend shapes [list via [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel] $box \
+        [$via getName] [expr {[$shape xMin] - [$origin xMin]}] [expr {[$shape yMin] - [$origin yMin]}]]
+    } else {
+      set level [[$shape getTechLayer] getRoutingLevel]
+      lappend shapes [list wire $level $level $box [[$shape getTechLayer] getName]]
+    }
+  }
+  return $shapes
+}
+
+proc boxes_touch {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+proc iterm_box {iterm} {
+  set box [$iterm getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Copy shapes into special wiring
+proc special_shapes {swire shapes} {
+  set tech [ord::get_db_tech]
+  foreach shape $shapes {
+    lassign $shape kind low high box name x y
+    if {$kind eq "via"} {
+      odb::dbSBox_create $swire [$tech findVia $name] $x $y NONE
+    } else {
+      # Widen a patch of odd size by one grid step, because the DEF writer can't write it as special
+      # wiring. The held shapes serve only as obstacles and never reach the final DEF.
+      lassign $box x0 y0 x1 y1
+      if {($x1 - $x0) % 2 && ($y1 - $y0) % 2} {
+        incr x1 5
+      }
+      odb::dbSBox_create $swire [$tech findLayer $name] $x0 $y0 $x1 $y1 NONE
+    }
+  }
+}
+
+# Trim the nets that lose pins and reach held layers
+# Such a net keeps its wiring except the path from each lost pin up to the level below the held
+# layers' bottom metal, so that its wires and vias on the held layers stay and remain joined to the
+# driver. Where that path would reach a pin that the net keeps, the net is routed anew instead.
+set trimmed {}
+set listing [open $results/eco2_trimmed_shapes.txt w]
+foreach name $lost_names {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" || ![on_held_layers $net]} continue
+  set shapes [wire_shapes $net]
+  set removed [dict create]
+  set queue {}
+  foreach entry $lost_pins {
+    lassign $entry pin_net iterm
+    if {$pin_net ne $name} continue
+    foreach index [lsearch -all -index 0 $shapes via] {
+      set shape [lindex $shapes $index]
+      if {[lindex $shape 1] == 1 && [boxes_touch [lindex $shape 3] [iterm_box $iterm]]} {
+        dict set removed $index 1
+        lappend queue $index
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue index]
+    lassign [lindex $shapes $index] kind low high box
+    for {set other 0} {$other < [llength $shapes]} {incr other} {
+      if {[dict exists $removed $other]} continue
+      lassign [lindex $shapes $other] other_kind other_low other_high other_box
+      if {$other_high >= $held_level - ($other_kind eq "wire" ? 1 : 0)} continue
+      if {$other_high < $low || $other_low > $high || ![boxes_touch $box $other_box]} continue
+      dict set removed $other 1
+      lappend queue $other
+    }
+  }
+  set reaches_kept_pin 0
+  foreach iterm [$net getITerms] {
+    dict for {index flag} $removed {
+      set shape [lindex $shapes $index]
+      if {[lindex $shape 0] eq "via" && [lindex $shape 1] == 1 && [boxes_touch [lindex $shape 3] [iterm_box $iterm]]} {
+        set reaches_kept_pin 1
+      }
+    }
+  }
+  if {[dict size $removed] == 0 || $reaches_kept_pin} {
+    puts "eco2: $name can't be trimmed and is routed anew"
+    continue
+  }
+  set kept {}
+  for {set index 0} {$index < [llength $shapes]} {incr index} {
+    set shape [lindex $shapes $index]
+    if {[dict exists $removed $index]} {
+      lassign $shape kind low high box shape_name x y
+      if {$kind eq "via"} {
+        puts $listing "$name via $shape_name $x $y"
+      } else {
+        puts $listing "$name wire $shape_name [join $box]"
+      }
+    } else {
+      lappend kept $shape
+    }
+  }
+  $net setSpecial
+  special_shapes [odb::dbSWire_create $net ROUTED] $kept
+  odb::dbWire_destroy [$net getWire]
+  lappend trimmed $name
+  puts "eco2: $name keeps [llength $kept] shapes and loses [dict size $removed] on the path to its lost pins"
+}
+close $listing
+set route_names [lmap name $route_names {
+  if {$name in $trimmed} continue
+  set name
+}]
+set listing [open $results/eco2_route_nets.txt w]
+puts $listing [join $route_names \n]
+close $listing
 # Route the touched nets: those that lost pins anew, the others from their wires
 # The nets with wires on held layers and the clock nets are held as special wiring, each with its
 # wires and vias as special shapes of its own, which the router leaves alone whatever their wire type.
 # Every other net may be moved to make way, on the layers between the bottom and top layers.
 foreach name $lost_names {
   set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+  if {$name ni $trimmed && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
@@ -467,31 +604,13 @@ set route_set [dict create]
 foreach name $route_names {
   dict set route_set $name 1
 }
-set shape [odb::dbShape]
-set iterator [odb::dbWireShapeItr]
 set held 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $route_set [$net getName]]} continue
   set wire [$net getWire]
   if {$wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![on_held_layers $net])} continue
   $net setSpecial
-  set swire [odb::dbSWire_create $net ROUTED]
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      set origin [$via getBBox]
-      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$origin xMin]}] [expr {[$shape yMin] - [$origin yMin]}] NONE
-    } else {
-      # Widen a patch of odd size by one grid step, because the DEF writer can't write it as special
-      # wiring. The held shapes serve only as obstacles and never reach the final DEF.
-      set x [$shape xMax]
-      if {($x - [$shape xMin]) % 2 && ([$shape yMax] - [$shape yMin]) % 2} {
-        incr x 5
-      }
-      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] $x [$shape yMax] NONE
-    }
-  }
+  special_shapes [odb::dbSWire_create $net ROUTED] [wire_shapes $net]
   odb::dbWire_destroy $wire
   incr held
 }

@@ -2,7 +2,6 @@
 # Layer comparison of two GDS files
 
 import argparse
-import hashlib
 import os
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -36,13 +35,6 @@ def read(path):
     if len(tops) != 1:
         sys.exit(f"compare_layers: {path} has {len(tops)} top cells")
     return layout, tops[0]
-
-
-def cell_digest(layout, cell, index):
-    """Hash of a cell's own shapes on one layer, independent of their order."""
-    items = sorted(str(shape.polygon if shape.is_polygon() or shape.is_box() or shape.is_path() else shape)
-                   for shape in cell.shapes(index).each())
-    return hashlib.sha256("\n".join(items).encode()).hexdigest(), len(items)
 
 
 def main():
@@ -79,50 +71,25 @@ def main():
     def label(key):
         return f"{names.get(key, 'unnamed')} ({key[0]}/{key[1]})"
 
-    # Compare the placed cells of the top
-    def placements(layout, top):
-        return sorted(f"{layout.cell(instance.cell_index).name} {instance.trans} {instance.size()}"
-                      for instance in top.each_inst())
-
-    base_places = placements(base, base_top)
-    changed_places = placements(changed, changed_top)
-    moved = sorted(set(base_places) ^ set(changed_places))
-    print(f"compare_layers: {len(base_places)} placed cells, {len(moved)} placements differ")
-    differing_cells = {line.split()[0] for line in moved}
-
-    # Compare the cells' own layouts, layer by layer
+    # Compare each layer's mask: every shape of the hierarchy, merged, in both files
+    # Deep regions keep the cells' hierarchy, so that a layer that the two files share cell by cell compares in
+    # seconds, and a via placed again where one was, on another net, is no change of the mask.
+    store = kdb.DeepShapeStore()
+    store.threads = args.threads
     changes = {}
-    for name in sorted({cell.name for cell in base.each_cell()} | {cell.name for cell in changed.each_cell()}):
-        if name == base_top.name:
-            continue
-        base_cell = base.cell(name)
-        changed_cell = changed.cell(name)
-        for key in keys:
-            base_digest = cell_digest(base, base_cell, base_layers[key]) if base_cell and key in base_layers else ("", 0)
-            changed_digest = cell_digest(changed, changed_cell, changed_layers[key]) if changed_cell and key in changed_layers else ("", 0)
-            if base_digest[0] != changed_digest[0] or (name in differing_cells and base_digest[1]):
-                changes.setdefault(key, []).append(f"cell {name}")
-
-    # Compare the top's own shapes, layer by layer, as merged regions
     for key in keys:
-        base_region = kdb.Region(base_top.shapes(base_layers[key])) if key in base_layers else kdb.Region()
-        changed_region = kdb.Region(changed_top.shapes(changed_layers[key])) if key in changed_layers else kdb.Region()
-        base_region.threads = args.threads
-        difference = base_region ^ changed_region
-        texts_base = sorted(str(shape.text) for shape in base_top.shapes(base_layers[key]).each(kdb.Shapes.STexts)) \
-            if key in base_layers else []
-        texts_changed = sorted(str(shape.text) for shape in changed_top.shapes(changed_layers[key]).each(kdb.Shapes.STexts)) \
-            if key in changed_layers else []
+        base_region = kdb.Region(base_top.begin_shapes_rec(base_layers[key]), store) if key in base_layers else kdb.Region()
+        changed_region = kdb.Region(changed_top.begin_shapes_rec(changed_layers[key]), store) \
+            if key in changed_layers else kdb.Region()
+        difference = (base_region ^ changed_region).merged()
         if not difference.is_empty():
             area = difference.area() * base.dbu * base.dbu
-            changes.setdefault(key, []).append(f"top {difference.count()} polygons differ, {area:.3f} um2")
-        if texts_base != texts_changed:
-            changes.setdefault(key, []).append("top labels differ")
+            changes[key] = f"{difference.count()} polygons differ, {area:.3f} um2"
         if key not in base_layers and key not in changed_layers:
             status = "empty in both"
         else:
-            status = "changed: " + "; ".join(changes[key]) if key in changes else "same"
-        print(f"compare_layers: {label(key)} {status}")
+            status = "changed: " + changes[key] if key in changes else "same"
+        print(f"compare_layers: {label(key)} {status}", flush=True)
 
     changed_names = [label(key) for key in keys if key in changes]
     print(f"compare_layers: {len(changed_names)} of {len(keys)} layers changed"
