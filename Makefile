@@ -663,6 +663,35 @@ layers-eco2:
 layers-revb-eco2:
 	$(PYTHON_EXE) scripts/compare_layers.py $(SPARES_RESULTS)/revb/6_final.gds $(SPARES_RESULTS)/revb_eco2/6_final.gds
 
+# The spare reach report on the placement with spares, and its failure on release 1.2's placement, which has none
+.PHONY: spare-reach-selftest
+
+spare-reach-selftest: spares-place place
+	@mkdir -p build/ci/spares
+	$(PYTHON) scripts/spare_reach.py $(SPARES_RESULTS)/base/3_place.def > build/ci/spares/spare_reach_place.txt
+	@echo "spare-reach-selftest: a placement with no spare must fail"
+	@if $(PYTHON) scripts/spare_reach.py $(PLACED_DEF) > build/ci/spares/spare_reach_none.txt 2>&1; then \
+	  echo "spare-reach-selftest: FAIL, $(PLACED_DEF) passed"; exit 1; fi
+	@echo "spare-reach-selftest: pass"
+
+# Pictures of the base's spare clusters, and of the spares that ECO 2 uses with the wires that it routes
+.PHONY: picture-spares picture-eco2
+
+picture-spares:
+	@mkdir -p $(SPARES_BUILD)/pictures
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" && $$2 ~ /^spare_/ && $$3 !~ /tie/ { \
+	  kind = $$3 ~ /sdfrbpq/ ? "flops" : $$3 ~ /buf|dlygate/ ? "buffers" : "logic"; print "spare", kind, $$2, $$3 }' $(SPARES_RESULTS)/base/6_final.def > $(SPARES_BUILD)/pictures/spare_cells.txt
+	$(PYTHON_EXE) scripts/eco_picture.py $(SPARES_RESULTS)/base/6_final.def $(SPARES_BUILD)/pictures/spare_cells.txt \
+	  --macro-lef $(MACRO_LEF) --no-wires --out $(SPARES_BUILD)/pictures/spare_cells.png
+
+picture-eco2:
+	@mkdir -p $(SPARES_BUILD)/pictures
+	awk '$$1 == "used" { kind = $$3 ~ /sdfrbpq/ ? "flops" : $$3 ~ /buf|dlygate/ ? "buffers" : "logic"; print "spare", kind, $$2, $$3 }' \
+	  $(SPARES_REPORTS)/eco2/eco2_spares.txt > $(SPARES_BUILD)/pictures/eco2_cells.txt
+	$(PYTHON_EXE) scripts/eco_picture.py $(SPARES_RESULTS)/eco2/6_final.def $(SPARES_BUILD)/pictures/eco2_cells.txt \
+	  --macro-lef $(MACRO_LEF) --nets $(SPARES_REPORTS)/eco2/eco2_rerouted_nets.txt --out $(SPARES_BUILD)/pictures/eco2_cells.png
+
 # CI's share of the base with spares and of ECO 2: placement, the early sign-off, equivalence, the floorplan check,
 # and ECO 2's model and bench
 spares-early: spares-place
@@ -728,7 +757,7 @@ release-compare-all:
 # model and bench of the ECO 1 copy, the 125 MHz grade's bench and its CPU time, the placement of the grade's base
 # with spares with its early sign-off, equivalence and floorplan check, and ECO 2's model and bench
 ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power eco1-model-check eco1-bench \
-  grade-bench bench-cpu-grade spares-early spares-equiv spares-floorplan eco2-model-check eco2-bench
+  grade-bench bench-cpu-grade spares-early spares-equiv spares-floorplan spare-reach-selftest eco2-model-check eco2-bench
 	@echo "ci: all steps passed"
 
 ci-function:

@@ -9,8 +9,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 
-def read_def(path, names):
-    """Die, macros, the named components and the routed segments of every net on them."""
+def read_def(path, names, nets=None):
+    """Die, macros, the named components and the routed segments of every net on them, or of the nets given."""
     units = 1000
     die = None
     macros = []
@@ -50,7 +50,10 @@ def read_def(path, names):
                     cells[fields[1]] = (int(place.group(1)), int(place.group(2)))
             elif section == "NETS" and len(fields) > 2:
                 members = set(re.findall(r"\( (\S+) \S+ \)", text.split("+ ROUTED")[0]))
-                if not members & names or "+ USE CLOCK" in text:
+                if nets is not None:
+                    if fields[1] not in nets:
+                        continue
+                elif not members & names or "+ USE CLOCK" in text:
                     continue
                 for route in re.split(r"\+ ROUTED|\bNEW\b", text)[1:]:
                     points = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", route)
@@ -70,17 +73,26 @@ def main():
     parser.add_argument("def_file", help="routed DEF of the ECO'd layout")
     parser.add_argument("cells", help="the ECO's list of cells (change, kind, name, master on each line)")
     parser.add_argument("--macro-lef", required=True, help="LEF of the SRAM macro, for its size")
+    parser.add_argument("--nets", help="draw only the wires of the nets in this file, a name on each line")
+    parser.add_argument("--no-wires", action="store_true", help="draw the cells alone")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     kinds = {}
     for line in open(args.cells):
         fields = line.split()
-        if len(fields) >= 3 and fields[0] in ("added", "resized"):
+        if len(fields) >= 3 and fields[0] in ("added", "resized", "spare"):
             kinds[fields[2]] = fields[1]
     if not kinds:
         sys.exit(f"eco_picture: {args.cells} lists no added cell")
-    units, die, macros, cells, segments = read_def(args.def_file, set(kinds))
+    nets = None
+    if args.nets:
+        nets = {line.split()[0] for line in open(args.nets) if line.strip()}
+        if not nets:
+            sys.exit(f"eco_picture: {args.nets} names no net")
+    units, die, macros, cells, segments = read_def(args.def_file, set(kinds), nets)
+    if args.no_wires:
+        segments = []
     missing = set(kinds) - set(cells)
     if missing:
         sys.exit(f"eco_picture: {len(missing)} listed cells are not in {args.def_file}, such as {sorted(missing)[0]}")
