@@ -856,3 +856,305 @@ the reason for none, and the test or run that covers it, with its result.
      - low
      - The release run recorded them (runs 21 and 22).
      - runs/signoff.csv.
+
+Review of the spare cells and ECO 2
+-----------------------------------
+
+Rows K1 to K15 are the findings of the review of the spare cell plan and of ECO
+2 (document ECO 2: short meshes), made against the requirements, the release's
+targets, the routed base with spares on both revisions, and the ECO 2 trials on
+revision A: a first one that routed the touched nets in a session of their own,
+a second one in an incremental global route (both on the first base with spares, and
+both checked by sign-off's `rtl`, `equiv` and `frozen`), and the first run on the
+final base that document ECO 2 reports. The mesh buffer control was run in a
+bench of its own around the patched `mesh_ingress`, with a tile owner that
+takes and releases meshes as `lane_dispatch` does and a check of every loaded
+node against the rule of the specification's section Mesh and warp. Timing
+figures are from the slow corner with 5% OCV unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - K1
+     - The mesh buffer control, cycle by cycle, through every bench phase. A
+       short mesh (100 beats) ends in cycle 1667 while tile 2 holds buffer 1.
+       Both full bits are set from 1669 with the pointers apart, tile 2
+       releases in 2769, buffer 0 is freed and takes the next mesh's first beat
+       in 2770, and tile 3 takes buffer 1 in 2771. These are the cycles of
+       release 1.4 behind a complete mesh. A release in the cycle of the last
+       beat (1026) gives `mesh_ready` in 1027 and the take in 1028. A short
+       mesh after the release (release 802, end 826) is taken in 828. Two short
+       meshes in a row, a long mesh (420 beats) after a short one, a short
+       first mesh after a core reset, a reset inside a short mesh and in the
+       cycle after its end, and back-pressure during a short mesh (its first
+       beats held 841 cycles behind a queued mesh) all behave as the document
+       says.
+     - none
+     - No change. The equations of the document and the patch are the same and
+       follow the rule. 40 random runs of 300,000 cycles (random lengths from 1
+       to 420 beats, tile times, stream gaps and resets) compared 1.47 million
+       nodes with no mismatch and no assertion failure. They reached the held
+       case 7,046 times, the same-cycle case 13 times, the case after a release
+       3,134 times and a short first mesh 386 times. Release 1.4's control
+       fails the same bench at its first short mesh (tile 2 reads mesh 2 where
+       mesh 1 is due).
+     - ECO 2's bench patch with its directed phases against the patched model,
+       and the three new assertions of `mesh_ingress` in every run.
+   * - K2
+     - Cases that the testbench's phases (document ECO 2, section Verification)
+       leave open. The buffer's end comes 1 cycle after the port accepts
+       `mesh_tlast` (2 with the skid entry full). The phase with a core reset
+       and no `clk_core` edge between the last beat and the reset therefore
+       resets before the end is taken in, which is the mid-mesh case again, not
+       cycle t+1. A short mesh can end while the previous tile's mesh is ready
+       but not yet taken, which takes the shared path with `buffer_taken` low
+       (up to 4 times in each random run). The release in the cycle of the last
+       beat is not forced, and `mesh_tready` is low only ahead of a short
+       mesh's first beat. In the review bench a short mesh sent behind two
+       queued meshes has its first two beats taken (head and skid entry) and
+       then waits 841 cycles with `mesh_tready` low.
+     - low
+     - Done in ECO 2's bench patch: a core reset swept over the first four
+       `clk_core` edges after the short mesh's last beat, a short mesh ending
+       behind a mesh that is ready but not taken, a short mesh queued behind
+       two held meshes (held 2,447 cycles after two beats), `mesh_tready` low
+       inside a short mesh, and the last beat swept from 6 cycles before to 5
+       after the previous tile's release. Each fails on release 1.4's control.
+       The bench cannot see from the ports whether the end is taken 1 or 2
+       cycles after the port.
+     - ECO 2's bench patch, with a line per phase that names the path taken.
+   * - K3
+     - The reach from the buffer control to the mesh control cluster (72 spares
+       and 16 tie cells at x 280 to 385 um, y 1183 to 1217 um) on the routed
+       base with spares of 16:27 is 2 to 77 um from `node_index`, 11 to 70 um
+       from `read_buffer`, 72 to 124 um from `write_buffer`, 212 to 278 um from
+       `buffer_full` and 23 to 71 um from the SRAMs' `A_MEN` and `B_MEN` (the
+       base of 15:29 gave the same within 10 um). `buffer_taken` sits by the
+       dispatcher at (1432, 329) um, 1,905 to 1,981 um from the cluster and 140
+       um from the queue and dispatch cluster. The cluster stands at the member
+       nearest the median of 13 registers, 9 of them `node_index`, so it sits
+       by `node_index` and away from `buffer_full`, which ECO 2 writes. The new
+       data nets of `buffer_full` run 289 and 319 um in the second trial.
+     - low
+     - No timing change is needed at 8.0 ns. At 250 um the wire has 518 ohm and
+       43 fF (the flow's signal RC), or 12 ps of Elmore delay (15 ps on Metal2
+       alone, 4 ps on Metal4), and a nand2_1 drives it in 0.29 ns. The second
+       trial, timed on its own extraction, has +0.505 ns (at `buffer_full[0]`)
+       to +2.844 ns at the changed registers. Weight the anchor by the
+       registers that hold the buffer state, and let the reach report list the
+       buffer control registers as a group of their own (the whole mesh ingress
+       has 2,312 registers at a median of 268 to 288 um).
+     - scripts/spare_reach.py on both revisions, and ECO 2's timing at the
+       changed registers.
+   * - K4
+     - The mesh control cluster stands in the 82 um channel between `u_buffer1`
+       (up to y 1161.0 um) and `u_buffer0` (from y 1243.1 um). Both macros' pin
+       rows face this channel, with their control pins at x 327 to 359 um, and
+       the macros' 504 tie cells stand in it. The placement script's comment
+       says that no cluster stands in such a channel. Cells fill only 23.1% of
+       the channel (27.2% from x 250 to 450 um, 20.5% without spares), so the
+       limit is tracks, not sites, and the global route shows no overflow
+       there. ECO 2's first trial left 4,135 violations after 3 rounds of
+       detailed routing (1,612 shorts, 2,298 off-grid shapes and 130 spacing
+       faults on Metal2, 45 shorts on Metal3 and 50 off-grid shapes on Metal4).
+       296 of them lie at (345, 1191) to (364, 1209) um, marked as more nets
+       than tracks. The second trial, which lets the other nets move, closed
+       the route with no violation.
+     - low
+     - Keep the second trial's route, which stops on any violation left.
+       Correct the placement script's comment, or stand the mesh control
+       cluster at the channel's mouth east of the macros (x about 700 um),
+       where up to 350 um more wire costs about 0.02 ns.
+     - ECO 2's route log (no violation left), and sign-off's drc and routing
+       checks on both ECO 2 layouts.
+   * - K5
+     - A hold repair on a new net with no new cell. ECO 2's new paths need
+       none. At the fast corner the second trial's changed endpoints have
+       +0.271 ns (`mesh_complete`'s own loop) to +0.522 ns on its own
+       extraction, and +0.225 ns to +0.333 ns without wire (the loop runs Q to
+       nor2 to inv to D in 0.175 ns). The ECO script reads only the slow
+       library, though, so the hold figures at which it stops (+0.715 ns and
+       up) are not the fast corner's, and it has no repair step: the flow's
+       hold repair inserts new buffers. The only hold cell is the spare
+       dlygate4sd3_1 (0.28 to 0.32 ns at the fast corner and 0.61 to 0.69 ns at
+       the slow corner, into 5 to 20 fF), 6 in the mesh control cluster and 4
+       in each other. At a sink 250 um from its cluster it also adds about 500
+       um of wire (86 fF).
+     - low
+     - Time the rewired layout at the fast corner in the ECO script and stop on
+       hold under the 50 ps uncertainty. For a failing pin, wire the nearest
+       free spare delay cell or buffer in series and time again, with no base
+       cell resized. Stop with an error where no free delay cell is in reach.
+     - Sign-off hold/func/fast and hold/shift/fast on both ECO 2 layouts, and
+       the ECO log's fast-corner lines.
+   * - K6
+     - A used spare flop's clock and scan chain, and the frozen clock tree. On
+       the base of 15:29 `mesh_complete` took `spare_mesh_control_sdfrbpq_3`,
+       clocked by `clknet_leaf_263_clk_core` (a leaf that also clocks
+       `node_index[0]` and `node_index[7]`), with the mesh ingress's reset, in
+       scan chain 0 between spare flops 1 and 5. On the base of 16:27 it takes
+       `spare_mesh_control_sdfrbpq_1` on `clknet_leaf_246_clk_core`. The 82
+       spare flops join their leaves before the tree is built, so the tree
+       already counts them (2,078 clock buffers against release 1.4's 2,098).
+       Using one changes no cell, place or sink of the tree.
+     - none
+     - No change, and no `except` entry is needed: sign-off's frozen check of
+       both trials reads 0 changes on `clock_tree`. The core chains grew from
+       1,160 and 1,161 flops to 1,170 and 1,171, the last chain from 673 to
+       679.
+     - Sign-off frozen (clock_tree), and the scan shift simulation through
+       every chain on both ECO 2 layouts.
+   * - K7
+     - Revision B's `pix_tready` with `REVB_INPUT_AT_PIN` and the drain's
+       output cluster (44 spares and 10 tie cells at x 3062 to 3104 um, y 151
+       to 189 um). Timed alike (routed netlist, slow-corner SPEF, its SDC, 5%
+       OCV), the base's revision B gives +0.134 ns, as the flow's own report
+       does, against +0.153 ns for release 1.4's revision B. The input stage
+       gains 0.12 ns: the pin's load falls from 61 to 9 fF, and pin to buffer
+       output from 0.239 to 0.120 ns. The wire up the corridor now follows the
+       first gates, though. An inv_8 drives 217 um, a nand4_1 switches at 0.595
+       ns of slew, and the path runs 725 um against 640 um to `pix_tdata[3]` at
+       y 389 um. The cone's middle cells stand beside the cluster (x 3037 to
+       3040 um, y 189 to 193 um).
+     - low
+     - Partly fixed. Sign-off of the base's revision B reads +0.187 ns on
+       `pix_tready`, against +0.058 ns for release 1.4. The ECO moves the input
+       buffer and its one load, a hold buffer, to the pin; the first logic
+       gates and the buffer chain behind them stay where revision A put them.
+       Walking past the buffers to the first logic gates is the next step.
+     - Sign-off setup/func/slow of the base's revision B, and its `pix_tready`
+       paths in the run record.
+   * - K8
+     - The spares against the floorplan's 50% utilization. At placement the
+       floorplan check reads 1.041 mm2 of cells in the 2.085 mm2 left by macros
+       and halos, 49.9%, against 1.029 mm2 and 49.4% for release 1.4 (49.1% and
+       49.8% of the rows in the flow's report). The 600 spares and 136 tie
+       cells take 10,923 um2, 5,207 um2 of it in the flops. The 600 spares are
+       1.03% of release 1.4's 58,098 cells without fill, or 1.27% with the tie
+       cells.
+     - none
+     - No change: the check's band is 45 to 55%. The grade's plan should say
+       that the spares count as placed cells.
+     - The floorplan check (utilization) on the base with spares.
+   * - K9
+     - The spares and global-route overflow at the notch's south edge. The
+       final overflow is 89 tracks on 88 gcell edges in release 1.4's base and
+       75 on 75 in the base with spares. Neither has an overflowing gcell
+       within 240 um of the edge (y 941.2 um, x from 1944 um), where the
+       trapezoid and mesh pins are. No cluster stands within 320 um of it (the
+       upper bank row's is nearest, at 325 um).
+     - none
+     - No change.
+     - The global route's congestion report of both bases.
+   * - K10
+     - The spares and power against 55 mW. The 82 spare flops sit on ungated
+       leaves, so their clock pins switch every cycle (16.7 fJ inside and 3.2
+       fJ at the pin per cycle in the slow library, about 2.5 uW each at 125
+       MHz). The gates and tie cells do not switch. Sign-off's power step on
+       the base with spares sums to 48.35 mW, 0.418 mW of it in the spare flops
+       and 0.07 uW in the spare gates and tie cells, against release 1.4's
+       48.00 mW.
+     - none
+     - No change: 6.65 mW below the limit.
+     - Sign-off power on both base configurations.
+   * - K11
+     - Antennas on long new nets. Without a diode the kit allows a cumulative
+       metal area of 200 times the gate area: 242 um of minimum Metal2 on one
+       nand2_1 input (0.2418 um2), 226 um on a flop's D and 109 um on a delay
+       cell's input. The spare mix has no diode, and the router's antenna
+       repair adds diode cells (80 in the base with spares). In the first trial
+       `u_lane_dispatch.mesh_release` broke the rule with a Metal2 ratio of
+       463.78 at four inputs, three of them spare gates. The second trial's 70
+       nets pass the antenna check, but the ECO's own steps check no antenna.
+     - low
+     - Put antenna diode cells (sg13g2_antennanp, 5.4 um2) in every cluster, so
+       that a metal-only ECO can wire them. Let the ECO route prefer a hop to
+       Metal4 near the gate, run the antenna check after it, and stop on any
+       violation.
+     - An antenna check in ECO 2's route step, and sign-off's antenna check on
+       both ECO 2 layouts.
+   * - K12
+     - Rerouted nets with wires on a frozen layer. Of the second trial's 70
+       nets to route, `_34634_` (the old data net of `read_buffer`, which only
+       loses its pin) has 286.4 um of Metal5 in the base, and `_34789_` (which
+       gains a spare input) has 770 um of Metal5 and comes back as 1,096 um of
+       Metal3. The layer script then lists Metal5 (3 polygons, 211.38 um2) and
+       Via4 as changed, and sign-off's frozen check fails `layer/Metal5` and
+       `layer/Via4` with the two nets' Via4 gone. The ECO script only prints
+       the two nets. Its penalty on such nets also made the spares take
+       `mesh_release` from the dispatcher's own flop at (1378, 370) um rather
+       than from its buffered copy `net3535`, whose wire (35 um of it on
+       Metal5) ends beside `buffer_full`, 250 to 300 um from the cluster. That
+       added 2,018 um of wire (1,121 um Metal3, 844 um Metal4) to the base's 53
+       um.
+     - high
+     - Partly fixed, and open. The second attempt trims a net that only loses
+       a pin back to that pin's branch on Metal2 to Metal4, so `_34634_` keeps
+       its Metal5 wire. `_34789_` is still routed anew below Metal4, because
+       the incremental global route drops the wire of every net whose pins
+       change; routing it alone up to Metal5 changed Metal5 too. Sign-off's
+       frozen check fails on one Via4 and one Metal5 wire of that net on both
+       revisions (5 polygons, 188 um2 of the Metal5 mask), listed as open.
+     - Sign-off frozen (layers) and scripts/compare_layers.py on both ECO 2
+       layouts.
+   * - K13
+     - Metal1 is frozen, but every rewired spare pin is a Metal1 pin reached by
+       a Via1, and sign-off's frozen check counts a Via1 as a Metal1 change.
+       Its check of the two trials fails `layer/Metal1` with 47 and 48 changes
+       (52 in the run that document ECO 2 reports), each a Via1 gone from or
+       new at a rewired pin (the first `_34634_`, Via1_YY gone at (582.72,
+       1189.86) um). The masks do not change there: of the 212 Via1 that the
+       first trial added in the edit window (x 0 to 760 um, y 1100 to 1300 um),
+       none reaches beyond the cells' own Metal1 (Via1_YY's Metal1 is 0.21 by
+       0.29 um). The layer script errs the other way round. It counts a layer
+       as changed when a placed cell that holds it is added or moved, and the
+       GDS holds each via as a cell (`VIA_Via1_YY` holds Metal1, Via1 and
+       Metal2, 119,482 of them in the base). A copy of the base's GDS with one
+       more `VIA_Via1_YY` laid turned by 180 degrees over an existing one, the
+       same shapes, is reported as changed on Metal1, Via1 and Metal2.
+     - high
+     - Metal1 stays frozen, and the item is listed as open with 51 Via1 on
+       both revisions. The layer script now compares each layer's merged
+       shapes over the whole hierarchy: on ECO 2's GDS it reads Metal1 and
+       every base layer unchanged, and Via1 to Via4 and Metal2 to Metal5
+       changed. No `except` was written, because the ECO's net names come from
+       synthesis and would be listed by hand. Vias and Metal2 stubs on every
+       spare pin in the base, landed on again by the ECO, are the next step.
+     - Sign-off frozen (layers) on both ECO 2 layouts, and
+       scripts/compare_layers.py on that GDS copy (no layer listed, as seen)
+       and on a copy with one Metal5 box more (Metal5 listed), and on ECO 2's
+       GDS.
+   * - K14
+     - The mix of the mesh control cluster. ECO 2 maps to 35 gates, 17 of them
+       NAND2 (document ECO 2 counts the 20 cells of the resynthesized cone),
+       and one flop. On the base of 16:27 it takes 36 of the cluster's 72
+       cells, among them all 12 nand2 and all 6 a21oi, 6 of them as NAND2 with
+       `B1` low. No NAND2 or A21OI is left beside the mesh buffer control, as
+       the document says, and the mesh rows cluster is about 1.1 mm away. The
+       mapping with every spare type (14 nand2 and 5 a21oi) is already one
+       NAND2 short in this cluster.
+     - low
+     - Derive the mix from ECO 2's mapped cones with a stated margin, so that
+       the mesh control cluster keeps at least ECO 2's own count of each
+       function free after it.
+     - ECO 2's report of the spares left in each cluster.
+   * - K15
+     - Base nets moved by the ECO route. Document ECO 2 (section Checks)
+       reports that the route moved two other nets to make way on revision A
+       (three on B), and that revision A's setup slack fell from 0.352 to 0.201
+       ns at the mesh row sums (`u_mesh_ingress.gen_row[*].sums[594]`), where
+       the changed registers' own paths have +0.339 ns and more by the ECO's
+       estimate. Sign-off counts 71 and 72 nets rerouted.
+     - low
+     - No violation, but the ECO's cost falls on base paths that it does not
+       report. Let the ECO script list the base nets that the router moved with
+       their slack before and after, and hold the nets of paths under 0.3 ns of
+       setup slack as special wiring during the route.
+     - The ECO log's list of moved nets, and sign-off setup/func/slow on both
+       ECO 2 layouts.
