@@ -272,16 +272,21 @@ clock-arrival-revb: $(REVB_RESULTS)/6_final.def
 floorplan-revb: $(REVB_RESULTS)/6_final.def $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --revision B --placed-def $(PLACED_DEF) $<
 
-# Hand-off summaries of both revisions of release 1.2, of both with ECO 1 and of both revisions of the 125 MHz grade,
-# copied from the views for commit
+# Hand-off summaries of both revisions of release 1.2, of both with ECO 1, of both revisions of the 125 MHz grade, and
+# of both with spares and with ECO 2, copied from the views for commit
 HANDOFF_DIR = doc/handoff
 HANDOFF_FILES = pin_order.txt timing.rst ir.rst
 
 handoff:
-	@for revision in A B A_eco1 B_eco1 A_125mhz B_125mhz; do \
-	  case $$revision in *_125mhz) views=$(GRADE_BUILD)/views/$${revision%_125mhz};; *) views=$(VIEWS)/$$revision;; esac; \
+	@for revision in A B A_eco1 B_eco1 A_125mhz B_125mhz A_125mhz_spares B_125mhz_spares A_125mhz_eco2 B_125mhz_eco2; do \
+	  case $$revision in \
+	    *_125mhz_spares) views=$(SPARES_BUILD)/views/$${revision%_125mhz_spares};; \
+	    *_125mhz_eco2) views=$(SPARES_BUILD)/views/$${revision%_125mhz_eco2}_eco2;; \
+	    *_125mhz) views=$(GRADE_BUILD)/views/$${revision%_125mhz};; \
+	    *) views=$(VIEWS)/$$revision;; \
+	  esac; \
 	  for file in $(HANDOFF_FILES); do \
-	    [ -f $$views/$$file ] || { echo "handoff: $$views/$$file is missing, run make views views-grade first"; exit 1; }; \
+	    [ -f $$views/$$file ] || { echo "handoff: $$views/$$file is missing, run make views views-grade views-spares first"; exit 1; }; \
 	  done; \
 	  mkdir -p $(HANDOFF_DIR)/$$revision; \
 	  for file in $(HANDOFF_FILES); do cp $$views/$$file $(HANDOFF_DIR)/$$revision/$$file; done; \
@@ -673,6 +678,16 @@ spare-reach-selftest: spares-place place
 	@if $(PYTHON) scripts/spare_reach.py $(PLACED_DEF) > build/ci/spares/spare_reach_none.txt 2>&1; then \
 	  echo "spare-reach-selftest: FAIL, $(PLACED_DEF) passed"; exit 1; fi
 	@echo "spare-reach-selftest: pass"
+
+# Hand-off views of the base with spares and of ECO 2, both revisions, in the spares' build folder
+.PHONY: views-spares
+
+views-spares: grade-copy
+	$(SPARES_MAKE) views-A views-B views-A_eco2 views-B_eco2 VIEW_TITLE=" of the 125 MHz grade with spares" \
+	  HANDOFF_REPORT_A=build/signoff/bancroft_ras_125mhz_spares/report.json \
+	  HANDOFF_REPORT_B=build/signoff/bancroft_ras_125mhz_spares_revb/report.json \
+	  HANDOFF_REPORT_A_eco2=build/signoff/bancroft_ras_125mhz_eco2/report.json \
+	  HANDOFF_REPORT_B_eco2=build/signoff/bancroft_ras_125mhz_revb_eco2/report.json
 
 # Pictures of the base's spare clusters, and of the spares that ECO 2 uses with the wires that it routes
 .PHONY: picture-spares picture-eco2

@@ -351,3 +351,105 @@ receiving clock and hold their data until acknowledged (specification,
 sections Configuration transfer and Status snapshot), so they work at either
 period, and the top needs no change to the ring's software or to the
 tester's shift program.
+
+Spare cells and ECO 2 (release 1.5)
+-----------------------------------
+
+Release 1.5 is the 125 MHz grade laid out again with spare cells, and ECO 2,
+a change of function made on that layout in the metal layers alone. The
+outline, every pin and its order, the macros, the power grid, the feed points,
+the port budgets and the clocks are those of release 1.4, so your floorplan,
+pin plan and constraints stay.
+
+What the top sees of ECO 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the tile of a short mesh changes. In release 1.4 a mesh whose
+`mesh_tlast` comes before the 361st beat leaves its tile's pixels undefined.
+With ECO 2 the short mesh still counts in `mesh_errors`, but its tile is
+warped with the last complete mesh that the core received since its core
+reset (specification, section Mesh and warp). Meshes and tiles stay paired one
+to one, so your software can keep sending one mesh a tile and needs no
+resend after a short one. A short mesh before any complete mesh since the
+core reset is used as it is, as before. The ports, the ring map, `mesh_tready`,
+latency and throughput are unchanged, and long meshes are handled as before.
+
+Which masks ECO 2 changes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 rewires 36 spare cells of the mesh control cluster (one flop and 35
+gates) and routes the nets that it touches on Metal2 to Metal4. No base cell is
+added, removed, moved or resized, and the fill stays, which sign-off's frozen
+check of base layers confirms. `make layers-eco2` (scripts/compare_layers.py)
+compares each layer's merged shapes of the base's GDS and ECO 2's:
+
+=====================================  ==========================================
+Layers                                 ECO 2
+=====================================  ==========================================
+Activ, GatPoly, Cont, the wells and    unchanged
+every other base layer
+Metal1                                 unchanged (the new Via1 lie inside the
+                                       cells' own pin shapes)
+Via1, Metal2, Via2, Metal3, Via3,      changed
+Metal4
+Via4, Metal5                           changed: one net's Metal5 wire and Via4
+                                       (open, see signoff/pending)
+TopVia1, TopMetal1, TopVia2,           unchanged
+TopMetal2
+=====================================  ==========================================
+
+ECO 2 therefore costs the masks from Via1 to Metal5. It would cost Via1 to
+Via3 and Metal2 to Metal4 alone once the one net on Metal5 is held.
+
+Where the spares are
+~~~~~~~~~~~~~~~~~~~~
+
+Thirteen clusters of spare cells sit beside the control logic of every unit,
+44 cells each and 72 at the mesh ingress's buffer control. Each holds scan
+flops already clocked by a tree leaf, in a scan chain and on their unit's
+reset, and two-input NAND and NOR gates, inverters, buffers, a 2:1 mux, XOR2,
+AOI21 and hold delay cells with their inputs tied low. The document The 125
+MHz speed grade (section Spare cells) gives the clusters and their mix, and
+`make spare-reach-spares` reports the distance from each unit's registers to
+the nearest spare of each kind. ECO 2 leaves 36 spares in the mesh control
+cluster and every other cluster whole.
+
+=================  ================  =================================
+Cluster            Centre (um)       Unit
+=================  ================  =================================
+queue_dispatch     1447, 476         trapezoid queue, lane dispatch
+mesh_control       337, 1190         mesh buffer control (ECO 2)
+mesh_rows          715, 457          mesh row registers
+lane0 to lane3     1194, 343;        span and warp lanes
+                   2049, 488;
+                   2877, 474;
+                   3065, 572
+crossbar           2560, 410         bank crossbar and arbiter
+banks_lower        2143, 270         banks 0 to 3
+banks_upper        2305, 600         banks 4 to 7
+drain              2643, 491         drain read control
+drain_output       3062, 168         drain output stage
+ring               1711, 1259        configuration ring, `clk_ring`
+=================  ================  =================================
+
+Views of release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+=========================  ====================================================
+Layout                     Views and summaries
+=========================  ====================================================
+Base with spares, A        build/bancroft_ras_125mhz_spares/views/A,
+                           doc/handoff/A_125mhz_spares
+Base with spares, B        build/bancroft_ras_125mhz_spares/views/B,
+                           doc/handoff/B_125mhz_spares
+A with ECO 2               build/bancroft_ras_125mhz_spares/views/A_eco2,
+                           doc/handoff/A_125mhz_eco2
+B with ECO 2               build/bancroft_ras_125mhz_spares/views/B_eco2,
+                           doc/handoff/B_125mhz_eco2
+=========================  ====================================================
+
+You build them with `make signoff`, then `make views-spares` and `make
+handoff`. The base's views differ from release 1.4's in their cells and
+clock tree, so time the block with the views of the layout that you tape out.
+ECO 2's views share the base's clock tree and cells, and differ in the
+rewired spares' arcs and the routed nets' parasitics.
