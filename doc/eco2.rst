@@ -282,7 +282,12 @@ registers back to the cones' inputs. `mesh_complete` is placed on
 `spare_mesh_control_sdfrbpq_1`, which the base already clocks from the tree
 leaf `clknet_leaf_246_clk_core`, resets from the mesh ingress's core reset and
 stitches into a scan chain. The script checks these three and passes over a
-spare flop that lacks one. No other cluster was used, and both revisions use
+spare flop that lacks one. An input of the cones is taken from the copy of its
+signal whose driver is nearest the spare, and a copy with wiring on Metal5 is
+charged 500 um. `mesh_release` is therefore read from the buffered copy
+`net3535`, whose wire ends near the cluster, instead of from its own flop about
+2 mm away, which put the flop's output over the load limit and two NAND2
+inputs over the slew limit. No other cluster was used, and both revisions use
 the same spares.
 
 ========================  ==============  ====  ====
@@ -412,7 +417,14 @@ and 72 on revision B, and `scripts/compare_layers.py` found 6 Metal5 polygons
 The slacks are the flow's own, from the extraction of each routed layout.
 They equal the base's but for the setup slack of revision A, which falls from
 0.352 ns to 0.201 ns at the mesh row sums (`u_mesh_ingress.gen_row[*].sums[594]`).
-Sign-off's timing, DRC and LVS checks were not run on ECO 2.
+After the rewiring the script counts slew and capacitance violations against
+the slow corner's Liberty limits on estimated wires and stops where the count
+exceeds the base's. Sign-off's `electrical` passes on both revisions (worst
+slew 2.259 ns against 2.507 ns, worst load 275.5 fF against 300 fF). Reading
+`net3535` reroutes it below Metal4, so `frozen` now counts 2 changes each on
+Metal5 and Via4 (`_34789_` and `net3535`), and `scripts/compare_layers.py`
+finds 6 Metal5 polygons (196.1 um2) different on revision A. Sign-off's
+timing, DRC and LVS checks were not run on ECO 2.
 
 The checks were seen to fail on a wrong ECO. A first mapping read nets that
 agree with the cones on the cone finder's 512 random values but differ where

@@ -165,14 +165,16 @@ proc input_nets {reference} {
   return $nets
 }
 
-# Choose the copy of a signal nearest a place with room for one more load, where possible one that
-# routing again leaves off the held layers
+# Choose the copy of a signal nearest a place with room for one more load
+# A copy with wiring on the held layers is charged 500 um, because routing it again can change those
+# layers. A larger charge sent mesh_release 2,000 um from its own flop, past the slew and load limits.
+set held_penalty [expr {500 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 proc nearest_with_room {nets place} {
   set best ""
   foreach net $nets {
     set full [expr {[load_count $net] >= $::max_fanout}]
     set held [on_held_layers $net]
-    set gap [expr {[distance [net_place $net] $place] + ($full ? 1e12 : 0) + ($held ? 1e9 : 0)}]
+    set gap [expr {[distance [net_place $net] $place] + ($full ? 1e12 : 0) + ($held ? $::held_penalty : 0)}]
     if {$best eq "" || $gap < $best_gap} {
       set best $net
       set best_gap $gap
@@ -289,6 +291,11 @@ while {[llength $left]} {
 }
 puts "eco2: [dict size $mapped] gates on spares"
 
+# Count slew and load violations of the base on estimated wires
+estimate_parasitics -placement
+set base_slew [sta::max_slew_violation_count]
+set base_capacitance [sta::max_capacitance_violation_count]
+
 # Open the incremental global route before the edits
 source flow/global_route_hook.tcl
 global_route -start_incremental
@@ -388,6 +395,16 @@ puts [format "eco2: worst estimated setup slack %.3f ns, hold slack %.3f ns at t
 # which this script does not place
 if {$worst_hold < $::env(HOLD_SLACK_MARGIN) || $worst_setup < 0} {
   utl::error FLW 85 "eco2: the changed registers need repair with spare delay cells or buffers"
+}
+
+# Check slew and load against the slow Liberty limits on estimated wires
+# The base already has violations on estimated wires, so only an increase fails.
+set slew_count [sta::max_slew_violation_count]
+set capacitance_count [sta::max_capacitance_violation_count]
+report_check_types -max_slew -max_capacitance -violators > $reports/eco2_electrical.rpt
+puts "eco2: estimated slew violations $base_slew before and $slew_count after, capacitance $base_capacitance and $capacitance_count"
+if {$slew_count > $base_slew || $capacitance_count > $base_capacitance} {
+  utl::error FLW 86 "eco2: the rewiring adds slew or capacitance violations, see $reports/eco2_electrical.rpt"
 }
 
 # List the nets to route: the new ones, the ties that lost inputs, the registers' old data nets and
