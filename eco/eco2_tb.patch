@@ -9,7 +9,7 @@
    localparam int TABLES = 3;
    localparam int CLEAR_CYCLES = 512;
    localparam int ERROR_LINES = 20;
-@@ -132,6 +134,25 @@
+@@ -132,6 +134,29 @@
    int built_trap_beats;
    int built_mesh_beats;
  
@@ -32,10 +32,14 @@
 +  int phase_first_job;
 +  int phase_checked;
 +
++  // Handshake with the process of the short-mesh phases
++  bit short_meshes_start = 0;
++  bit short_meshes_done = 0;
++
    // Weight tables that tiles are checked against
    logic [159:0] tables [TABLES];
  
-@@ -168,6 +189,12 @@
+@@ -168,6 +193,12 @@
    int trap_ends_accepted;
    bit trap_hold;
    longint records_done_cycle [MAX_JOBS];
@@ -48,7 +52,7 @@
    int unsigned trap_random;
  
    // Mesh source
-@@ -708,6 +735,8 @@
+@@ -708,6 +739,8 @@
      job_tile[job_count] = tile;
      job_tables[job_count] = accepted_tables;
      job_gap[job_count] = -1;
@@ -57,7 +61,7 @@
      job_count++;
    endtask
  
-@@ -923,7 +952,19 @@
+@@ -923,7 +956,19 @@
      end
    endtask
  
@@ -77,7 +81,7 @@
      if (mesh_tvalid === 1'b1 && mesh_tready === 1'b1) begin
        if (core_in_reset || core_cycle < core_quiet_until)
          fail("mesh beat accepted during core reset or clear");
-@@ -932,6 +973,7 @@
+@@ -932,6 +977,7 @@
        mesh_beat++;
        if (mesh_beat >= tile_mesh_end[job_tile[mesh_job]]) begin
          mesh_end_ns = $realtime;
@@ -85,7 +89,7 @@
          mesh_busy = 0;
          mesh_job++;
        end
-@@ -946,7 +988,7 @@
+@@ -946,7 +992,7 @@
        mesh_beat = tile_mesh_first[job_tile[mesh_job]];
        mesh_busy = 1;
      end
@@ -94,16 +98,17 @@
        mesh_present = 1;
      mesh_tvalid <= mesh_present;
      if (mesh_present) begin
-@@ -1490,6 +1532,8 @@
+@@ -1490,6 +1536,9 @@
      ring_read({112'h0, case_ramp});
      check_status(case_tiles + 2, case_group_pixels / 8 + tile_groups[clamp_tile] + tile_groups[band_spill_tile],
                   case_malformed, case_clamped + tile_groups[clamp_tile] + tile_groups[band_spill_tile], case_mesh_errors);
 +
-+    run_short_meshes();
++    short_meshes_start = 1;
++    wait (short_meshes_done);
    endtask
  
    // Check that a trace in a column window runs unbroken across the seam of two tiles
-@@ -2309,6 +2353,429 @@
+@@ -2309,6 +2358,438 @@
    endtask
  
    // Scanlines that emit no group, among the lanes
@@ -231,6 +236,15 @@
 +  function automatic int sent_tiles_in_phase;
 +    return job_count - (flush_mark > phase_first_job ? flush_mark : phase_first_job);
 +  endfunction
++
++  // Run the short-mesh phases in a process of their own, started from the errors run. Verilator inlines every
++  // task into the process that calls it, and with line coverage a single process holding these phases as well
++  // gave C++ that the compiler could not assemble.
++  initial begin
++    wait (short_meshes_start);
++    run_short_meshes();
++    short_meshes_done = 1;
++  end
 +
 +  // Start from a core reset on the small case's memories, so that the short-mesh tiles fit behind its one tile
 +  task automatic run_short_meshes;
