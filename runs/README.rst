@@ -42,6 +42,16 @@ Run   Change                                  Stage reached   WNS (ns)  TNS     
 24    Release 1.2, revision B, at 2a49d05     sign-off        +0.259    0        +0.077              0      1.068 mm2
 25    Release 1.3, A with ECO 1, at 2a49d05   sign-off        +0.170    0        +0.074    2         0      1.070 mm2
 26    Release 1.3, B with ECO 1, at 2a49d05   sign-off        +0.259    0        +0.075    2         0      1.071 mm2
+27a   First base with spares                  sign-off (A)                                                   1.093 mm2
+27b   Final base with spares (flow)           route (flow)    +0.352    0        +0.046    75               1.093 mm2
+28a   Base with spares, revision B            sign-off        +0.187    0        +0.043              0      1.094 mm2
+29a   ECO 2, first attempt                    partial runs
+29b   ECO 2, second attempt                   partial runs
+29c   ECO 2, third attempt (buffered copy)    partial runs
+27    Release 1.5, base A, at 51d1d1e         sign-off        +0.292    0        +0.041    75        0      1.094 mm2
+28    Release 1.5, base B, at 17a832a         sign-off        +0.187    0        +0.043              0      1.094 mm2
+29    Release 1.5, A with ECO 2, at 17a832a   sign-off, fail  +0.259    0        +0.041              0      1.094 mm2
+30    Release 1.5, B with ECO 2, at 17a832a   sign-off, fail  +0.187    0        +0.043              0      1.094 mm2
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 
 The slack and hold of runs 03 and 05 are sign-off's, in the functional mode,

@@ -37,6 +37,24 @@ bancroft_ras_125mhz,setup_slack_ns,0.260004
 bancroft_ras_125mhz,synth_cells,44122
 bancroft_ras_125mhz,timed_endpoints,61534
 bancroft_ras_125mhz,wire_length_um,4.49606e+06
+bancroft_ras_125mhz_eco2,bench_clear_ready_cycles,516
+bancroft_ras_125mhz_eco2,bench_drain_pixels_per_cycle,8
+bancroft_ras_125mhz_eco2,bench_fill_pixels_per_cycle,22.834
+bancroft_ras_125mhz_eco2,bench_heavy_drain_pixels_per_cycle,7.2581
+bancroft_ras_125mhz_eco2,bench_queue_tile_ends_held,7
+bancroft_ras_125mhz_eco2,bench_spill_first_tile_latency_cycles,1973
+bancroft_ras_125mhz_eco2,cell_area_um2,1.09352e+06
+bancroft_ras_125mhz_eco2,core_area_um2,4.73967e+06
+bancroft_ras_125mhz_eco2,die_area_um2,4.73967e+06
+bancroft_ras_125mhz_eco2,excepted_endpoints,12658
+bancroft_ras_125mhz_eco2,exceptions,15
+bancroft_ras_125mhz_eco2,hold_slack_ns,0.041426
+bancroft_ras_125mhz_eco2,max_delays_ns,8
+bancroft_ras_125mhz_eco2,period_ns,8
+bancroft_ras_125mhz_eco2,setup_slack_ns,0.259257
+bancroft_ras_125mhz_eco2,synth_cells,43726
+bancroft_ras_125mhz_eco2,timed_endpoints,61864
+bancroft_ras_125mhz_eco2,wire_length_um,4.55167e+06
 bancroft_ras_125mhz_revb,bench_clear_ready_cycles,516
 bancroft_ras_125mhz_revb,bench_drain_pixels_per_cycle,8
 bancroft_ras_125mhz_revb,bench_fill_pixels_per_cycle,22.834
@@ -57,6 +75,65 @@ bancroft_ras_125mhz_revb,setup_slack_ns,0.05778
 bancroft_ras_125mhz_revb,synth_cells,44122
 bancroft_ras_125mhz_revb,timed_endpoints,61534
 bancroft_ras_125mhz_revb,wire_length_um,4.51314e+06
+bancroft_ras_125mhz_revb_eco2,bench_clear_ready_cycles,516
+bancroft_ras_125mhz_revb_eco2,bench_drain_pixels_per_cycle,8
+bancroft_ras_125mhz_revb_eco2,bench_fill_pixels_per_cycle,22.834
+bancroft_ras_125mhz_revb_eco2,bench_heavy_drain_pixels_per_cycle,7.2581
+bancroft_ras_125mhz_revb_eco2,bench_queue_tile_ends_held,7
+bancroft_ras_125mhz_revb_eco2,bench_spill_first_tile_latency_cycles,1973
+bancroft_ras_125mhz_revb_eco2,cell_area_um2,1.0942e+06
+bancroft_ras_125mhz_revb_eco2,core_area_um2,4.73967e+06
+bancroft_ras_125mhz_revb_eco2,die_area_um2,4.73967e+06
+bancroft_ras_125mhz_revb_eco2,eco_instances_pct,0
+bancroft_ras_125mhz_revb_eco2,excepted_endpoints,12658
+bancroft_ras_125mhz_revb_eco2,exceptions,15
+bancroft_ras_125mhz_revb_eco2,hold_slack_ns,0.0427
+bancroft_ras_125mhz_revb_eco2,max_delays_ns,8
+bancroft_ras_125mhz_revb_eco2,period_ns,8
+bancroft_ras_125mhz_revb_eco2,power_mw,47.9545
+bancroft_ras_125mhz_revb_eco2,setup_slack_ns,0.187373
+bancroft_ras_125mhz_revb_eco2,synth_cells,43726
+bancroft_ras_125mhz_revb_eco2,timed_endpoints,61864
+bancroft_ras_125mhz_revb_eco2,wire_length_um,4.56883e+06
+bancroft_ras_125mhz_spares,bench_clear_ready_cycles,516
+bancroft_ras_125mhz_spares,bench_drain_pixels_per_cycle,8
+bancroft_ras_125mhz_spares,bench_fill_pixels_per_cycle,22.834
+bancroft_ras_125mhz_spares,bench_heavy_drain_pixels_per_cycle,7.2581
+bancroft_ras_125mhz_spares,bench_queue_tile_ends_held,7
+bancroft_ras_125mhz_spares,bench_spill_first_tile_latency_cycles,1973
+bancroft_ras_125mhz_spares,cell_area_um2,1.09352e+06
+bancroft_ras_125mhz_spares,core_area_um2,4.73967e+06
+bancroft_ras_125mhz_spares,die_area_um2,4.73967e+06
+bancroft_ras_125mhz_spares,excepted_endpoints,12658
+bancroft_ras_125mhz_spares,exceptions,15
+bancroft_ras_125mhz_spares,hold_slack_ns,0.041426
+bancroft_ras_125mhz_spares,max_delays_ns,8
+bancroft_ras_125mhz_spares,period_ns,8
+bancroft_ras_125mhz_spares,power_mw,47.9067
+bancroft_ras_125mhz_spares,setup_slack_ns,0.292378
+bancroft_ras_125mhz_spares,synth_cells,44122
+bancroft_ras_125mhz_spares,timed_endpoints,61862
+bancroft_ras_125mhz_spares,wire_length_um,4.54853e+06
+bancroft_ras_125mhz_spares_revb,bench_clear_ready_cycles,516
+bancroft_ras_125mhz_spares_revb,bench_drain_pixels_per_cycle,8
+bancroft_ras_125mhz_spares_revb,bench_fill_pixels_per_cycle,22.834
+bancroft_ras_125mhz_spares_revb,bench_heavy_drain_pixels_per_cycle,7.2581
+bancroft_ras_125mhz_spares_revb,bench_queue_tile_ends_held,7
+bancroft_ras_125mhz_spares_revb,bench_spill_first_tile_latency_cycles,1973
+bancroft_ras_125mhz_spares_revb,cell_area_um2,1.0942e+06
+bancroft_ras_125mhz_spares_revb,core_area_um2,4.73967e+06
+bancroft_ras_125mhz_spares_revb,die_area_um2,4.73967e+06
+bancroft_ras_125mhz_spares_revb,eco_instances_pct,0.122551
+bancroft_ras_125mhz_spares_revb,excepted_endpoints,12658
+bancroft_ras_125mhz_spares_revb,exceptions,15
+bancroft_ras_125mhz_spares_revb,hold_slack_ns,0.0427
+bancroft_ras_125mhz_spares_revb,max_delays_ns,8
+bancroft_ras_125mhz_spares_revb,period_ns,8
+bancroft_ras_125mhz_spares_revb,power_mw,47.9533
+bancroft_ras_125mhz_spares_revb,setup_slack_ns,0.187373
+bancroft_ras_125mhz_spares_revb,synth_cells,44122
+bancroft_ras_125mhz_spares_revb,timed_endpoints,61862
+bancroft_ras_125mhz_spares_revb,wire_length_um,4.56569e+06
 bancroft_ras_eco1,bench_clear_ready_cycles,516
 bancroft_ras_eco1,bench_drain_pixels_per_cycle,8
 bancroft_ras_eco1,bench_fill_pixels_per_cycle,22.834
