@@ -351,10 +351,10 @@ views-B_eco1: $(REVB_ECO1_RESULTS)/6_final.gds
 .PHONY: views-A_eco2 views-B_eco2
 
 views-A_eco2: $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/eco2/6_final.gds
-	$(call revision_views,A,$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/eco2,A_eco2,$(REPORTS)/scan_chains.txt,A with ECO 2$(VIEW_TITLE))
+	$(call revision_views,A,$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/eco2,A_eco2,$(REPORTS)/scan_chains.txt,A with ECO 2$(if $(VIEW_TITLE), $(VIEW_TITLE)))
 
 views-B_eco2: $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/revb_eco2/6_final.gds
-	$(call revision_views,B,$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/revb_eco2,B_eco2,$(REPORTS)/scan_chains.txt,B with ECO 2$(VIEW_TITLE))
+	$(call revision_views,B,$(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/revb_eco2,B_eco2,$(REPORTS)/scan_chains.txt,B with ECO 2$(if $(VIEW_TITLE), $(VIEW_TITLE)))
 
 # Views and summaries of one revision: its letter, its results folder, the views' folder name, its stitch
 # report and its title
