@@ -75,6 +75,71 @@ proc is_tie_net {net} {
   return [expr {$net ne "NULL" && [regexp {^spare_.*_low_\d+$} [$net getName]]}]
 }
 
+# The boxes of a pin on Metal1, placed as its cell is
+proc pin_boxes {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] ox oy
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "Metal1"} continue
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      switch $orient {
+        R0 {}
+        MX {lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1}
+        MY {lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1}
+        R180 {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        default {utl::error FLW 89 "eco2: [$inst getName] has orientation $orient"}
+      }
+      lappend boxes [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]]
+    }
+  }
+  return $boxes
+}
+
+# Say whether a point lies on a pin's Metal1
+proc on_pin {x y iterm} {
+  foreach box [pin_boxes $iterm] {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Count the vias from Metal1 of a net's wiring that stand on a pin
+proc pin_via_count {net iterm} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set count 0
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {![$shape isVia] || [[[$shape getTechVia] getBottomLayer] getName] ne "Metal1"} continue
+    set origin [[$shape getTechVia] getBBox]
+    set x [expr {[$shape xMin] - [$origin xMin]}]
+    set y [expr {[$shape yMin] - [$origin yMin]}]
+    if {[on_pin $x $y $iterm]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Say whether a net has wires or vias on a held layer, which routing it again would change
 proc on_held_layers {net} {
   set wire [$net getWire]
@@ -97,10 +162,55 @@ proc on_held_layers {net} {
   return 0
 }
 
+# Say whether a spare has an input whose tie via stands off the Metal2 tracks
+# The router keeps a via that it is given on a pin where the via stands on a track, and may move one
+# that stands off them onto a track, which changes Metal1; such spares are taken last.
+set metal2_tracks [lsort -integer -unique [[$block findTrackGrid [[ord::get_db_tech] findLayer Metal2]] getGridX]]
+proc off_track_pins {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || ![is_tie_net $net] || [$net getWire] eq "NULL"} continue
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {![$shape isVia] || [[[$shape getTechVia] getBottomLayer] getName] ne "Metal1"} continue
+      set origin [[$shape getTechVia] getBBox]
+      set x [expr {[$shape xMin] - [$origin xMin]}]
+      set y [expr {[$shape yMin] - [$origin yMin]}]
+      if {[on_pin $x $y $iterm] && [lsearch -sorted -integer $::metal2_tracks $x] < 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Say whether a net has a via from Metal1 off the Metal2 tracks, which the router may move onto one
+# when it moves the net
+proc off_track_vias {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {![$shape isVia] || [[[$shape getTechVia] getBottomLayer] getName] ne "Metal1"} continue
+    set origin [[$shape getTechVia] getBBox]
+    if {[lsearch -sorted -integer $::metal2_tracks [expr {[$shape xMin] - [$origin xMin]}]] < 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Find the free spares by their names and ties
 # A gate is free while its output drives nothing and every input sits on a tie net, and a flop while
 # its data input does.
 set free [dict create]
+set off_track [dict create]
 set spare_count 0
 foreach inst [$block getInsts] {
   if {![regexp {^spare_.+_(sdfrbpq|nand2|nor2|inv|buf|mux2|xor2|a21oi|dlygate4sd3)_\d+$} [$inst getName]]} {
@@ -118,22 +228,32 @@ foreach inst [$block getInsts] {
       }
     } elseif {[$iterm isInputSignal] && $pin ni {CLK RESET_B SCD SCE} && ![is_tie_net $net]} {
       set is_free 0
+    } elseif {[$iterm isInputSignal] && $pin ni {CLK RESET_B SCD SCE} && [pin_via_count $net $iterm] > 1} {
+      # The tie's wiring passes through this pin, entering by one via and leaving by another; the
+      # change would have to drop one of them, a via from Metal1
+      puts "eco2: passes over [$inst getName], whose tie passes through its pin $pin"
+      set is_free 0
     }
   }
   if {$is_free} {
     dict lappend free $master $inst
+    if {[off_track_pins $inst]} {
+      dict set off_track $inst 1
+    }
   }
 }
-puts "eco2: $spare_count spare cells, of which [tcl::mathop::+ {*}[lmap {master insts} $free {llength $insts}]] free"
+puts "eco2: $spare_count spare cells, of which [tcl::mathop::+ {*}[lmap {master insts} $free {llength $insts}]] free,\
+[dict size $off_track] of them with an input via off the Metal2 tracks"
 
-# Take the nearest free spare of a type to a place
+# Take the nearest free spare of a type to a place, one with an input off the tracks as if 100 um further
+set off_track_penalty [expr {100 * [$block getDbUnitsPerMicron]}]
 proc take_spare {master place} {
   if {![dict exists $::free $master]} {
     return NULL
   }
   set best NULL
   foreach inst [dict get $::free $master] {
-    set gap [distance [centre $inst] $place]
+    set gap [expr {[distance [centre $inst] $place] + ([dict exists $::off_track $inst] ? $::off_track_penalty : 0)}]
     if {$best eq "NULL" || $gap < $best_gap} {
       set best $inst
       set best_gap $gap
@@ -174,7 +294,9 @@ proc nearest_with_room {nets place} {
   foreach net $nets {
     set full [expr {[load_count $net] >= $::max_fanout}]
     set held [on_held_layers $net]
-    set gap [expr {[distance [net_place $net] $place] + ($full ? 1e12 : 0) + ($held ? $::held_penalty : 0)}]
+    set off [off_track_vias $net]
+    set gap [expr {[distance [net_place $net] $place] + ($full ? 1e12 : 0) + ($held ? $::held_penalty : 0) \
+      + ($off ? $::off_track_penalty : 0)}]
     if {$best eq "" || $gap < $best_gap} {
       set best $net
       set best_gap $gap
@@ -298,6 +420,7 @@ set base_capacitance [sta::max_capacitance_violation_count]
 
 # Open the incremental global route before the edits
 source flow/global_route_hook.tcl
+set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
 global_route -start_incremental
 
 # Release the used spares' hold for the edits, to be set again after them
@@ -531,92 +654,361 @@ proc special_shapes {swire shapes} {
   }
 }
 
-# Trim the nets that lose pins and reach held layers
-# Such a net keeps its wiring except the path from each lost pin up to the level below the held
-# layers' bottom metal, so that its wires and vias on the held layers stay and remain joined to the
-# driver. Where that path would reach a pin that the net keeps, the net is routed anew instead.
-set trimmed {}
-set listing [open $results/eco2_trimmed_shapes.txt w]
-foreach name $lost_names {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL" || ![on_held_layers $net]} continue
-  set shapes [wire_shapes $net]
-  set removed [dict create]
-  set queue {}
-  foreach entry $lost_pins {
-    lassign $entry pin_net iterm
-    if {$pin_net ne $name} continue
-    foreach index [lsearch -all -index 0 $shapes via] {
-      set shape [lindex $shapes $index]
-      if {[lindex $shape 1] == 1 && [boxes_touch [lindex $shape 3] [iterm_box $iterm]]} {
-        dict set removed $index 1
-        lappend queue $index
+# Write shapes as a net's regular wiring: a via at its place, a wire of the layer's width as a path,
+# and any other box as a patch
+proc regular_shapes {net shapes} {
+  set tech [ord::get_db_tech]
+  set encoder [odb::dbWireEncoder]
+  if {[$net getWire] eq "NULL"} {
+    $encoder begin [odb::dbWire_create $net]
+  } else {
+    $encoder append [$net getWire]
+  }
+  foreach shape $shapes {
+    lassign $shape kind low high box name x y
+    if {$kind eq "via"} {
+      set via [$tech findVia $name]
+      $encoder newPath [$via getBottomLayer] ROUTED
+      $encoder addPoint $x $y
+      $encoder addTechVia $via
+      continue
+    }
+    set layer [$tech findLayer $name]
+    set width [$layer getWidth]
+    lassign $box x0 y0 x1 y1
+    set half [expr {$width / 2}]
+    $encoder newPath $layer ROUTED
+    if {$y1 - $y0 == $width && $x1 - $x0 > $width && $width % 2 == 0} {
+      $encoder addPoint [expr {$x0 + $half}] [expr {$y0 + $half}]
+      $encoder addPoint [expr {$x1 - $half}] [expr {$y0 + $half}]
+    } elseif {$x1 - $x0 == $width && $y1 - $y0 > $width && $width % 2 == 0} {
+      $encoder addPoint [expr {$x0 + $half}] [expr {$y0 + $half}]
+      $encoder addPoint [expr {$x0 + $half}] [expr {$y1 - $half}]
+    } else {
+      set cx [expr {($x0 + $x1) / 2}]
+      set cy [expr {($y0 + $y1) / 2}]
+      $encoder addPoint $cx $cy
+      $encoder addRect [expr {$x0 - $cx}] [expr {$y0 - $cy}] [expr {$x1 - $cx}] [expr {$y1 - $cy}]
+    }
+  }
+  $encoder end
+}
+
+# The shapes by which a net enters a pin through a via from Metal1: that via, the vias stacked on it
+# at its place and the patches, no longer than a micron, that hold the place
+# They pass together to the net that takes the pin, since the router may enter the pin anew beside a
+# lone via that it found off the tracks.
+proc pin_access {shapes index} {
+  lassign [lindex $shapes $index] kind low high box name x y
+  set parts [list $index]
+  set top $high
+  set limit [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach pass {vias} {
+    for {set other 0} {$other < [llength $shapes]} {incr other} {
+      if {$other in $parts} continue
+      lassign [lindex $shapes $other] other_kind other_low other_high other_box other_name other_x other_y
+      if {$pass eq "vias" && $other_kind eq "via" && $other_x == $x && $other_y == $y && $other_low == $top} {
+        lappend parts $other
+        set top $other_high
+        set other -1
+      } elseif {$pass eq "patches" && $other_kind eq "wire" && $other_low >= 2 && $other_low <= $top} {
+        lassign $other_box x0 y0 x1 y1
+        if {$x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1 && max($x1 - $x0, $y1 - $y0) <= $limit
+            && $other_low == 2 && ($x0 + $x1 == 2 * $x || $y0 + $y1 == 2 * $y)} {
+          lappend parts $other
+        }
       }
     }
+  }
+  return $parts
+}
+
+
+
+# Say whether two shapes of a net's wiring touch on a level that both reach
+proc shapes_touch {a b} {
+  lassign $a a_kind a_low a_high a_box
+  lassign $b b_kind b_low b_high b_box
+  if {$a_high < $b_low || $b_high < $a_low} {
+    return 0
+  }
+  return [boxes_touch $a_box $b_box]
+}
+
+# Say whether a shape is a via from Metal1 placed on a pin
+proc via_on_pin {shape iterm} {
+  lassign $shape kind low high box name x y
+  if {$kind ne "via" || $low != 1} {
+    return 0
+  }
+  return [on_pin $x $y $iterm]
+}
+
+# The shapes that a net's wiring loses with some vias: those vias and then, over and over, every
+# shape left joined to one other shape or to none, unless it reaches a pin that the net keeps
+proc pruned {shapes first anchors} {
+  set count [llength $shapes]
+  set adjacent [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    dict set adjacent $index {}
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    for {set other [expr {$index + 1}]} {$other < $count} {incr other} {
+      if {[shapes_touch [lindex $shapes $index] [lindex $shapes $other]]} {
+        dict lappend adjacent $index $other
+        dict lappend adjacent $other $index
+      }
+    }
+  }
+  set removed [dict create]
+  set queue {}
+  foreach index $first {
+    dict set removed $index 1
+    lappend queue {*}[dict get $adjacent $index]
   }
   while {[llength $queue]} {
     set queue [lassign $queue index]
-    lassign [lindex $shapes $index] kind low high box
-    for {set other 0} {$other < [llength $shapes]} {incr other} {
+    if {[dict exists $removed $index] || [dict exists $anchors $index]} continue
+    # A wire is left dangling when it touches one shape or none; a via when nothing is left on one of
+    # its two levels.
+    lassign [lindex $shapes $index] kind low high
+    set joined 0
+    set below 0
+    set above 0
+    foreach other [dict get $adjacent $index] {
       if {[dict exists $removed $other]} continue
-      lassign [lindex $shapes $other] other_kind other_low other_high other_box
-      if {$other_high >= $held_level - ($other_kind eq "wire" ? 1 : 0)} continue
-      if {$other_high < $low || $other_low > $high || ![boxes_touch $box $other_box]} continue
-      dict set removed $other 1
-      lappend queue $other
+      incr joined
+      lassign [lindex $shapes $other] other_kind other_low other_high
+      if {$other_low <= $low && $low <= $other_high && !($other_kind eq "via" && $other_low == $low)} {
+        incr below
+      }
+      if {$other_low <= $high && $high <= $other_high && !($other_kind eq "via" && $other_high == $high)} {
+        incr above
+      }
+    }
+    if {($kind eq "wire" && $joined <= 1) || ($kind eq "via" && ($below == 0 || $above == 0))} {
+      dict set removed $index 1
+      lappend queue {*}[dict get $adjacent $index]
     }
   }
-  set reaches_kept_pin 0
-  foreach iterm [$net getITerms] {
-    dict for {index flag} $removed {
-      set shape [lindex $shapes $index]
-      if {[lindex $shape 0] eq "via" && [lindex $shape 1] == 1 && [boxes_touch [lindex $shape 3] [iterm_box $iterm]]} {
-        set reaches_kept_pin 1
+  return [dict keys $removed]
+}
+
+# Trim the nets that lose pins, and keep the vias on the lost pins for the nets that take the pins
+# A net that loses pins keeps its wiring but for the via on each lost pin and the branch that then
+# leads nowhere, so that no other via of it moves and its wires on held layers stay. The via on a lost
+# pin passes, at the same place, to the net that now holds the pin, which is routed from it: a metal
+# change then moves no via on Metal1. A net with a lost pin that has no via from Metal1 is routed anew.
+set trimmed {}
+set unloaded {}
+set kept_vias [dict create]
+set lost_by_net [dict create]
+foreach entry $lost_pins {
+  lassign $entry pin_net iterm
+  dict lappend lost_by_net $pin_net $iterm
+}
+set trim_listing [open $results/eco2_trimmed_shapes.txt w]
+foreach name $lost_names {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} continue
+  set shapes [wire_shapes $net]
+  set first {}
+  set unfound 0
+  foreach iterm [dict get $lost_by_net $name] {
+    set found 0
+    for {set index 0} {$index < [llength $shapes]} {incr index} {
+      if {[via_on_pin [lindex $shapes $index] $iterm]} {
+        foreach part [pin_access $shapes $index] {
+          lappend first $part
+          dict lappend kept_vias [[$iterm getNet] getName] [list [lindex $shapes $part] $iterm]
+        }
+        set found 1
+      }
+    }
+    if {!$found} {
+      puts "eco2: $name has no via from Metal1 on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      incr unfound
+    }
+  }
+  if {$unfound} {
+    puts "eco2: $name is routed anew"
+    continue
+  }
+  set anchors [dict create]
+  for {set index 0} {$index < [llength $shapes]} {incr index} {
+    set shape [lindex $shapes $index]
+    if {[lindex $shape 2] >= $held_level} {
+      dict set anchors $index 1
+    }
+    foreach iterm [$net getITerms] {
+      if {[via_on_pin $shape $iterm]} {
+        dict set anchors $index 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set pin [$bterm getBBox]
+      if {[boxes_touch [lindex $shape 3] [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]]} {
+        dict set anchors $index 1
       }
     }
   }
-  if {[dict size $removed] == 0 || $reaches_kept_pin} {
-    puts "eco2: $name can't be trimmed and is routed anew"
-    continue
+  # A wire on a via that stands on a kept pin stays with it, so that the via's top metal keeps its area
+  foreach index [dict keys $anchors] {
+    lassign [lindex $shapes $index] kind low high
+    if {$kind ne "via" || $low != 1} continue
+    for {set other 0} {$other < [llength $shapes]} {incr other} {
+      lassign [lindex $shapes $other] other_kind other_low
+      if {$other_kind eq "wire" && $other_low == 2 && [shapes_touch [lindex $shapes $index] [lindex $shapes $other]]} {
+        dict set anchors $other 1
+      }
+    }
   }
+  # A wire just below a held via stays with it, so that the via's lower metal keeps its area
+  for {set index 0} {$index < [llength $shapes]} {incr index} {
+    lassign [lindex $shapes $index] kind low high
+    if {$kind ne "wire" || $high != $held_level - 1} continue
+    for {set other 0} {$other < [llength $shapes]} {incr other} {
+      lassign [lindex $shapes $other] other_kind other_low other_high
+      if {$other_kind eq "via" && $other_low == $high && $other_high >= $held_level
+          && [shapes_touch [lindex $shapes $index] [lindex $shapes $other]]} {
+        dict set anchors $index 1
+      }
+    }
+  }
+  set removed [pruned $shapes $first $anchors]
   set kept {}
+  set lines {}
   for {set index 0} {$index < [llength $shapes]} {incr index} {
     set shape [lindex $shapes $index]
-    if {[dict exists $removed $index]} {
+    if {$index in $removed} {
       lassign $shape kind low high box shape_name x y
       if {$kind eq "via"} {
-        puts $listing "$name via $shape_name $x $y"
+        lappend lines "$name via $shape_name $x $y"
       } else {
-        puts $listing "$name wire $shape_name [join $box]"
+        lappend lines "$name wire $shape_name [join $box]"
       }
     } else {
       lappend kept $shape
     }
   }
-  $net setSpecial
-  special_shapes [odb::dbSWire_create $net ROUTED] $kept
+  # A net left with no load would lose all its wiring to the router, which routes only between pins:
+  # it is held as special wiring, and the DEF's copy is cut down by the listing. Without wiring on the
+  # held layers it keeps only the vias on its driver and, of the wire on each, a piece of the layer's
+  # least area around the via, so that none of its wires crosses the pins that other nets took. A net
+  # with loads is routed from what it keeps.
   odb::dbWire_destroy [$net getWire]
+  set on_held 0
+  foreach shape $kept {
+    if {[lindex $shape 2] >= $held_level} {
+      set on_held 1
+    }
+  }
+  if {[load_count $net] == 0 && !$on_held} {
+    set stub {}
+    foreach index [dict keys $anchors] {
+      set via [lindex $shapes $index]
+      lassign $via kind low high box via_name vx vy
+      if {$kind ne "via" || $low != 1} continue
+      lappend stub $via
+      foreach other [lsearch -all -index 0 $shapes wire] {
+        set wire [lindex $shapes $other]
+        if {[lindex $wire 1] != 2 || ![shapes_touch $via $wire]} continue
+        lassign [lindex $wire 3] x0 y0 x1 y1
+        set layer [[ord::get_db_tech] findLayer [lindex $wire 4]]
+        set length [expr {(([$layer getArea] + [$layer getWidth] - 1) / [$layer getWidth] + 19) / 10 * 10}]
+        # A wire shorter than that is drawn out at both ends, on the 5 nm grid
+        if {$y1 - $y0 > $x1 - $x0} {
+          if {$y1 - $y0 > $length} {
+            set y0 [expr {max($y0, min($vy - $length / 2, $y1 - $length))}]
+          } else {
+            set y0 [expr {$y0 - ($length - ($y1 - $y0) + 9) / 10 * 5}]
+          }
+          set y1 [expr {$y0 + $length}]
+        } else {
+          if {$x1 - $x0 > $length} {
+            set x0 [expr {max($x0, min($vx - $length / 2, $x1 - $length))}]
+          } else {
+            set x0 [expr {$x0 - ($length - ($x1 - $x0) + 9) / 10 * 5}]
+          }
+          set x1 [expr {$x0 + $length}]
+        }
+        lappend stub [list wire 2 2 [list $x0 $y0 $x1 $y1] [lindex $wire 4]]
+        break
+      }
+    }
+    set lines {}
+    foreach shape $shapes {
+      lassign $shape kind low high box shape_name x y
+      if {$kind eq "via"} {
+        if {$shape ni $stub} {
+          lappend lines "$name via $shape_name $x $y"
+        }
+      } else {
+        lappend lines "$name wire $shape_name [join $box]"
+      }
+    }
+    set kept $stub
+    set stub_lines {}
+    foreach shape $stub {
+      lassign $shape kind low high box shape_name
+      if {$kind eq "wire"} {
+        lappend stub_lines "$name patch $shape_name [join $box]"
+      }
+    }
+    lappend lines {*}$stub_lines
+  }
+  if {[load_count $net] == 0} {
+    if {[llength $kept]} {
+      $net setSpecial
+      special_shapes [odb::dbSWire_create $net ROUTED] $kept
+    }
+    puts $trim_listing [join $lines \n]
+    lappend unloaded $name
+    puts "eco2: $name has no load left and keeps its wiring as special wiring"
+  } elseif {[llength $kept]} {
+    regular_shapes $net $kept
+  }
   lappend trimmed $name
-  puts "eco2: $name keeps [llength $kept] shapes and loses [dict size $removed] on the path to its lost pins"
+  puts "eco2: $name keeps [llength $kept] shapes and loses [llength $removed] on the path to its lost pins"
 }
-close $listing
+close $trim_listing
 set route_names [lmap name $route_names {
-  if {$name in $trimmed} continue
+  if {$name in $unloaded} continue
   set name
 }]
 set listing [open $results/eco2_route_nets.txt w]
 puts $listing [join $route_names \n]
 close $listing
-# Route the touched nets: those that lost pins anew, the others from their wires
-# The nets with wires on held layers and the clock nets are held as special wiring, each with its
-# wires and vias as special shapes of its own, which the router leaves alone whatever their wire type.
-# Every other net may be moved to make way, on the layers between the bottom and top layers.
+
+# Give each net to route the vias kept on its pins, as wiring from which it is routed
+# A net that gains pins keeps its wiring, on the held layers too: the router's top layer is the lowest
+# held layer, on which blockages bar new wires (below).
 foreach name $lost_names {
   set net [$block findNet $name]
   if {$name ni $trimmed && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+foreach name $route_names {
+  set net [$block findNet $name]
+  if {$name ni $trimmed && [$net getWire] ne "NULL" && [on_held_layers $net]} {
+    puts "eco2: $name keeps its wiring on held layers and is routed to its new pins"
+  }
+  if {[dict exists $kept_vias $name]} {
+    set shapes {}
+    foreach entry [dict get $kept_vias $name] {
+      lappend shapes [lindex $entry 0]
+    }
+    regular_shapes $net $shapes
+    puts "eco2: $name is routed from [llength $shapes] vias kept on its pins"
+  }
+}
+
+# Route the touched nets from their wires
+# The nets with wires on held layers, the clock nets and the nets with a via from Metal1 off the Metal2
+# tracks are held as special wiring, each with its wires and vias as special shapes of its own, which
+# the router leaves alone whatever their wire type.
+# Every other net may be moved to make way, on the layers between the bottom and top layers.
 set route_set [dict create]
 foreach name $route_names {
   dict set route_set $name 1
@@ -625,16 +1017,100 @@ set held 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $route_set [$net getName]]} continue
   set wire [$net getWire]
-  if {$wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![on_held_layers $net])} continue
+  if {$wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![on_held_layers $net] && ![off_track_vias $net])} continue
   $net setSpecial
   special_shapes [odb::dbSWire_create $net ROUTED] [wire_shapes $net]
   odb::dbWire_destroy $wire
   incr held
 }
 puts "eco2: $held nets held as special wiring"
+# Bar new wires from the lowest held layer with blockages over the region of the nets to route, except
+# beside the wires and vias that are there already
+# The router's top layer is the lowest held layer, so that the nets to route keep their wires there
+# rather than being routed anew.
+set held_layer [[ord::get_db_tech] findLayer [lindex $::env(ECO_HELD_LAYERS) 0]]
+set halo [$held_layer getSpacing]
+set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+set die [$block getDieArea]
+set region {}
+foreach name $route_names {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [$iterm getBBox]
+    if {$region eq ""} {
+      set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $region x0 y0 x1 y1
+      set region [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+}
+lassign $region x0 y0 x1 y1
+set region [list [expr {max([$die xMin], $x0 - $margin)}] [expr {max([$die yMin], $y0 - $margin)}] \
+  [expr {min([$die xMax], $x1 + $margin)}] [expr {min([$die yMax], $y1 + $margin)}]]
+set keepouts {}
+proc keep_clear {box} {
+  lassign $box x0 y0 x1 y1
+  lassign $::region rx0 ry0 rx1 ry1
+  if {$x1 + $::halo < $rx0 || $x0 - $::halo > $rx1 || $y1 + $::halo < $ry0 || $y0 - $::halo > $ry1} return
+  lappend ::keepouts [list [expr {$x0 - $::halo}] [expr {$y0 - $::halo}] [expr {$x1 + $::halo}] [expr {$y1 + $::halo}]]
+}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    foreach shape [wire_shapes $net] {
+      lassign $shape kind low high box name
+      if {($kind eq "wire" && $name eq [$held_layer getName]) || ($kind eq "via" && $high == $held_level)} {
+        keep_clear $box
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        if {[[$via getTopLayer] getName] ne [$held_layer getName]} continue
+      } elseif {[[$sbox getTechLayer] getName] ne [$held_layer getName]} {
+        continue
+      }
+      keep_clear [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+}
+lassign $region rx0 ry0 rx1 ry1
+set edges [list $rx0 $rx1]
+foreach box $keepouts {
+  lappend edges [expr {max($rx0, min($rx1, [lindex $box 0]))}] [expr {max($rx0, min($rx1, [lindex $box 2]))}]
+}
+set edges [lsort -integer -unique $edges]
+set blockages 0
+foreach xa [lrange $edges 0 end-1] xb [lrange $edges 1 end] {
+  set spans {}
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $xb && $x1 > $xa} {
+      lappend spans [list $y0 $y1]
+    }
+  }
+  set y $ry0
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span y0 y1
+    if {$y0 > $y} {
+      odb::dbObstruction_create $block $held_layer $xa $y $xb [expr {min($y0, $ry1)}]
+      incr blockages
+    }
+    set y [expr {max($y, $y1)}]
+    if {$y >= $ry1} break
+  }
+  if {$y < $ry1} {
+    odb::dbObstruction_create $block $held_layer $xa $y $xb $ry1
+    incr blockages
+  }
+}
+puts "eco2: [llength $keepouts] shapes on [$held_layer getName] kept clear of $blockages blockages over\
+[join [lmap value $region {expr {$value / [$block getDbUnitsPerMicron]}}]]"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco2.rpt
 detailed_route -output_drc $reports/eco2_route_drc.rpt -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) \
-  -top_routing_layer $::env(ECO_TOP_LAYER) -verbose 1
+  -top_routing_layer [lindex $::env(ECO_HELD_LAYERS) 0] -first_nets $route_names -verbose 1
 set channel [open $reports/eco2_route_drc.rpt]
 set violations [llength [regexp -all -inline {violation type:} [read $channel]]]
 close $channel

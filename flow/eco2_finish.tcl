@@ -7,6 +7,44 @@ read_def $::env(ECO_DEF_IN)
 set results $::env(ECO_RESULTS)
 write_db $results/6_final.odb
 
+# The router's own rule check on the spliced wiring, which holds vias that the splice put back, against
+# the same check on the start, whose violations at the die's notch and edge the ECO leaves as they are
+proc violations {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set found {}
+  foreach {all type sources box} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+    lappend found "$type | $sources | $box"
+  }
+  return $found
+}
+detailed_route -check_only -output_drc $results/eco2_final_drc.rpt -verbose 0
+set final [violations $results/eco2_final_drc.rpt]
+set start_script [open $results/eco2_start_check.tcl w]
+puts $start_script "foreach lef {$::env(ECO_LEFS)} { read_lef \$lef }"
+puts $start_script "read_def $::env(ECO_START_DEF)"
+puts $start_script "detailed_route -check_only -output_drc $results/eco2_start_drc.rpt -verbose 0"
+close $start_script
+exec $::env(ECO_PNR) -exit $results/eco2_start_check.tcl > $results/eco2_start_check.log 2>@1
+set start [violations $results/eco2_start_drc.rpt]
+set new {}
+foreach item $final {
+  set index [lsearch -exact $start $item]
+  if {$index < 0} {
+    lappend new $item
+  } else {
+    set start [lreplace $start $index $index]
+  }
+}
+puts "eco2_finish: [llength $final] violations in the router's check of the spliced wiring, [llength $new] of them not in the start's"
+foreach item $new {
+  puts "eco2_finish: new violation $item"
+}
+if {[llength $new]} {
+  utl::error FLW 88 "eco2_finish: the spliced wiring breaks the router's rules, see $results/eco2_final_drc.rpt"
+}
+
 # Leave fill, antenna, tap and other physical cells out of the netlist
 foreach lib $::env(ECO_LIBS) {
   read_liberty $lib

@@ -42,7 +42,7 @@ def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
 
-def trimmed_entry(lines, vias, wires):
+def trimmed_entry(lines, vias, wires, patches=()):
     """A net entry without the vias and wires that the routing session took off its path to lost pins."""
     head = []
     kept = []
@@ -73,6 +73,9 @@ def trimmed_entry(lines, vias, wires):
             kept.append(text[:text.rindex(")") + 1])
         else:
             kept.append(text)
+    for layer, (x0, y0, x1, y1) in patches:
+        cx, cy = (x0 + x1) // 2, (y0 + y1) // 2
+        kept.append(f"{layer} ( {cx} {cy} ) RECT ( {x0 - cx} {y0 - cy} {x1 - cx} {y1 - cy} )")
     return with_statements([line for line in head if line], kept)
 
 
@@ -131,14 +134,16 @@ def main():
         fields = line.split()
         if not fields:
             continue
-        vias, wires = trims.setdefault(fields[0], (set(), {}))
+        vias, wires, patches = trims.setdefault(fields[0], (set(), {}, []))
         if fields[1] == "via":
             vias.add((fields[2], (int(fields[3]), int(fields[4]))))
+        elif fields[1] == "patch":
+            patches.append((fields[2], tuple(int(value) for value in fields[3:7])))
         else:
             wires.setdefault(fields[2], []).append(tuple(int(value) for value in fields[3:7]))
-    for name, (vias, wires) in sorted(trims.items()):
+    for name, (vias, wires, patches) in sorted(trims.items()):
         first, last = patched_entries[name]
-        entry = trimmed_entry(patched[first:last + 1], vias, wires)
+        entry = trimmed_entry(patched[first:last + 1], vias, wires, patches)
         replacements[first] = (last, entry, name)
         print(f"eco2_splice: {name} keeps {len(entry) - 1} of {last - first} routing statements")
     moved = sorted(name for _, _, name in replacements.values() if name not in names and name not in trims)
