@@ -95,8 +95,10 @@ eco2-layout-$(3):
 	  --nets $(ECO2_BASE)/$(3)/eco2_route_nets.txt --trim $(ECO2_BASE)/$(3)/eco2_trimmed_shapes.txt --out $(ECO2_BASE)/$(3)/6_final.def \
 	  --changed $(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco2_rerouted_nets.txt
 	ECO_LEFS="$(SYNTH_LEFS)" ECO_LIBS="$(SLOW_LIBS)" ECO_DEF_IN=$(ECO2_BASE)/$(3)/6_final.def ECO_SDC=$(ECO2_BASE)/$(2)/6_final.sdc \
+	  ECO_START_DEF=$(ECO2_BASE)/$(2)/6_final.def ECO_PNR=$(PNR) \
 	  ECO_RESULTS=$(ECO2_BASE)/$(3) $(PNR) -exit flow/eco2_finish.tcl > $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/finish.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/finish.log; exit 1; }
+	@grep "^eco2_finish:" $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/finish.log
 	$(call report_timing,$(ECO2_BASE)/$(3)/6_final.odb,extraction,$(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(3)/final_timing.txt)
 	$(ORFS) FLOW_VARIANT=$(3) do-gds
 	$(PYTHON) scripts/compare_layers.py $(ECO2_BASE)/$(2)/6_final.gds $(ECO2_BASE)/$(3)/6_final.gds \
