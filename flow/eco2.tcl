@@ -164,7 +164,9 @@ proc on_held_layers {net} {
 
 # Say whether a spare has an input whose tie via stands off the Metal2 tracks
 # The router keeps a via that it is given on a pin where the via stands on a track, and may move one
-# that stands off them onto a track, which changes Metal1; such spares are taken last.
+# that stands off them onto a track, which changes Metal1; such spares are taken last, and so are
+# spare gates whose output has no stub in the base, which only a new via from Metal1 can reach, and
+# the spares on which an earlier attempt saw the router move a via (ECO_AVOID).
 set metal2_tracks [lsort -integer -unique [[$block findTrackGrid [[ord::get_db_tech] findLayer Metal2]] getGridX]]
 proc off_track_pins {inst} {
   foreach iterm [$inst getITerms] {
@@ -240,12 +242,22 @@ foreach inst [$block getInsts] {
     if {[off_track_pins $inst]} {
       dict set off_track $inst 1
     }
+    if {[info exists ::env(ECO_AVOID)] && [$inst getName] in $::env(ECO_AVOID)} {
+      dict set off_track $inst 1
+    }
+    if {$master ne "sg13g2_sdfrbpq_1"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL")} {
+          dict set off_track $inst 1
+        }
+      }
+    }
   }
 }
 puts "eco2: $spare_count spare cells, of which [tcl::mathop::+ {*}[lmap {master insts} $free {llength $insts}]] free,\
-[dict size $off_track] of them with an input via off the Metal2 tracks"
+[dict size $off_track] of them with an input via off the Metal2 tracks or an output without a stub"
 
-# Take the nearest free spare of a type to a place, one with an input off the tracks as if 100 um further
+# Take the nearest free spare of a type to a place, one taken last as if 100 um further
 set off_track_penalty [expr {100 * [$block getDbUnitsPerMicron]}]
 proc take_spare {master place} {
   if {![dict exists $::free $master]} {
@@ -442,7 +454,15 @@ foreach gate $eco2_gates {
   foreach {pin value} [dict get $gate pins] {
     set spare_pin [dict get $gate spare_pins $pin]
     if {$spare_pin ni {X Y}} continue
-    [$spare findITerm $spare_pin] connect [new_net [dict get $value new]]
+    # A spare gate's output with a stub in the base keeps its net, which becomes the new net
+    set output [$spare findITerm $spare_pin]
+    set stub [$output getNet]
+    if {$stub ne "NULL" && [$stub getWire] ne "NULL" && ![dict exists $::new_nets [dict get $value new]]} {
+      dict set ::new_nets [dict get $value new] $stub
+      puts "eco2: [dict get $value new] is the stub net [$stub getName] of [$spare getName]"
+    } else {
+      $output connect [new_net [dict get $value new]]
+    }
   }
 }
 
@@ -1004,10 +1024,26 @@ foreach name $route_names {
   }
 }
 
+# Record the vias from Metal1 of the nets to route, each with the pin that it stands on
+set pre_route_vias [dict create]
+foreach name $route_names {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} continue
+  foreach shape [wire_shapes $net] {
+    lassign $shape kind low high box via_name x y
+    if {$kind ne "via" || $low != 1} continue
+    foreach iterm [$net getITerms] {
+      if {[via_on_pin $shape $iterm]} {
+        dict lappend pre_route_vias $name [list $via_name $x $y [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+}
+
 # Route the touched nets from their wires
-# The nets with wires on held layers, the clock nets and the nets with a via from Metal1 off the Metal2
-# tracks are held as special wiring, each with its wires and vias as special shapes of its own, which
-# the router leaves alone whatever their wire type.
+# The nets with wires on held layers, the clock nets, the nets with a via from Metal1 off the Metal2
+# tracks and those with no load (the stubs on spare outputs) are held as special wiring, each with its
+# wires and vias as special shapes of its own, which the router leaves alone whatever their wire type.
 # Every other net may be moved to make way, on the layers between the bottom and top layers.
 set route_set [dict create]
 foreach name $route_names {
@@ -1017,7 +1053,8 @@ set held 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $route_set [$net getName]]} continue
   set wire [$net getWire]
-  if {$wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![on_held_layers $net] && ![off_track_vias $net])} continue
+  if {$wire eq "NULL" || ([$net getSigType] ne "CLOCK" && ![on_held_layers $net] && ![off_track_vias $net]
+                          && [load_count $net] > 0)} continue
   $net setSpecial
   special_shapes [odb::dbSWire_create $net ROUTED] [wire_shapes $net]
   odb::dbWire_destroy $wire
@@ -1123,5 +1160,34 @@ foreach name $route_names {
   }
 }
 puts "eco2: routed between $::env(ECO_BOTTOM_LAYER) and $::env(ECO_TOP_LAYER), $violations violations left, $open nets open"
+
+# Find the vias from Metal1 of the routed nets that the router moved all the same, and list their cells
+# The make step runs the change again with those cells taken last, while attempts are left; the last
+# attempt keeps its result, which sign-off's frozen check then judges.
+set moved {}
+dict for {name entries} $pre_route_vias {
+  set net [$block findNet $name]
+  set routed {}
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    foreach shape [wire_shapes $net] {
+      lassign $shape kind low high box via_name x y
+      if {$kind eq "via" && $low == 1} {
+        lappend routed [list $via_name $x $y]
+      }
+    }
+  }
+  foreach entry $entries {
+    lassign $entry via_name x y inst pin
+    if {[list $via_name $x $y] in $routed} continue
+    puts "eco2: the router moved the via $via_name at $x $y on $inst/$pin"
+    lappend moved $inst
+  }
+}
+set listing [open $results/eco2_moved_vias.txt w]
+puts $listing [join [lsort -unique $moved] \n]
+close $listing
+if {[llength $moved] && ![info exists ::env(ECO_LAST_ATTEMPT)]} {
+  utl::error FLW 98 "eco2: the router moved [llength $moved] vias kept on pins, see $results/eco2_moved_vias.txt"
+}
 write_def $results/eco2_routed.def
 puts "eco2: wrote $results/eco2_routed.def"

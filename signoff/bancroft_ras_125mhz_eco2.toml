@@ -14,8 +14,8 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$frozen/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
-reason = "ECO 2 is a metal-only change on the base's routed layout: spares are rewired in place and only the touched nets are routed again, on Metal2 to Metal4, so the base layers, the power grid's layers (Metal1 rails, Metal5 and TopMetal1 straps) and the layers above Metal4 stay as taped out"
+layers = ["Metal1", "Via1", "Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
+reason = "ECO 2 is a metal-only change on the base's routed layout: spares are rewired in place and only the touched nets are routed again, on Metal2 to Metal4, so the base layers, the power grid's layers (Metal1 rails, Metal5 and TopMetal1 straps), the layers above Metal4 and Via1 (the base has a via and a Metal2 stub on every spare gate's output, and the change keeps every via from Metal1) stay as taped out"
 
 [[mode]]
 name = "func"
