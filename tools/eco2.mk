@@ -52,6 +52,10 @@ ECO2_TYPES_all = $(ECO2_SPARE_GATES)
 ECO2_TYPES_no_a21oi = $(filter-out sg13g2_a21oi_1,$(ECO2_SPARE_GATES))
 ECO2_TYPES_no_mux2 = $(filter-out sg13g2_mux2_1,$(ECO2_SPARE_GATES))
 
+# Attempts of the change, each with the spares taken last on which the one before saw the router move a
+# via from Metal1
+ECO2_ATTEMPTS = 3
+
 # Layers that the routing of the touched nets leaves as they are: the power grid's and every one above
 # the signal layers that the route needs
 ECO2_BOTTOM_LAYER = Metal2
@@ -85,11 +89,19 @@ eco2-layout-$(3):
 	$(PYTHON) scripts/eco2_cones.py patch --ports $(ECO2_BUILD)/$(3)/ports.json \
 	  --mapped $(foreach set,$(ECO2_TYPE_SETS),$(ECO2_BUILD)/$(3)/$(set)/cones_mapped.v) --liberty $(SYNTH_LIBS) \
 	  --types $(ECO2_SPARE_GATES) --spares $(ECO2_SPARES_REPORT) --cluster $(ECO2_CLUSTER) --tcl $(ECO2_BUILD)/$(3)/patch.tcl
-	ECO_LIBS="$(SLOW_LIBS)" ECO_DB_IN=$(ECO2_BASE)/$(2)/6_final.odb ECO_SDC=$(FLOW_SDC) ECO_PATCH=$(ECO2_BUILD)/$(3)/patch.tcl \
-	  ECO_RESULTS=$(ECO2_BASE)/$(3) ECO_REPORTS=$(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(3) \
-	  ECO_HELD_LAYERS="$(ECO2_HELD_LAYERS)" ECO_BOTTOM_LAYER=$(ECO2_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO2_TOP_LAYER) \
-	  PLATFORM_DIR=$(PLATFORM_PATH) $(PNR) -threads $(ECO2_THREADS) -exit flow/eco2.tcl > $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log; exit 1; }
+	avoid=""; for attempt in $$$$(seq 1 $(ECO2_ATTEMPTS)); do \
+	  last=$$$$([ $$$$attempt = $(ECO2_ATTEMPTS) ] && echo 1 || true); \
+	  if env $$$${last:+ECO_LAST_ATTEMPT=1} ECO_AVOID="$$$$avoid" \
+	    ECO_LIBS="$(SLOW_LIBS)" ECO_DB_IN=$(ECO2_BASE)/$(2)/6_final.odb ECO_SDC=$(FLOW_SDC) ECO_PATCH=$(ECO2_BUILD)/$(3)/patch.tcl \
+	    ECO_RESULTS=$(ECO2_BASE)/$(3) ECO_REPORTS=$(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(3) \
+	    ECO_HELD_LAYERS="$(ECO2_HELD_LAYERS)" ECO_BOTTOM_LAYER=$(ECO2_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO2_TOP_LAYER) \
+	    PLATFORM_DIR=$(PLATFORM_PATH) $(PNR) -threads $(ECO2_THREADS) -exit flow/eco2.tcl \
+	    > $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log 2>&1; then break; fi; \
+	  grep -q "FLW-0098" $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log \
+	    || { tail -20 $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log; exit 1; }; \
+	  avoid="$$$$avoid $$$$(cat $(ECO2_BASE)/$(3)/eco2_moved_vias.txt)"; \
+	  echo "eco2: attempt $$$$attempt, the router moved vias on$$$$avoid; once more with those cells taken last"; \
+	done
 	@grep "^eco2:" $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log
 	$(PYTHON) scripts/eco2_splice.py --patched $(ECO2_BASE)/$(3)/eco2_rewired.def --routed $(ECO2_BASE)/$(3)/eco2_routed.def \
 	  --nets $(ECO2_BASE)/$(3)/eco2_route_nets.txt --trim $(ECO2_BASE)/$(3)/eco2_trimmed_shapes.txt --out $(ECO2_BASE)/$(3)/6_final.def \

@@ -58,7 +58,8 @@ PLACE_INPUTS = $(FRONT_CONFIG) flow/rescue_place.tcl flow/place_hook.tcl flow/sc
   flow/write_def.tcl $(HASHES)/floorplan.sha $(if $(SPARES),flow/spares.tcl $(SPARES_CONFIG))
 CTS_INPUTS = $(FLOW_SDC) flow/cts_hook.tcl $(HASHES)/place.sha
 GRT_INPUTS = flow/global_route_hook.tcl flow/antenna_hook.tcl $(HASHES)/cts.sha
-ROUTE_INPUTS = flow/eco_capacitance.tcl flow/extract.tcl $(if $(ECO_SETUP_MARGIN),flow/eco_setup.tcl) $(HASHES)/grt.sha
+ROUTE_INPUTS = flow/eco_capacitance.tcl flow/extract.tcl $(if $(ECO_SETUP_MARGIN),flow/eco_setup.tcl) $(HASHES)/grt.sha \
+  $(if $(SPARES),flow/spare_stubs.tcl)
 FINISH_INPUTS = flow/report_timing.tcl flow/extract.tcl $(HASHES)/route.sha
 
 # Stage stamps follow the content of their inputs, not their dates
@@ -195,6 +196,9 @@ $(RESULTS)/5_route.odb: $(HASHES)/route.sha
 	  $(PNR) -threads $(NUM_CORES) -exit flow/eco_setup.tcl > $(FLOW_BUILD)/logs/eco_setup.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/eco_setup.log; exit 1; }))
 	$(if $(ECO_SETUP_MARGIN),@grep "^eco_setup:" $(FLOW_BUILD)/logs/eco_setup.log)
+	$(if $(SPARES),$(call timed,spare_stubs,SPARE_DB=$@ $(PNR) -threads $(NUM_CORES) -exit flow/spare_stubs.tcl \
+	  > $(FLOW_BUILD)/logs/spare_stubs.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/spare_stubs.log; exit 1; }))
+	$(if $(SPARES),@grep "^spare_stubs:" $(FLOW_BUILD)/logs/spare_stubs.log | grep -v "has no stub")
 
 # Final database, DEF, netlist and parasitics, then the timing from extracted wires
 $(RESULTS)/6_final.def: $(HASHES)/final.sha
