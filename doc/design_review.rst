@@ -1094,13 +1094,14 @@ figures are from the slow corner with 5% OCV unless a row says otherwise.
        added 2,018 um of wire (1,121 um Metal3, 844 um Metal4) to the base's 53
        um.
      - high
-     - Partly fixed, and open. The second attempt trims a net that only loses
-       a pin back to that pin's branch on Metal2 to Metal4, so `_34634_` keeps
-       its Metal5 wire. `_34789_` is still routed anew below Metal4, because
-       the incremental global route drops the wire of every net whose pins
-       change; routing it alone up to Metal5 changed Metal5 too. Sign-off's
-       frozen check fails on one Via4 and one Metal5 wire of that net on both
-       revisions (5 polygons, 188 um2 of the Metal5 mask), listed as open.
+     - Fixed in the fourth attempt. A net that loses a pin is cut back to the
+       branch that leads nowhere and keeps its Metal5 wires and Via4s. A net
+       that gains a pin keeps its wiring: the router routes a net with wire
+       above its top layer anew, so its top layer is Metal5, and blockages on
+       Metal5 over the change's region, one spacing off the shapes there,
+       leave no room for a new wire (document ECO 2, section Routing and
+       masks). Sign-off's frozen check passes Metal5 and Via4 on both
+       revisions (runs 33 and 34), and the layer script lists neither.
      - Sign-off frozen (layers) and scripts/compare_layers.py on both ECO 2
        layouts.
    * - K13
@@ -1119,13 +1120,15 @@ figures are from the slow corner with 5% OCV unless a row says otherwise.
        more `VIA_Via1_YY` laid turned by 180 degrees over an existing one, the
        same shapes, is reported as changed on Metal1, Via1 and Metal2.
      - high
-     - Metal1 stays frozen, and the item is listed as open with 51 Via1 on
-       both revisions. The layer script now compares each layer's merged
-       shapes over the whole hierarchy: on ECO 2's GDS it reads Metal1 and
-       every base layer unchanged, and Via1 to Via4 and Metal2 to Metal5
-       changed. No `except` was written, because the ECO's net names come from
-       synthesis and would be listed by hand. Vias and Metal2 stubs on every
-       spare pin in the base, landed on again by the ECO, are the next step.
+     - Fixed. The layer script compares each layer's merged shapes over the
+       whole hierarchy. The base now gives every spare gate's output a via and
+       a Metal2 stub (flow/spare_stubs.tcl), the via on a pin that changes net
+       passes in place to the net that takes it, nets with a via off the Metal2
+       tracks are held, and the make step runs the change again, taking last
+       the spares on which the router moved a via from Metal1. Sign-off's
+       frozen check passes Metal1 and Via1, now frozen too, on both revisions
+       (runs 33 and 34), with no `except`, and the layer script lists Metal2
+       to Metal4 and Via2 and Via3 alone.
      - Sign-off frozen (layers) on both ECO 2 layouts, and
        scripts/compare_layers.py on that GDS copy (no layer listed, as seen)
        and on a copy with one Metal5 box more (Metal5 listed), and on ECO 2's

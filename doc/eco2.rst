@@ -287,8 +287,12 @@ signal whose driver is nearest the spare, and a copy with wiring on Metal5 is
 charged 500 um. `mesh_release` is therefore read from the buffered copy
 `net3535`, whose wire ends near the cluster, instead of from its own flop about
 2 mm away, which put the flop's output over the load limit and two NAND2
-inputs over the slew limit. No other cluster was used, and both revisions use
-the same spares.
+inputs over the slew limit. A spare is charged 100 um when its tie via stands
+off the Metal2 tracks, when its output has no stub, or when an earlier attempt
+saw the router move one of its vias (section Routing and masks). No other
+cluster was used. Both revisions use the same number of spares of each type;
+the attempts on revision A took other spares of the same types for a few
+gates (the release run's lists, `eco2_spares.txt`).
 
 ========================  ==============  ====  ====
 Spare type                In the cluster  Used  Left
@@ -309,8 +313,8 @@ The other twelve clusters keep all of their 44 spares. A later change in the
 mesh buffer control has no NAND2 or A21OI left beside it, so it must build
 NAND2 from NOR2 and inverters or take the mesh rows cluster, about 1.1 mm away.
 
-The estimated slack at the five rewired data inputs was 0.34 ns for setup and
-0.74 ns for hold, so no repair was needed. The script stops where a repair
+The estimated slack at the five rewired data inputs was 0.31 ns for setup and
+0.73 ns for hold on both revisions (release run), so no repair was needed. The script stops where a repair
 would be, because a repair may only take the clusters' delay cells and
 buffers.
 
@@ -318,59 +322,85 @@ Routing and masks
 -----------------
 
 No cell of the base is added, removed, moved or resized, and the fill stays in
-place. The rewiring makes 35 new nets. The nets that lose a pin, the tie nets
-of the used inputs and the old data nets of the changed registers, are routed
-anew, and the nets that gain a pin are routed again from their guides, since
-the incremental global route takes the wire of every net whose pins changed
-(seen on `_34789_`). During the route every net with a wire or via on Metal5
-or above, and every clock net, is held as special wiring with its own shapes,
-and the router works between Metal2 and Metal4. It left no violation, and it
-moved three other nets to make way on each revision.
+place. The aim of the route is that every mask below Metal2 and above Metal4
+stays as in the base, Via1 included, and it is reached as follows.
 
-A net that loses a pin and reaches Metal5 is trimmed instead of routed anew.
-It keeps its wiring except the path from the lost pin up to Metal3 (wires on
-Metal1 to Metal3 and vias Via1 to Via3), so its Metal4 patches, Via4s and
-Metal5 wires stay and remain joined to its driver. The kept shapes are held
-during the route, and the splice cuts the same shapes out of the net's entry in
-the rewired DEF. Where the path would reach a pin that the net keeps, the net
-is routed anew. This applies to `_34634_`, the old data net of `read_buffer`,
-which keeps 11 of its 26 routing statements as an unloaded stub.
+Spare outputs
+   Each spare gate's output carries a via and a Metal2 stub in the base
+   (section Spare cells of the grade's plan). A used gate's output net, with
+   its stub, becomes the new net that the gate drives, so the router reaches
+   the output on Metal2.
 
-The route runs on the ECO's own database, after an incremental global route.
-In a trial, a separate session read from the rewired DEF, with the same nets
-held, left 1,500 to 2,200 violations in the channel between the mesh SRAMs
-where the cluster stands, even with Metal5 free.
+Nets that lose a pin
+   The tie nets of the used inputs and the old data nets of the changed
+   registers are not routed anew. The via on each lost pin, with the vias
+   stacked on it, passes in place to the net that takes the pin, and the net
+   that lost it is cut back: shapes are taken off from the lost pin's via for
+   as long as they lead nowhere (a wire joined to one shape or to none, a via
+   with nothing left on one of its levels), never a via on a pin that the
+   net keeps, a wire on such a via, a wire or via on Metal5 or above, or a
+   wire just under a via to Metal5. A net with loads left is routed from
+   what it keeps. A net with no load left is held as it is, and one with
+   nothing on the held layers keeps only its driver's via and a piece of the
+   wire on it of the layer's least area, so that no wire of it crosses the
+   pins that other nets took. The splice cuts the same shapes out of the
+   rewired DEF.
+
+Nets that gain a pin
+   They keep their wiring, Metal5 included. The router's top layer is Metal5,
+   since it routes a net with wire above its top layer anew (that took
+   `_34789_`'s and `net3535`'s Metal5 wires and Via4s in the third attempt),
+   and blockages on Metal5 over the region of the routed nets, spaced one
+   spacing off every shape already there, leave it no room for a new wire.
+   The global route of the touched nets keeps to Metal2 to Metal4.
+
+Held nets
+   Every net that is not routed and has wire on Metal5 or above, every clock
+   net, every net with no load (the stubs) and every net with a via from
+   Metal1 off the Metal2 tracks is held as special wiring of its own. The
+   router moves a via off the tracks onto a track when it moves its net, and
+   that changed Metal1 on two nets that it had moved to make way. The other
+   nets may move to make way, on Metal2 to Metal4.
+
+Vias that the router moves
+   After the route the script compares the vias from Metal1 of every routed
+   net with those that it had before, and lists the cells whose vias moved
+   (the router moved the kept via of a spare input, or a stub's via, on a few
+   cells). The make step then runs the change again with those spares taken
+   last, up to three attempts, and the last attempt keeps its result for the
+   frozen check to judge. Spares whose tie via stands off the tracks are
+   taken last from the start. Revision A took three attempts and revision B
+   two in the release run (runs 33 and 34, section Checks).
+
+Rule check
+   The finish step runs the router's own rule check on the spliced layout
+   and on the base, and fails on any violation that the base lacks. It was
+   seen to fail on a splice that put moved vias back by hand (a notch and a
+   dead end on Metal2), which was then dropped for the attempts above. The
+   base has 102 violations of that check of its own, all at the ports in the
+   die's notch and at its edge, which sign-off's DRC does not count.
 
 The layers that changed are listed by `scripts/compare_layers.py`, which
-compares the base's GDS with ECO 2's. A via of the router is a cell of the
-GDS, so a via placed anew shows on its three layers.
+compares the base's GDS with ECO 2's, layer by layer and on the merged masks.
 
 ==================================  ============================
 Layers                              Revisions A and B
 ==================================  ============================
-Metal1, Via1                        changed (vias on pins)
+Metal1, Via1                        unchanged
 Metal2, Via2, Metal3, Via3, Metal4  changed
-Via4, Metal5                        changed (`_34789_` only)
+Via4, Metal5                        unchanged
 TopVia1, TopMetal1                  unchanged
 TopVia2, TopMetal2                  empty in both
 ==================================  ============================
 
-Metal1 changes wherever a pin gains or loses a via, because sign-off counts
-the Metal1 shape of each Via1. A spare's output has no via in the base, so
-this change can't be avoided unless the base gives each spare output a via
-and a stub. Spare inputs and changed base pins get a via from the router,
-which need not be the base's via at that pin.
+ECO 2 therefore costs five masks: Metal2, Via2, Metal3, Via3 and Metal4.
+Sign-off's frozen check holds Metal1, Via1, Via4, Metal5 and the top layers.
 
-Metal5 and Via4 still change on `_34789_`, the data net of `mesh_error_pulse`,
-which gains `spare_mesh_control_inv_3/A`. The router routes a net with wire
-above its top layer anew, so the net is routed below Metal5 and its 33 Metal5
-and Via4 statements go. In a trial, this net was routed alone up to Metal5 in
-a first pass, with the other touched nets held. The router then rebuilt every
-old shape, but it ran the 150 um branch to the spare on Metal5, which added a
-Via4 at (355.2, 1208.76) and one Metal5 wire. The second pass also moved 18
-other nets instead of three, and sign-off then counted 56 Metal1 changes on
-revision A, so the trial was not kept. Moving the branch's Metal5 guides to
-Metal3 did not change the router's result.
+Three earlier attempts (release 1.5's first build, runs 29 and 30) routed the
+nets that lose a pin anew and had no stubs. They changed Metal1 by 50 or 51
+vias and Metal5 and Via4 on two nets. A fourth attempt without the stubs
+left the 35 new vias on the used spare gates' outputs as the only change on
+Metal1 (sign-off's frozen check, run with `--only frozen`).
 
 You make both layouts and their equivalence runs from the project's root, on
 the grade's build with spares:
@@ -387,44 +417,39 @@ the changed layers in `layers.txt`, in each layout's reports folder.
 Checks
 ------
 
-Sign-off ran `rtl`, `equiv` and `frozen` on each revision with `--only`. The
-equivalence tool proved each layout's netlist equal to the patched RTL before
-the trim of `_34634_` and was not run again after it.
+The release run (runs 31 to 34, one `make signoff SIGNOFF_RECORD=--record` from
+a clean clone of commit aababb9) ran every sign-off check on both ECO 2
+layouts, and both gave SIGNOFF PASS. The equivalence tool proved each
+layout's netlist equal to the patched RTL in the same run (`make equiv-eco2`).
 The tool pairs registers by name, so the copy of the netlist that it reads
 names the spare flop after `mesh_complete`. With the spare's own name it found
 no relation between the registers and gave no answer.
 
 ===================================  ==================  ==================
-Check                                Revision A          Revision B
+Check                                Revision A (run 33) Revision B (run 34)
 ===================================  ==================  ==================
-Sign-off `rtl`                       pass                pass
-Sign-off `equiv`                     pass                pass
-Sign-off `frozen`, 13 items          10 pass             10 pass
-`frozen`, layer Metal1               51 changes          51 changes
-`frozen`, layers Metal5 and Via4     1 change each       1 change each
-Setup slack, slow corner             0.201 ns            0.127 ns
-Hold slack, slow corner              0.160 ns            0.163 ns
-Hold slack, fast corner              0.046 ns            0.047 ns
+Verdict                              SIGNOFF PASS        SIGNOFF PASS
+Sign-off `rtl` and `equiv`           pass                pass
+Sign-off `frozen`, 14 items          14 pass             14 pass
+Cells added, removed, moved,         0                   0
+resized
+Nets rerouted (sign-off's count)     68                  68
+Setup slack, slow corner             +0.222 ns           +0.187 ns
+Hold slack, fast corner              +0.041 ns           +0.043 ns
+Power on the workload                47.91 mW            47.95 mW
+IR drop                              0.079%              0.079%
+DRC, LVS, antenna                    pass                pass
 ===================================  ==================  ==================
 
-The `frozen` items that pass are the base layers (0 cells added, removed,
-moved or resized), the ports, pins, pin order, outline and clock tree, and the
-TopMetal and TopVia layers. Sign-off counts 72 nets rerouted on each revision.
-Before the trim, `frozen` counted 52 Metal1 changes and 2 changes each on
-Metal5 and Via4 (`_34634_` and `_34789_`), with 71 nets rerouted on revision A
-and 72 on revision B, and `scripts/compare_layers.py` found 6 Metal5 polygons
-(224.5 um2) different on revision A, against 5 (187.8 um2) now.
-The slacks are the flow's own, from the extraction of each routed layout.
-They equal the base's but for the setup slack of revision A, which falls from
-0.352 ns to 0.201 ns at the mesh row sums (`u_mesh_ingress.gen_row[*].sums[594]`).
-After the rewiring the script counts slew and capacitance violations against
-the slow corner's Liberty limits on estimated wires and stops where the count
-exceeds the base's. Sign-off's `electrical` passes on both revisions (worst
-slew 2.259 ns against 2.507 ns, worst load 275.5 fF against 300 fF). Reading
-`net3535` reroutes it below Metal4, so `frozen` now counts 2 changes each on
-Metal5 and Via4 (`_34789_` and `net3535`), and `scripts/compare_layers.py`
-finds 6 Metal5 polygons (196.1 um2) different on revision A. Sign-off's
-timing, DRC and LVS checks were not run on ECO 2.
+The `frozen` items are the base layers, the ports, pins, pin order, outline
+and clock tree, and the layers Metal1, Via1, Metal5, Via4, TopMetal1,
+TopMetal2, TopVia1 and TopVia2. Revision A's worst setup path runs from
+`read_buffer` to the mesh row sums (`u_mesh_ingress.gen_row[2].sums[594]`),
++0.222 ns against the base's +0.292 ns; revision B's stays the base's
+`pix_tready` path (+0.187 ns). After the rewiring the script counts slew and
+capacitance violations against the slow corner's Liberty limits on estimated
+wires and stops where the count exceeds the base's; sign-off's `electrical`
+passes on both.
 
 The checks were seen to fail on a wrong ECO. A first mapping read nets that
 agree with the cones on the cone finder's 512 random values but differ where

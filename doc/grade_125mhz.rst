@@ -367,10 +367,28 @@ Spare flops
 Spare gates
    Every input of a spare gate, and the `D` of every spare flop, is tied low
    by `sg13g2_tielo`, eight inputs to a tie cell at most (the library's
-   default fanout limit). Outputs are left open. Gates and tie cells are set
+   default fanout limit). Outputs drive nothing, but each carries a stub
+   (below). Gates and tie cells are set
    dont_touch when they are created, so that the repairs neither size,
    buffer nor remove them, and revision B's ECO, which releases its own holds
    after each repair, sets them again.
+
+Stubs on spare outputs
+   A spare gate's output has no via in a layout routed without it, and a
+   change in metal that uses the gate would have to add a via from Metal1,
+   a mask of the base. The route stage of the variant therefore ends with
+   flow/spare_stubs.tcl, after the capacitance and setup repairs: each spare
+   gate's output gets its own net, a via where a Metal2 track crosses a
+   Metal1 track inside the pin, and a Metal2 wire of the layer's least area
+   (0.144 um2) on it. The stubs are drawn as held wiring, the router is run
+   again so that the other nets (mostly the ties across the clusters) make
+   way, and a stub that the router's rule check still faults is taken off and
+   drawn at its next place, up to eight times; the vias come in the order
+   that the router uses most on cell pins (`Via1_YY` first). All 518 spare
+   gate outputs got a stub, the last 28 at their fifth place, and the rule
+   check finds no violation that the route had not. Spare flops need none:
+   their `Q` is in a scan chain and has its via already. Revision B's ECO
+   keeps the stubs (518 of 518 on its routed layout).
 
 Utilization
    The spares and their ties add 10,923 um2. The floorplan check (make

@@ -388,18 +388,20 @@ Layers                                 ECO 2
 =====================================  ==========================================
 Activ, GatPoly, Cont, the wells and    unchanged
 every other base layer
-Metal1                                 unchanged (the new Via1 lie inside the
-                                       cells' own pin shapes)
-Via1, Metal2, Via2, Metal3, Via3,      changed
-Metal4
-Via4, Metal5                           changed: one net's Metal5 wire and Via4
-                                       (open, see signoff/pending)
+Metal1, Via1                           unchanged: every spare gate's output has
+                                       a via and a Metal2 stub in the base, and
+                                       the change keeps every via from Metal1
+Metal2, Via2, Metal3, Via3, Metal4     changed
+Via4, Metal5                           unchanged
 TopVia1, TopMetal1, TopVia2,           unchanged
 TopMetal2
 =====================================  ==========================================
 
-ECO 2 therefore costs the masks from Via1 to Metal5. It would cost Via1 to
-Via3 and Metal2 to Metal4 alone once the one net on Metal5 is held.
+ECO 2 therefore costs five masks, Metal2 to Metal4 and the two vias between
+them, on both revisions. Sign-off's frozen check holds Metal1, Via1, Via4,
+Metal5 and the top layers. The base's stubs are part of its own layout and
+cost nothing on their own; a later change in metal reaches any spare gate's
+output on Metal2 in the same way.
 
 Where the spares are
 ~~~~~~~~~~~~~~~~~~~~

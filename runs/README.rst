@@ -52,6 +52,12 @@ Run   Change                                  Stage reached   WNS (ns)  TNS     
 28    Release 1.5, base B, at 17a832a         sign-off        +0.187    0        +0.043              0      1.094 mm2
 29    Release 1.5, A with ECO 2, at 17a832a   sign-off, fail  +0.259    0        +0.041              0      1.094 mm2
 30    Release 1.5, B with ECO 2, at 17a832a   sign-off, fail  +0.187    0        +0.043              0      1.094 mm2
+31a   ECO 2, fourth attempt (no stubs)        frozen only
+31b   Stubs on spare outputs, ECO 2 attempts  frozen only
+31    Release 1.5, base A, at aababb9         sign-off        +0.292    0        +0.041              0      1.094 mm2
+32    Release 1.5, base B, at aababb9         sign-off        +0.187    0        +0.043              0      1.094 mm2
+33    Release 1.5, A with ECO 2, at aababb9   sign-off        +0.222    0        +0.041              0      1.094 mm2
+34    Release 1.5, B with ECO 2, at aababb9   sign-off        +0.187    0        +0.043              0      1.094 mm2
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 
 The slack and hold of runs 03 and 05 are sign-off's, in the functional mode,
@@ -93,3 +99,11 @@ one `make signoff` from a clean clone of 2a49d05, release 1.4
 are the grade's two revisions, 23 to 26 rebuild releases 1.2 and 1.3
 byte-equal to runs 17 to 20. Run 21's overflow is that of its global route
 over the adjusted capacity.
+
+Runs 27a to 30 are release 1.5's first build (runs/27_spares_and_eco2.rst),
+which left ECO 2 unsigned. Runs 31a and 31b decided ECO 2's route and the
+base's stubs on spare outputs, judged by sign-off's frozen check alone. Runs
+31 to 34 are one `make signoff` from a clean clone of aababb9, release 1.5
+(runs/31_eco2_metal_only.rst), with sign-off's slack and hold: 31 and 32 are
+the base with spares on both revisions, 33 and 34 ECO 2 on each, and releases
+1.2 to 1.4 came out byte-equal to the build of 2a49d05 in the same run.

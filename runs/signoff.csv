@@ -51,10 +51,11 @@ bancroft_ras_125mhz_eco2,exceptions,15
 bancroft_ras_125mhz_eco2,hold_slack_ns,0.041426
 bancroft_ras_125mhz_eco2,max_delays_ns,8
 bancroft_ras_125mhz_eco2,period_ns,8
-bancroft_ras_125mhz_eco2,setup_slack_ns,0.259257
+bancroft_ras_125mhz_eco2,power_mw,47.9084
+bancroft_ras_125mhz_eco2,setup_slack_ns,0.221832
 bancroft_ras_125mhz_eco2,synth_cells,43726
 bancroft_ras_125mhz_eco2,timed_endpoints,61864
-bancroft_ras_125mhz_eco2,wire_length_um,4.55167e+06
+bancroft_ras_125mhz_eco2,wire_length_um,4.55222e+06
 bancroft_ras_125mhz_revb,bench_clear_ready_cycles,516
 bancroft_ras_125mhz_revb,bench_drain_pixels_per_cycle,8
 bancroft_ras_125mhz_revb,bench_fill_pixels_per_cycle,22.834
@@ -90,11 +91,11 @@ bancroft_ras_125mhz_revb_eco2,exceptions,15
 bancroft_ras_125mhz_revb_eco2,hold_slack_ns,0.0427
 bancroft_ras_125mhz_revb_eco2,max_delays_ns,8
 bancroft_ras_125mhz_revb_eco2,period_ns,8
-bancroft_ras_125mhz_revb_eco2,power_mw,47.9545
-bancroft_ras_125mhz_revb_eco2,setup_slack_ns,0.187373
+bancroft_ras_125mhz_revb_eco2,power_mw,47.9549
+bancroft_ras_125mhz_revb_eco2,setup_slack_ns,0.187348
 bancroft_ras_125mhz_revb_eco2,synth_cells,43726
 bancroft_ras_125mhz_revb_eco2,timed_endpoints,61864
-bancroft_ras_125mhz_revb_eco2,wire_length_um,4.56883e+06
+bancroft_ras_125mhz_revb_eco2,wire_length_um,4.56928e+06
 bancroft_ras_125mhz_spares,bench_clear_ready_cycles,516
 bancroft_ras_125mhz_spares,bench_drain_pixels_per_cycle,8
 bancroft_ras_125mhz_spares,bench_fill_pixels_per_cycle,22.834
@@ -109,11 +110,11 @@ bancroft_ras_125mhz_spares,exceptions,15
 bancroft_ras_125mhz_spares,hold_slack_ns,0.041426
 bancroft_ras_125mhz_spares,max_delays_ns,8
 bancroft_ras_125mhz_spares,period_ns,8
-bancroft_ras_125mhz_spares,power_mw,47.9067
+bancroft_ras_125mhz_spares,power_mw,47.9072
 bancroft_ras_125mhz_spares,setup_slack_ns,0.292378
 bancroft_ras_125mhz_spares,synth_cells,44122
 bancroft_ras_125mhz_spares,timed_endpoints,61862
-bancroft_ras_125mhz_spares,wire_length_um,4.54853e+06
+bancroft_ras_125mhz_spares,wire_length_um,4.54895e+06
 bancroft_ras_125mhz_spares_revb,bench_clear_ready_cycles,516
 bancroft_ras_125mhz_spares_revb,bench_drain_pixels_per_cycle,8
 bancroft_ras_125mhz_spares_revb,bench_fill_pixels_per_cycle,22.834
@@ -129,11 +130,11 @@ bancroft_ras_125mhz_spares_revb,exceptions,15
 bancroft_ras_125mhz_spares_revb,hold_slack_ns,0.0427
 bancroft_ras_125mhz_spares_revb,max_delays_ns,8
 bancroft_ras_125mhz_spares_revb,period_ns,8
-bancroft_ras_125mhz_spares_revb,power_mw,47.9533
-bancroft_ras_125mhz_spares_revb,setup_slack_ns,0.187373
+bancroft_ras_125mhz_spares_revb,power_mw,47.9538
+bancroft_ras_125mhz_spares_revb,setup_slack_ns,0.187374
 bancroft_ras_125mhz_spares_revb,synth_cells,44122
 bancroft_ras_125mhz_spares_revb,timed_endpoints,61862
-bancroft_ras_125mhz_spares_revb,wire_length_um,4.56569e+06
+bancroft_ras_125mhz_spares_revb,wire_length_um,4.56612e+06
 bancroft_ras_eco1,bench_clear_ready_cycles,516
 bancroft_ras_eco1,bench_drain_pixels_per_cycle,8
 bancroft_ras_eco1,bench_fill_pixels_per_cycle,22.834
