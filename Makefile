@@ -668,6 +668,22 @@ layers-eco2:
 layers-revb-eco2:
 	$(PYTHON_EXE) scripts/compare_layers.py $(SPARES_RESULTS)/revb/6_final.gds $(SPARES_RESULTS)/revb_eco2/6_final.gds
 
+# Trials of ECO 2's repair with spares on revision A, each into a layout of its own beside the release's, judged by a
+# sign-off run of its own on the checks that a repair can break. A hold margin above the estimated fast-corner hold of
+# mesh_complete's data input (+0.271 ns) and below the other changed registers' (+0.379 ns and up) makes the script
+# wire a spare delay cell in series there; a slew limit below the new nets' estimated slews makes it put spare buffers
+# ahead of their far loads. Neither trial is a release layout.
+ECO2_TRIAL_SETTINGS_hold = ECO_HOLD_MARGIN=0.35
+ECO2_TRIAL_SETTINGS_slew = ECO_MAX_SLEW_NS=0.60
+ECO2_TRIAL_CHECKS = rtl,equiv,frozen,slack,electrical,routing,parasitics
+
+.PHONY: eco2-trial-hold eco2-trial-slew
+
+eco2-trial-hold eco2-trial-slew: eco2-trial-%: spares eco2-copy
+	$(SPARES_MAKE) ECO2_TRIAL=$* $(ECO2_TRIAL_SETTINGS_$*) eco2-synth eco2-layout-eco2_trial_$* eco2-equiv-eco2_trial_$*
+	signoff run $(ECO2_SIGNOFF_CONFIG) -D results=$(SPARES_RESULTS)/eco2_trial_$* --only $(ECO2_TRIAL_CHECKS) \
+	  -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_125mhz_eco2_trial_$*
+
 # The spare reach report on the placement with spares, and its failure on release 1.2's placement, which has none
 .PHONY: spare-reach-selftest
 

@@ -1,7 +1,12 @@
 # ECO 2 short-mesh change on spare cells
 
+# Both corners, so that hold at the changed registers is timed at the fast one
+define_corners slow fast
 foreach lib $::env(ECO_LIBS) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
 }
 read_db $::env(ECO_DB_IN)
 set ::clock_tree_built 1
@@ -469,6 +474,7 @@ foreach gate $eco2_gates {
 # Free the used inputs from their ties and join them to the cones' nets
 set lost_nets {}
 set lost_pins {}
+set gained_pins [dict create]
 proc rewire {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
@@ -479,6 +485,7 @@ proc rewire {iterm net} {
   }
   $iterm connect $net
   lappend ::touched_nets $net
+  dict lappend ::gained_pins [$net getName] $iterm
 }
 foreach gate $eco2_gates {
   set spare [dict get $mapped [dict get $gate name]]
@@ -510,44 +517,219 @@ foreach inst $used_insts {
   $inst setDoNotTouch 1
 }
 
-# Check timing on the rewired cells from estimated wires
-# Hold and slew repair may only take spare delay cells and buffers, so every other cell and net is held.
-estimate_parasitics -placement
-set worst_hold ""
-set worst_setup ""
+# Time the rewired cells at both corners from estimated wires, and repair hold and slew with spares alone
+# A repair takes only a free spare delay cell or buffer with a stub on its output, and wires it in series
+# where it serves, so that no cell of the base is added, moved or resized and no via from Metal1 is new.
+# ECO_HOLD_MARGIN (the flow's hold margin unless given) is the hold slack that each changed register's
+# data input keeps, and ECO_REPAIR_REACH_UM how far from the pins that it serves a repair cell may stand.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+set repair_reach [expr {round(([info exists ::env(ECO_REPAIR_REACH_UM)] ? $::env(ECO_REPAIR_REACH_UM) : 300) \
+  * [$block getDbUnitsPerMicron])}]
+set repairs_per_pin 3
+set repair_count 0
+
+# Move a load pin to another net
+# A pin that the edits above moved already keeps its first net's via, which passes to the net that holds
+# the pin when the wiring is trimmed below; any other pin leaves its net as rewire says.
+proc move_load {iterm net} {
+  foreach entry $::lost_pins {
+    if {[lindex $entry 1] eq $iterm} {
+      lappend ::touched_nets [$iterm getNet] $net
+      $iterm disconnect
+      $iterm connect $net
+      dict lappend ::gained_pins [$net getName] $iterm
+      return
+    }
+  }
+  rewire $iterm $net
+}
+
+# Take the nearest free spare of the first type in a list that has one in reach of a place, with a stub on
+# its output; a spare taken last counts as 100 um further, as for the cones
+proc take_repair_spare {masters place} {
+  foreach master $masters {
+    if {![dict exists $::free $master]} continue
+    set best NULL
+    foreach inst [dict get $::free $master] {
+      set stub [[$inst findITerm X] getNet]
+      if {$stub eq "NULL" || [$stub getWire] eq "NULL"} continue
+      set reach [distance [centre $inst] $place]
+      if {$reach > $::repair_reach} continue
+      set gap [expr {$reach + ([dict exists $::off_track $inst] ? $::off_track_penalty : 0)}]
+      if {$best eq "NULL" || $gap < $best_gap} {
+        set best $inst
+        set best_gap $gap
+      }
+    }
+    if {$best ne "NULL"} {
+      dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $best]
+      return $best
+    }
+  }
+  return NULL
+}
+
+# Wire a spare buffer or delay cell in series ahead of some loads of one net: its input joins the net, and
+# the loads move to its stub net
+proc wire_in_series {spare loads repair target} {
+  set net [[lindex $loads 0] getNet]
+  set stub [[$spare findITerm X] getNet]
+  $spare setDoNotTouch 0
+  rewire [$spare findITerm A] $net
+  foreach load $loads {
+    # A used spare among the loads is held against edits, and is held again once its pin has moved
+    set held [[$load getInst] isDoNotTouch]
+    [$load getInst] setDoNotTouch 0
+    move_load $load $stub
+    [$load getInst] setDoNotTouch $held
+  }
+  $spare setDoNotTouch 1
+  lappend ::touched_nets $stub
+  lappend ::used_insts $spare
+  lappend ::used [list [$spare getName] $repair $target]
+  incr ::repair_count
+  puts "eco2: [$spare getName] in series on [$net getName] ahead of\
+[join [lmap load $loads {string cat [[$load getInst] getName] / [[$load getMTerm] getName]}] {, }] ($repair)"
+}
+
+# The changed registers' data inputs
+set sink_pins {}
 foreach sink $eco2_sinks {
   if {[dict get $sink added]} {
     set inst [dict get $mapped_registers [dict get $sink register]]
   } else {
     set inst [$block findInst [db_name [dict get $sink register]]]
   }
-  set pin [get_pins [$inst getName]/[dict get $sink pin]]
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
-  puts [format "eco2: %s/%s setup slack %.3f ns, hold slack %.3f ns" [$inst getName] [dict get $sink pin] $setup $hold]
-  if {$worst_hold eq "" || $hold < $worst_hold} {
-    set worst_hold $hold
-  }
-  if {$worst_setup eq "" || $setup < $worst_setup} {
-    set worst_setup $setup
-  }
+  lappend sink_pins [$inst findITerm [dict get $sink pin]]
 }
-puts [format "eco2: worst estimated setup slack %.3f ns, hold slack %.3f ns at the changed registers" \
-  $worst_setup $worst_hold]
-# Stop where repair would be needed, because it may only take the clusters' delay cells and buffers,
-# which this script does not place
-if {$worst_hold < $::env(HOLD_SLACK_MARGIN) || $worst_setup < 0} {
-  utl::error FLW 85 "eco2: the changed registers need repair with spare delay cells or buffers"
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# Check slew and load against the slow Liberty limits on estimated wires
-# The base already has violations on estimated wires, so only an increase fails.
-set slew_count [sta::max_slew_violation_count]
-set capacitance_count [sta::max_capacitance_violation_count]
+# Hold at each changed register, over both corners; a pin under the margin gets a spare delay cell in
+# series, or a buffer where no delay cell is in reach, and is timed again
+estimate_parasitics -placement
+foreach iterm $sink_pins {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  for {set round 0} {1} {incr round} {
+    set pin [sta_pin $iterm]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    puts [format "eco2: %s setup slack %.3f ns, hold slack %.3f ns" $name $setup $hold]
+    if {$hold >= $hold_margin} break
+    if {$round == $repairs_per_pin} {
+      utl::error FLW 87 "eco2: $name keeps [format %.3f $hold] ns of hold after $round spare cells in series"
+    }
+    set spare [take_repair_spare {sg13g2_dlygate4sd3_1 sg13g2_buf_1} [centre [$iterm getInst]]]
+    if {$spare eq "NULL"} {
+      utl::error FLW 85 "eco2: $name needs hold repair and no free spare delay cell or buffer with a stub stands\
+within [expr {$repair_reach / [$block getDbUnitsPerMicron]}] um"
+    }
+    wire_in_series $spare [list $iterm] hold_repair $name
+    estimate_parasitics -placement
+  }
+}
+
+# Slew and load against the Liberty limits on estimated wires, at both corners
+# The base already has violations on estimated wires, so only an increase fails. A net that a used spare
+# drives, with a violation, gets a spare buffer ahead of its loads beyond the median distance from the
+# driver, standing nearest the middle between them, where it halves the wire; any other touched net with
+# a violation while the count is up hands a spare buffer beside them the pins that it gained, so that no
+# base pin moves for a violation of the base. The count is then taken again. ECO_MAX_SLEW_NS, for a trial
+# of this repair, is a slew that the nets of used spares must keep below as well.
+proc net_violations {net} {
+  set sta_net [get_nets -of_objects [sta_pin [driver_of $net]]]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -net $sta_net
+  set count [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+  if {[info exists ::env(ECO_MAX_SLEW_NS)] && [[driver_of $net] getInst] in $::used_insts} {
+    foreach iterm [$net getITerms] {
+      if {[get_property [sta_pin $iterm] slew_max] > $::env(ECO_MAX_SLEW_NS)} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+if {[info exists ::env(ECO_MAX_SLEW_NS)]} {
+  puts "eco2: trial slew limit of $::env(ECO_MAX_SLEW_NS) ns on the nets of used spares"
+}
+set repair_buffers {}
+for {set round 0} {1} {incr round} {
+  set slew_count [sta::max_slew_violation_count]
+  set capacitance_count [sta::max_capacitance_violation_count]
+  set increase [expr {$slew_count > $base_slew || $capacitance_count > $base_capacitance}]
+  puts "eco2: estimated slew violations $base_slew before and $slew_count after, capacitance $base_capacitance and $capacitance_count"
+  set repairs {}
+  foreach net [lsort -unique [concat [dict values $new_nets] $touched_nets]] {
+    if {[driver_of $net] eq "NULL" || [load_count $net] == 0 || [net_violations $net] == 0} continue
+    set driver [[driver_of $net] getInst]
+    if {$driver in $used_insts} {
+      set origin [centre $driver]
+      set loads [lsort -integer -index 0 [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        list [distance [centre [$iterm getInst]] $origin] $iterm
+      }]]
+      set far [lmap entry [lrange $loads [expr {[llength $loads] / 2}] end] {lindex $entry 1}]
+      set place [mean [list $origin [mean [lmap iterm $far {centre [$iterm getInst]}]]]]
+    } elseif {$increase} {
+      set far [lmap iterm [expr {[dict exists $gained_pins [$net getName]] ? [dict get $gained_pins [$net getName]] : {}}] {
+        if {[$iterm getNet] ne $net || [$iterm getInst] in $repair_buffers} continue
+        set iterm
+      }]
+      if {[llength $far] == 0} continue
+      set place [mean [lmap iterm $far {centre [$iterm getInst]}]]
+    } else {
+      continue
+    }
+    lappend repairs [list $net $far $place]
+  }
+  if {[llength $repairs] == 0} {
+    if {$increase} {
+      report_check_types -max_slew -max_capacitance -violators > $reports/eco2_electrical.rpt
+      utl::error FLW 86 "eco2: the rewiring adds slew or capacitance violations that no spare buffer can take, see\
+$reports/eco2_electrical.rpt"
+    }
+    break
+  }
+  if {$round == $repairs_per_pin} {
+    report_check_types -max_slew -max_capacitance -violators > $reports/eco2_electrical.rpt
+    utl::error FLW 86 "eco2: [llength $repairs] nets keep slew or load violations after $round rounds of spare buffers,\
+see $reports/eco2_electrical.rpt"
+  }
+  foreach repair $repairs {
+    lassign $repair net far place
+    set spare [take_repair_spare {sg13g2_buf_1} $place]
+    if {$spare eq "NULL"} {
+      utl::error FLW 86 "eco2: [$net getName] breaks a slew or load limit and no free spare buffer with a stub\
+stands within [expr {$repair_reach / [$block getDbUnitsPerMicron]}] um of where it would serve"
+    }
+    wire_in_series $spare $far slew_repair [$net getName]
+    lappend repair_buffers $spare
+  }
+  estimate_parasitics -placement
+}
 report_check_types -max_slew -max_capacitance -violators > $reports/eco2_electrical.rpt
-puts "eco2: estimated slew violations $base_slew before and $slew_count after, capacitance $base_capacitance and $capacitance_count"
-if {$slew_count > $base_slew || $capacitance_count > $base_capacitance} {
-  utl::error FLW 86 "eco2: the rewiring adds slew or capacitance violations, see $reports/eco2_electrical.rpt"
+foreach spare $repair_buffers {
+  set input [[$spare findITerm A] getNet]
+  set output [[$spare findITerm X] getNet]
+  set slews [lmap net [list $input $output] {
+    tcl::mathfunc::max {*}[lmap iterm [$net getITerms] {get_property [sta_pin $iterm] slew_max}]
+  }]
+  puts [format "eco2: worst slew %.3f ns on %s and %.3f ns on %s after %s" [lindex $slews 0] [$input getName] \
+    [lindex $slews 1] [$output getName] [$spare getName]]
+}
+puts "eco2: $repair_count spare cells in series for hold and slew"
+
+# Setup and hold at the changed registers after the repairs
+set worst_setup [tcl::mathfunc::min {*}[lmap iterm $sink_pins {get_property [sta_pin $iterm] slack_max}]]
+set worst_hold [tcl::mathfunc::min {*}[lmap iterm $sink_pins {get_property [sta_pin $iterm] slack_min}]]
+puts [format "eco2: worst estimated setup slack %.3f ns, hold slack %.3f ns at the changed registers,\
+hold margin %.3f ns" $worst_setup $worst_hold $hold_margin]
+# A setup miss would need a new mapping, and a hold miss after the slew repair another round of hold
+# repair, which this script does not make
+if {$worst_setup < 0 || $worst_hold < $hold_margin} {
+  utl::error FLW 90 "eco2: the changed registers miss setup or hold on estimated wires after the repairs"
 }
 
 # List the nets to route: the new ones, the ties that lost inputs, the registers' old data nets and
@@ -570,7 +752,7 @@ set lost_names [lsort -unique [lmap net $lost_nets {$net getName}]]
 set listing [open $results/eco2_unroute_nets.txt w]
 puts $listing [join $lost_names \n]
 close $listing
-puts "eco2: [llength $route_names] nets to route, [llength $lost_names] of them lose pins and are routed anew,\
+puts "eco2: [llength $route_names] nets to route, [llength $lost_names] of them lose pins,\
 $held_route have wires on held layers"
 
 # Check that no cell of the base was added, removed, moved or resized
@@ -590,7 +772,8 @@ if {$changes} {
 
 # Report the spares used and those left in each cluster
 set listing [open $reports/eco2_spares.txt w]
-puts $listing "# used SPARE TYPE FUNCTION CELL, passed_over SPARE REASON, left CLUSTER TYPE COUNT"
+puts $listing "# used SPARE TYPE FUNCTION CELL (hold_repair PIN or slew_repair NET for a repair), passed_over SPARE REASON,\
+  left CLUSTER TYPE COUNT"
 foreach entry $used {
   lassign $entry spare role_master role
   puts $listing "used $spare [[[$block findInst $spare] getMaster] getName] $role_master $role"
