@@ -54,7 +54,7 @@ ECO2_TYPES_no_mux2 = $(filter-out sg13g2_mux2_1,$(ECO2_SPARE_GATES))
 
 # Attempts of the change, each with the spares taken last on which the one before saw the router move a
 # via from Metal1
-ECO2_ATTEMPTS = 3
+ECO2_ATTEMPTS = 5
 
 # Layers that the routing of the touched nets leaves as they are: the power grid's and every one above
 # the signal layers that the route needs
@@ -92,14 +92,14 @@ eco2-layout-$(3):
 	avoid=""; for attempt in $$$$(seq 1 $(ECO2_ATTEMPTS)); do \
 	  last=$$$$([ $$$$attempt = $(ECO2_ATTEMPTS) ] && echo 1 || true); \
 	  if env $$$${last:+ECO_LAST_ATTEMPT=1} ECO_AVOID="$$$$avoid" \
-	    ECO_LIBS="$(SLOW_LIBS)" ECO_DB_IN=$(ECO2_BASE)/$(2)/6_final.odb ECO_SDC=$(FLOW_SDC) ECO_PATCH=$(ECO2_BUILD)/$(3)/patch.tcl \
+	    ECO_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_DB_IN=$(ECO2_BASE)/$(2)/6_final.odb ECO_SDC=$(FLOW_SDC) ECO_PATCH=$(ECO2_BUILD)/$(3)/patch.tcl \
 	    ECO_RESULTS=$(ECO2_BASE)/$(3) ECO_REPORTS=$(FLOW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/$(3) \
 	    ECO_HELD_LAYERS="$(ECO2_HELD_LAYERS)" ECO_BOTTOM_LAYER=$(ECO2_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO2_TOP_LAYER) \
 	    PLATFORM_DIR=$(PLATFORM_PATH) $(PNR) -threads $(ECO2_THREADS) -exit flow/eco2.tcl \
 	    > $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log 2>&1; then break; fi; \
 	  grep -q "FLW-0098" $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log \
 	    || { tail -20 $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log; exit 1; }; \
-	  avoid="$$$$avoid $$$$(cat $(ECO2_BASE)/$(3)/eco2_moved_vias.txt)"; \
+	  avoid="$$$$avoid $$$$(tr "\n" " " < $(ECO2_BASE)/$(3)/eco2_moved_vias.txt)"; \
 	  echo "eco2: attempt $$$$attempt, the router moved vias on$$$$avoid; once more with those cells taken last"; \
 	done
 	@grep "^eco2:" $(FLOW_BUILD)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(3)/eco.log
@@ -119,6 +119,10 @@ endef
 
 $(eval $(call eco2_layout,A,base,eco2))
 $(eval $(call eco2_layout,B,revb,revb_eco2))
+# A trial of the spare repair on revision A, into a variant of its own (ECO2_TRIAL, with the trial's settings
+# of flow/eco2.tcl on the command line)
+ECO2_TRIAL ?=
+$(if $(ECO2_TRIAL),$(eval $(call eco2_layout,A,base,eco2_trial_$(ECO2_TRIAL))))
 
 eco2-layouts: eco2-layout-eco2 eco2-layout-revb_eco2
 
