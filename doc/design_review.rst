@@ -991,8 +991,19 @@ figures are from the slow corner with 5% OCV unless a row says otherwise.
        hold under the 50 ps uncertainty. For a failing pin, wire the nearest
        free spare delay cell or buffer in series and time again, with no base
        cell resized. Stop with an error where no free delay cell is in reach.
-     - Sign-off hold/func/fast and hold/shift/fast on both ECO 2 layouts, and
-       the ECO log's fast-corner lines.
+       Release 1.5's script (runs 33 and 34) still timed the slow corner alone
+       and had no repair step. Done after the release (document ECO 2, section
+       Repair with spares): the script times both corners, keeps the flow's
+       hold margin of 0.03 ns of slack, which counts the 50 ps uncertainty,
+       wires a spare delay cell or buffer within 300 um in series, and stops
+       with an error where none is in reach; a slew repair by spare buffers
+       came with it. The release layouts need no repair (+0.271 ns at the fast
+       corner) and rebuild unchanged (run 35).
+     - Sign-off hold/func/fast and hold/shift/fast on both ECO 2 layouts, the
+       ECO log's fast-corner lines (run 35), and the hold trial (run 36: a
+       spare delay cell ahead of `mesh_complete`, +0.271 to +0.523 ns, and
+       sign-off's rtl, equiv, frozen, slack, electrical, routing and
+       parasitics passing on that layout).
    * - K6
      - A used spare flop's clock and scan chain, and the frozen clock tree. On
        the base of 15:29 `mesh_complete` took `spare_mesh_control_sdfrbpq_3`,

@@ -313,10 +313,68 @@ The other twelve clusters keep all of their 44 spares. A later change in the
 mesh buffer control has no NAND2 or A21OI left beside it, so it must build
 NAND2 from NOR2 and inverters or take the mesh rows cluster, about 1.1 mm away.
 
-The estimated slack at the five rewired data inputs was 0.31 ns for setup and
-0.73 ns for hold on both revisions (release run), so no repair was needed. The script stops where a repair
-would be, because a repair may only take the clusters' delay cells and
-buffers.
+Repair with spares
+~~~~~~~~~~~~~~~~~~
+
+After the rewiring the script times the layout at the slow and the fast
+corner on estimated wires, and repairs hold and slew with the clusters'
+spares alone. A repair cell is a free spare delay cell or buffer with a stub
+on its output, wired in series: its input joins the net, and the pins that it
+serves move to its stub net. No base cell is added, moved or resized, and no
+via from Metal1 is new.
+
+Hold
+   Each changed register's data input keeps the flow's hold margin, 0.03 ns
+   of slack over both corners, which already counts the constraints' 0.05 ns
+   of hold uncertainty. A pin under it gets the nearest free spare
+   `sg13g2_dlygate4sd3_1`, or a `sg13g2_buf_1` where no delay cell stands
+   within 300 um, and is timed again, up to three cells a pin. The script
+   stops with an error where no spare is in reach or the pin still misses.
+Slew and load
+   The script counts slew and capacitance violations against both corners'
+   Liberty limits before and after the rewiring, since the base has some on
+   estimated wires. A net that a used spare drives, with a violation, gets a
+   spare buffer ahead of its loads beyond the median distance from the
+   driver, nearest the middle between them. Another touched net with a
+   violation, while the count is above the base's, hands a spare buffer
+   beside them the pins that it gained, so that no base pin moves for a
+   violation of the base. Up to three rounds, then an error.
+Setup
+   After the repairs the changed registers must keep setup on estimated
+   wires; a miss stops the script, because it needs another mapping.
+
+The release run's script timed the slow corner alone, where the least hold
+read +0.729 ns. With both corners the changed registers' least hold is +0.271
+ns at the fast corner, at `mesh_complete`'s own loop (Q to a NOR2 and an
+inverter to D), and no repair is needed on either revision; the layouts come
+out equal to the release run's (run 35, runs/35_eco2_spare_repair.rst).
+Timed by the layout tool on sign-off's fast-corner parasitics of run 33,
+those inputs hold by +0.274 to +0.538 ns.
+
+Two trials on revision A, each into a layout of its own, make the repairs
+happen (`make eco2-trial-hold` and `make eco2-trial-slew`):
+
+=====================================  ============================  ============================
+                                       Hold trial (run 36)           Slew trial (run 37)
+=====================================  ============================  ============================
+Setting                                `ECO_HOLD_MARGIN=0.35`        `ECO_MAX_SLEW_NS=0.60` on the
+                                                                     nets of used spares
+Spares in series                       `dlygate4sd3_3` ahead of      `buf_0` and `buf_1` ahead of
+                                       `mesh_complete`               `buffer_full[0]` and `[1]`
+Estimated effect                       hold +0.271 to +0.516 ns      slew 0.68 ns (run 33's layout)
+                                                                     to 0.15 to 0.29 ns
+Sign-off `rtl`, `equiv`, `frozen`,     pass, frozen 14 of 14         pass, frozen 14 of 14
+`slack`, `electrical`, `routing`,
+`parasitics`
+Setup, hold at sign-off                +0.209 ns, +0.041 ns          +0.039 ns, +0.041 ns
+Equivalence tool                       equivalent                    equivalent
+=====================================  ============================  ============================
+
+The slew trial shows the limit of the setup check. After its buffers the
+script read +0.303 ns at `buffer_full[1]`, and sign-off +0.039 ns; in run 33's
+layout the same register reads +0.310 ns estimated and +0.232 ns at sign-off.
+The estimate is optimistic by 0.08 to 0.26 ns on these paths, so a repair
+there leaves little margin, and sign-off's slack decides.
 
 Routing and masks
 -----------------
@@ -367,10 +425,13 @@ Vias that the router moves
    net with those that it had before, and lists the cells whose vias moved
    (the router moved the kept via of a spare input, or a stub's via, on a few
    cells). The make step then runs the change again with those spares taken
-   last, up to three attempts, and the last attempt keeps its result for the
-   frozen check to judge. Spares whose tie via stands off the tracks are
-   taken last from the start. Revision A took three attempts and revision B
-   two in the release run (runs 33 and 34, section Checks).
+   last, up to five attempts (three in the release run), and the last
+   attempt keeps its result for the frozen check to judge. Spares whose tie
+   via stands off the tracks are taken last from the start. Revision A took
+   three attempts and revision B two in the release run (runs 33 and 34,
+   section Checks). The slew trial (run 37) took four; with three at most, its
+   third attempt kept a moved via on a used gate's output, and the frozen
+   check failed on Metal1 and Via1.
 
 Rule check
    The finish step runs the router's own rule check on the spliced layout
@@ -425,31 +486,31 @@ The tool pairs registers by name, so the copy of the netlist that it reads
 names the spare flop after `mesh_complete`. With the spare's own name it found
 no relation between the registers and gave no answer.
 
-===================================  ==================  ==================
-Check                                Revision A (run 33) Revision B (run 34)
-===================================  ==================  ==================
-Verdict                              SIGNOFF PASS        SIGNOFF PASS
-Sign-off `rtl` and `equiv`           pass                pass
-Sign-off `frozen`, 14 items          14 pass             14 pass
-Cells added, removed, moved,         0                   0
-resized
-Nets rerouted (sign-off's count)     68                  68
-Setup slack, slow corner             +0.222 ns           +0.187 ns
-Hold slack, fast corner              +0.041 ns           +0.043 ns
-Power on the workload                47.91 mW            47.95 mW
-IR drop                              0.079%              0.079%
-DRC, LVS, antenna                    pass                pass
-===================================  ==================  ==================
+===================================  ====================  ====================
+Check                                Revision A (run 33)   Revision B (run 34)
+===================================  ====================  ====================
+Verdict                              SIGNOFF PASS          SIGNOFF PASS
+Sign-off `rtl` and `equiv`           pass                  pass
+Sign-off `frozen`, 14 items          14 pass               14 pass
+Cells added/removed/moved/resized    0                     0
+Nets rerouted (sign-off's count)     68                    68
+Setup slack, slow corner             +0.222 ns             +0.187 ns
+Hold slack, fast corner              +0.041 ns             +0.043 ns
+Power on the workload                47.91 mW              47.95 mW
+IR drop                              0.079%                0.079%
+DRC, LVS, antenna                    pass                  pass
+===================================  ====================  ====================
 
 The `frozen` items are the base layers, the ports, pins, pin order, outline
 and clock tree, and the layers Metal1, Via1, Metal5, Via4, TopMetal1,
 TopMetal2, TopVia1 and TopVia2. Revision A's worst setup path runs from
 `read_buffer` to the mesh row sums (`u_mesh_ingress.gen_row[2].sums[594]`),
 +0.222 ns against the base's +0.292 ns; revision B's stays the base's
-`pix_tready` path (+0.187 ns). After the rewiring the script counts slew and
+`pix_tready` path (+0.187 ns). The release run's script counted slew and
 capacitance violations against the slow corner's Liberty limits on estimated
-wires and stops where the count exceeds the base's; sign-off's `electrical`
-passes on both.
+wires and stopped where the count exceeded the base's; it now counts both
+corners and repairs with spares (section Repair with spares). Sign-off's
+`electrical` passes on both.
 
 The checks were seen to fail on a wrong ECO. A first mapping read nets that
 agree with the cones on the cone finder's 512 random values but differ where

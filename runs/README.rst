@@ -58,6 +58,12 @@ Run   Change                                  Stage reached   WNS (ns)  TNS     
 32    Release 1.5, base B, at aababb9         sign-off        +0.187    0        +0.043              0      1.094 mm2
 33    Release 1.5, A with ECO 2, at aababb9   sign-off        +0.222    0        +0.041              0      1.094 mm2
 34    Release 1.5, B with ECO 2, at aababb9   sign-off        +0.187    0        +0.043              0      1.094 mm2
+35    ECO 2 rebuilt with the spare repair     equal to 33/34
+36a   Hold repair trial, first run            ECO stopped
+36    Hold repair trial on A                  sign-off, some  +0.209    0        +0.041                     1.094 mm2
+37a   Slew repair trial, limit on all pins    ECO stopped
+37b   Slew repair trial, three attempts       frozen failed
+37    Slew repair trial on A, five attempts   sign-off, some  +0.039    0        +0.041                     1.094 mm2
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 
 The slack and hold of runs 03 and 05 are sign-off's, in the functional mode,
@@ -107,3 +113,10 @@ base's stubs on spare outputs, judged by sign-off's frozen check alone. Runs
 (runs/31_eco2_metal_only.rst), with sign-off's slack and hold: 31 and 32 are
 the base with spares on both revisions, 33 and 34 ECO 2 on each, and releases
 1.2 to 1.4 came out byte-equal to the build of 2a49d05 in the same run.
+
+Runs 35 to 37 (runs/35_eco2_spare_repair.rst) are ECO 2's repair with spares,
+added after release 1.5. Run 35 rebuilt both ECO 2 layouts with it, equal to
+runs 33 and 34. Runs 36 and 37 are trials on revision A that force a hold
+and a slew repair, judged by sign-off's rtl, equiv, frozen, slack,
+electrical, routing and parasitics checks alone, with sign-off's slack and
+hold; 36a and 37a stopped in the ECO script, and 37b failed the frozen check.
