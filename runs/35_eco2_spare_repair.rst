@@ -56,6 +56,14 @@ takes `mesh_complete` is held against edits, and the script moved its pin
 without releasing it. The script now releases a used spare among the loads
 for the move and holds it again after.
 
+Two more runs of the layout step alone saw the hold repair stop as it
+should, each in its first attempt. Run 36b, with the same margin and
+`ECO_REPAIR_REACH_UM=1`, stopped with FLW-0085: no free spare delay cell or
+buffer stands within 1 um of `mesh_complete`'s flop. Run 36c, with
+`ECO_HOLD_MARGIN=2.0`, wired three spare delay cells in a row ahead of that
+pin (hold +0.270, +0.515, +0.758 and +0.994 ns; setup +2.853 down to +0.994
+ns) and stopped with FLW-0087, the pin still under the margin after three.
+
 Run 37: slew repair trial on revision A
 ---------------------------------------
 
