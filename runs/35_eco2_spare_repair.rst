@@ -63,6 +63,11 @@ buffer stands within 1 um of `mesh_complete`'s flop. Run 36c, with
 `ECO_HOLD_MARGIN=2.0`, wired three spare delay cells in a row ahead of that
 pin (hold +0.270, +0.515, +0.758 and +0.994 ns; setup +2.853 down to +0.994
 ns) and stopped with FLW-0087, the pin still under the margin after three.
+Run 36d, with `ECO_HOLD_MARGIN=0.6`, put six spare delay cells ahead of all
+five changed registers (two ahead of `mesh_complete`) and stopped with
+FLW-0090: the delay cells ahead of `buffer_full` left -0.142 ns of setup on
+estimated wires. The hold repair does not weigh setup cell by cell; the check
+after the repairs stops the change instead.
 
 Run 37: slew repair trial on revision A
 ---------------------------------------

@@ -62,6 +62,7 @@ Run   Change                                  Stage reached   WNS (ns)  TNS     
 36a   Hold repair trial, first run            ECO stopped
 36b   Hold repair trial, reach of 1 um        ECO stopped
 36c   Hold repair trial, margin 2.0 ns        ECO stopped
+36d   Hold repair trial, margin 0.6 ns        ECO stopped
 36    Hold repair trial on A                  sign-off, some  +0.209    0        +0.041                     1.094 mm2
 37a   Slew repair trial, limit on all pins    ECO stopped
 37b   Slew repair trial, three attempts       frozen failed
@@ -121,5 +122,5 @@ added after release 1.5. Run 35 rebuilt both ECO 2 layouts with it, equal to
 runs 33 and 34. Runs 36 and 37 are trials on revision A that force a hold
 and a slew repair, judged by sign-off's rtl, equiv, frozen, slack,
 electrical, routing and parasitics checks alone, with sign-off's slack and
-hold; 36a to 36c and 37a stopped in the ECO script (36b and 36c as the
+hold; 36a to 36d and 37a stopped in the ECO script (36b to 36d as the
 repair's own checks should), and 37b failed the frozen check.
