@@ -343,6 +343,13 @@ Setup
    After the repairs the changed registers must keep setup on estimated
    wires; a miss stops the script, because it needs another mapping.
 
+Each stop was seen on revision A with a setting that forces it (runs 36b to
+36d and 37a): no spare delay cell within reach, a pin still under the margin
+after three cells in series, delay cells that cost setup (the hold repair does
+not weigh setup cell by cell, and the check after the repairs stops the
+change), and a net of the base over a trial slew limit with no spare buffer
+in reach.
+
 The release run's script timed the slow corner alone, where the least hold
 read +0.729 ns. With both corners the changed registers' least hold is +0.271
 ns at the fast corner, at `mesh_complete`'s own loop (Q to a NOR2 and an
