@@ -19,12 +19,10 @@ Antenna violations after route   0 nets          214 nets
 Setup WNS, slow, flow report     +0.522 ns       +0.042 ns
 ===============================  ==============  ==============
 
-The global router's final report::
-
-    Metal2          204101         96360           47.21%             0 /  2 / 118
-    Metal3          354078        188449           53.22%             2 /  0 / 27
-    Total          1918626        627259           32.69%             3 /  3 / 160
-    [INFO GRT-9011] Tightest area (316.8, 820.8) (345.6, 849.6) um
+The global router's final report (its lines are in
+tools/excerpts/04_global_route.txt) gives Metal2 a usage of 47.21% and a total
+overflow of 118, Metal3 53.22% and 27, 160 over all layers, and the tightest
+area from (316.8, 820.8) to (345.6, 849.6) um.
 
 The overflow sits in the west half of the middle band, where the lanes and the
 mesh node selectors now share 79 um less height, and the router left 198
