@@ -1,0 +1,455 @@
+The northwest derivative
+========================
+
+The northwest derivative is Bancroft-RAS for a second controller, whose top
+gives the rasterizer a slot 3.00 mm wide and puts its DDR and fetch block at
+the slot's northwest corner. Its function is release 1.5's with ECO 2's
+short-mesh rule built from RTL: ECO 2's copy (the 125 MHz grade's copy, which
+holds ECO 1, with ECO 2's patches in eco/) synthesized afresh, at 125 MHz, with
+spare cells in its base. The level is `bancroft_ras`, the configuration
+signoff/bancroft_ras_northwest.toml, and clock, mode, port and prefix names are
+unchanged. It has one revision.
+
+This document is the derivative's floorplan plan, written before its first
+layout. Its figures come from the derivative's synthesis and from the
+floorplan generator (flow/northwest_floorplan.py) on it, unless a run is named.
+The review of the plan is in the design review (rows N1 onwards), and the runs
+that laid it out are in runs/38_northwest.rst.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Derivative
+   * - Outline
+     - Rectangle of 3,000 um wide or less, its northwest corner notched by
+       about 40% of the width and 40% of the height, its height set by 50%
+       utilization of the area left by macros and halos; bounding box
+       4.90e6 um2 or less
+   * - Trapezoid and mesh streams
+     - On the notch's east edge (the inner vertical edge), input and output
+       delay 4.3 ns
+   * - Pixel stream
+     - On the east edge below the arm, input and output delay 4.6 ns
+   * - Ring, clocks, reset, scan
+     - On the west edge below the notch; ring 20 ns
+   * - Clocks and modes
+     - `clk_core` 8.0 ns and `clk_ring` 50 ns in mode func, both 50 ns in
+       mode shift; uncertainty 0.26 ns setup and 50 ps hold; 5% OCV; slow
+       corner for setup, fast corner for hold too
+   * - Other
+     - Insertion delay 3.0 ns or less, static IR drop 3% per rail, signals on
+       Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the
+       top, power 55 mW or less on the sustained workload, fill 20 and drain 8
+       pixels a cycle, latencies of 9 and 5 cycles, DRC and LVS clean with no
+       waiver, full scan and clock gating
+
+The stream and pixel budgets are revision B's, so the constraints take
+revision B's branch (`REVISION = B` in the configuration's modes and in the
+flow settings, flow/northwest.mk).
+
+What is new and what is kept
+----------------------------
+
+New: the outline, the notch, the pin sides, the macro arrangement, the power
+grid's extent and its feed points, the regions and keep-outs, the spare mix
+(with antenna diodes), and a synthesis of ECO 2's copy under the derivative's
+budgets. Kept: the RTL of ECO 2's copy, the synthesis script, the scan swap and
+stitch, the clock tree settings, the repairs, the grid's pattern
+(flow/pdn.tcl), the read-register regions, the record landing, the ring's fence
+and the drain's output region (flow/regions.tcl, with the derivative's boxes),
+the spare placement by unit (flow/spares.tcl) and every later stage.
+
+The derivative is a variant (`VARIANT=northwest`): its settings
+(flow/northwest.mk), its floorplan script, its power file
+(signoff/bancroft_ras_northwest.power.toml), its build folder
+(build/bancroft_ras_northwest) and its configuration are its own, so releases
+1.2 to 1.5 build as before. No RTL change is made for the floorplan, and none
+is planned; one that a report called for would be a further patch on ECO 2's
+copy with its reason, keeping the latencies of 9 and 5 cycles.
+
+Outline and notch
+-----------------
+
+The width is set by the banks. Eight banks face one core band, as in the
+released floorplan, because bank buses that crossed a macro row failed there
+(design review, After the review: the floorplan's free area was misjudged).
+Four banks in a row take 4 x 685.49 = 2,741.96 um, which leaves 258.04 um of a
+3,000 um slot for gaps. The macros stay unrotated (R0 or MX), because their
+supply pins are upright Metal4 stripes that the Metal5 straps cross.
+
+The cell area is measured. Release 1.5's base with spares places 1.041 mm2 of
+cells (the floorplan check on release 1.5's placement: 49.9% of 2.085 mm2).
+The derivative's synthesis gives 0.8096 mm2 of standard cells before scan,
+spares, ties and repair, against 0.8106 mm2 for the base with spares, and its
+spare mix (below) is 772 cells and 11,242 um2 against 600 and 9,936 um2. The
+plan takes 1.042 mm2, so 50% needs 2.084 mm2 free.
+
+The generator derives the outline from that figure. The notch is 40% of the
+width, 1,200 um. Under the notch the die holds the lower bank row, the core
+band and the upper bank row; the notch takes 40% of the die's height; the
+band grows a row at a time until the free area reaches the need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Derivative
+     - Released base with spares
+   * - Die
+     - 3,000 x 1,606.50 um
+     - 3,240 x 1,462.86 um
+   * - Bounding box
+     - 4.8195e6 um2 (limit 4.90e6)
+     - 4.740e6 um2
+   * - Notch
+     - 1,200 x 642.60 um at the northwest, 40.0% by 40.0%
+     - 1,296 x 521.64 um at the northeast
+   * - Inner corner
+     - (1,200, 963.90) um
+     - (1,944, 941.22) um
+   * - Core band
+     - y 229.77 to 730.88 um, 501.11 um high
+     - y 229.77 to 647.72 um, 417.95 um high
+   * - Free area
+     - 2.075 mm2 for 2.084 mm2 (50.2% at 1.042 mm2)
+     - 2.085 mm2
+
+The bounding box leaves 0.08e6 um2, 1.7%, under the limit. A cell area up
+to about 1.060 mm2 keeps a 40% by 40% notch under it; beyond that the notch
+would have to give way before the width.
+
+Macro arrangement
+-----------------
+
+The data flow sets it. Records and mesh words enter at the notch's east edge
+and go into the four input macros; the queue's records go to the dispatcher
+and the lanes, the mesh rows fan out to every lane, the lanes' groups go
+through the crossbar to the eight banks, and the drain reads the banks and
+sends pixels out on the east edge. So the input macros and the ingress are in
+the east arm, with the ingress beside the notch edge, the lanes and crossbar
+in the core band, and the drain at the band's east end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - Lower bank row, y 0 to 219.77 um
+     - B0 to B3 flipped (MX), pins facing north into the band, at x = 0,
+       725.49, 1,589.02 and 2,314.51 um (B3 flush with the east edge)
+   * - Core band, y 229.77 to 730.88 um
+     - Lanes, crossbar and arbiter, the banks' read registers, merge and
+       forwarding, the record landing, the mesh rows, the drain; read-register
+       strips of three rows along every bank's pin edge
+   * - Upper bank row, y 740.88 to 960.65 um
+     - B4 to B7 unflipped (R0), pins facing south into the band, in the same
+       columns as the lower row, so each crossbar output reaches two banks
+       that stand one above the other
+   * - Crossing gap, x 1,410.98 to 1,589.02 um
+     - The only opening of the upper bank row wider than 40 um: the record and
+       mesh flows, the ring's weights and the stall to the ingress cross it,
+       under the ingress strip. Soft blockage, so only repair buffers go in
+   * - Ingress strip, x 1,200 to 1,579.02 um, y 963.90 to the top
+     - Beside the notch edge and the stream pins: the ingress pocket at the
+       inner corner (200 um high) and above it the configuration ring's fence
+       (379 x 442 um), which holds the ring and the drain's column-weight
+       select, 0.101 mm2 of cells by the floorplan's count
+   * - Arm rows, x 1,589.02 to 3,000 um
+     - M1 and T1 flipped (MX) at y 986.58 um, 20 um above the upper bank row
+       (two halos), and M0 and T0 unflipped (R0) on the north edge at y
+       1,386.73 um, all four facing the arm's channel; the mesh buffers in the
+       west column beside the strip, the queue flush east
+   * - Arm channel, y 1,206.35 to 1,386.73 um
+     - The input macros' read registers (three-row strips on both sides) and
+       the buffers' write and read side; it opens west into the strip
+
+Three paths decide the arrangement:
+
+The arbiter's stall to every warp lane in one cycle
+   The arbiter sits at the band's south side near the middle, below the
+   inner corner at the notch's southeast, with lanes 0 to 3 from west to east
+   (placed, not fenced). The farthest lane is then about 1.5 mm away on
+   either side, as in the released floorplan (3.24 mm band), and the stall
+   also reaches the ingress's issue logic through the crossing gap, about
+   0.6 mm up. The grade's routed slack on this class was +0.947 ns (document
+   The 125 MHz speed grade, Path classes at 8.0 ns); a 1.5 mm buffered wire
+   costs about 0.6 to 0.8 ns at the slow corner, which the grade's figure
+   already holds.
+
+The mesh rows to every lane
+   The mesh rows (`node_top`, `node_bottom` and the row registers) are in the
+   core band below the crossing gap, beside the record landing, and fan out to
+   lanes up to about 1.5 mm away on either side; the mesh buffers' read
+   registers are at the M macros' pins in the arm's channel, 0.4 to 1.1 mm
+   from the gap. In the released floorplan the mesh buffers stood at the far
+   west of the arm and the rows reached up to about 3 mm; here the flow's
+   worst case shortens, and the span lanes' group column (the grade's
+   tightest class inside the mesh ingress, +0.260 ns) reaches the mesh
+   buffers' read address through the gap.
+
+A bank's read-to-merge loop and the read registers
+   Every bank's read data goes into read registers in a strip of three rows
+   along its pin edge (flow/regions.tcl), as released, and the merge and
+   forwarding logic faces the same edge across the band. Both rows use the
+   same columns, so a bank's merge logic is within its own column. The read
+   path leaves 0.4 to 0.5 ns for the wire after 7.5 to 7.6 ns of the 8.0 ns in
+   the macro and the register (document The 125 MHz speed grade, Budgets from
+   the kit's Liberty); the strip keeps the register within about 190 um along
+   the edge of its pin. The drain's read registers are the banks' own
+   `rdata_q` in those strips.
+
+Channels and their tracks
+-------------------------
+
+Track pitches are 0.48 um across (Metal2 and Metal4, upright) and 0.42 um up
+(Metal3 and Metal5, flat). The global router's adjustments (flow's global
+route hook: Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15) leave 35%, 50%
+and 85% of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 26 26
+
+   * - Channel
+     - Size
+     - Tracks across it, after the adjustments
+     - Buses through it
+   * - Crossing gap
+     - 178.04 um wide, 219.77 um deep
+     - 371 a layer upright: 130 on Metal2 and 315 on Metal4, 445 in all
+     - records from the queue's read registers to the landing (64 data and
+       about 10 control), mesh words from the buffers' read registers to the
+       rows (2 x 32) with their read addresses back (2 x 9) and control, the
+       ring's column bits and weights (4 and 40) and about 14 configuration
+       fields, the stall and ready levels: about 230 nets, about 52% of the
+       tracks
+   * - Arm channel
+     - 180.38 um high, 1,411 um long
+     - 429 a layer flat: 214 on Metal3 and 365 on Metal5 (less the straps),
+       579 in all
+     - each input macro's write data, address and enables (about 45 pins) and
+       its read data (32), four macros: about 310 nets along parts of it
+   * - Core band
+     - 501.11 um high, 3,000 um long
+     - 1,193 a layer flat: 596 on Metal3 and 1,014 on Metal5
+     - the crossbar's 4 lanes x 8 banks, the drain's reads of 8 banks, the mesh
+       rows (2 x 4 x about 120 bits across the lanes) and the stall; the
+       released band was 417.95 um high for the same buses over 3,240 um
+   * - Gaps between B4 and B5, B6 and B7, and the arm's columns
+     - 40 um
+     - 83 a layer upright
+     - supply straps and stray wires only (soft blockage)
+
+The released base never reached zero overflow at global route (273 tracks in
+release 1.2, at the notch's south edge where the streams entered). The
+derivative's streams enter on the notch's vertical edge beside a pocket with
+no macro, and its crossing gap is 1.5 times as wide as the released gaps, so it
+aims at zero.
+
+Pins and pin order
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 12 16 32
+
+   * - Edge
+     - Length
+     - Pins
+     - Span and pitch
+     - Order
+   * - West, below the notch (x = 0)
+     - 963.90 um
+     - 29
+     - 341 um at 12.18 um, centred on the band
+     - from the top: clk_core, rst_core_n, clk_ring, rst_ring_n, ring_data_in,
+       ring_shift, ring_update, ring_capture, ring_data_out, scan_en,
+       test_mode, scan_in[0..8], scan_out[0..8]
+   * - Notch east edge (x = 1,200 um)
+     - 642.60 um
+     - 102
+     - 170 um at 1.68 um (four tracks), from y 979.02 um
+     - upwards: trap_tvalid, trap_tready, trap_tlast, trap_tdata[0..63],
+       mesh_tvalid, mesh_tready, mesh_tlast, mesh_tdata[0..31]
+   * - East, below the arm (x = 3,000 um)
+     - 963.90 um
+     - 35
+     - 143 um at 4.2 um, centred on the band
+     - upwards: pix_tvalid, pix_tready, pix_tlast, pix_tdata[0..31]
+
+All pins are on Metal3, 1.0 x 0.2 um, on the kit's track grid. The stream pins
+stand beside the ingress pocket, below the ring's fence, which starts at y
+1,164.24 um. The order is the released one on each group; the top receives the
+pin order with the hand-off views (`pin_order.txt`).
+
+Power grid and feed points
+--------------------------
+
+The grid is the base's pattern (flow/pdn.tcl) on the new outline: Metal1
+rails, Metal5 straps 1.2 um wide every 30.24 um, TopMetal1 straps 2.2 um wide
+every 75.6 um as the block's supply pins, and Metal5 straps every 20 um across
+each macro's Metal4 `VDD!`, `VDDARRAY!` and `VSS!`. TopMetal2 is left to the
+top. The feed points are where the top's TopMetal2 straps (each net every 200
+um, VSS 100 um above VDD, the pitch that the released power file assumes)
+cross the block's TopMetal1 straps: 264 for VDD on 39 straps and 272 for VSS
+on 40 (scripts/power_sources.py on the derivative's floorplan, written to
+signoff/bancroft_ras_northwest.power.toml). In the arm the feeds reach only
+the arm's straps, and under the notch only those below y 963.90 um; the
+farthest point of the die from a feed is under 110 um along a TopMetal1 strap,
+as in the released grid. The released grid dropped well inside the 3% (runs
+31 to 34); the derivative's IR figure is sign-off's `ir`.
+
+Clock plan
+----------
+
+`clk_core` and `clk_ring` enter on the west edge near the band's middle. The
+tree builder's settings are the grade's (leaves of 8 sinks, skew bound 0.2 ns).
+The farthest `clk_core` sinks are the queue's read registers at the arm's east
+end, about 3.0 mm across and 0.9 mm up from the pin, against about 3.2 mm and
+0.5 mm in the released floorplan; the released latest arrival was 2.566 ns
+against the 3.0 ns limit (runs 31 to 34), so the derivative's tree has about
+0.4 ns to spend, and the clock arrival check holds it to 3.0 ns.
+
+The macro clock window is the grade's (document The 125 MHz speed grade,
+Budgets from the kit's Liberty, The window of the macro clock): with d the
+macro's arrival minus that of the registers facing it, the read path keeps
+0.4 to 0.5 ns minus the pin-to-register wire minus d, and the input paths
+(enables at 7.2 to 7.4 ns from launch) grow with d. The derivative keeps the
+tree that the builder makes, with each SRAM on a leaf of its own, and moves
+no macro clock by hand; the path classes on the routed layout show d for every
+bank (`make northwest-path-classes`).
+
+`clk_ring` reaches the ring's fence in the ingress strip, about 1.3 mm across
+and 0.8 mm up from its pin. Its 50 ns period leaves the ring's ports (20 ns)
+and the crossings (8.0 ns bound) far from their limits.
+
+Spare cells
+-----------
+
+The clusters are release 1.5's: one beside each unit's control logic, placed
+by query at the unit's register nearest the median of its registers
+(flow/spares.tcl): the dispatch and queue (near the landing), the mesh
+control (in the arm's channel at the mesh buffers), the mesh rows, each lane,
+the crossbar, each bank row, the drain and its output stage, and the ring
+(on `clk_ring`, in the fence). The spare flops are on clock leaves and scan
+chains as in the base.
+
+The mix is derived from ECO 2's mapped cones (review row K14). ECO 2 used 12
+nand2, 7 inv, 6 a21oi, 5 nor2, 3 mux2, 2 xor2 and one flop of the mesh control
+cluster (its spare report). Every cluster holds at least ECO 2's count of each
+function, so that any unit can take a change of ECO 2's size; the mesh control
+cluster holds twice ECO 2's count, so that ECO 2's own count is still free
+after a change like it; the other functions keep release 1.5's counts. Every
+cluster gets antenna diode cells (review row K11): four, and six in the mesh
+control cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 11 11 11 11 11 11 11 11 11
+
+   * - Cluster
+     - sdfrbpq
+     - nand2
+     - nor2
+     - inv
+     - buf
+     - mux2
+     - xor2
+     - a21oi
+     - dlygate
+     - diode
+   * - each of 12
+     - 6
+     - 12
+     - 8
+     - 7
+     - 4
+     - 3
+     - 2
+     - 6
+     - 4
+     - 4
+   * - mesh control
+     - 10
+     - 24
+     - 12
+     - 14
+     - 6
+     - 6
+     - 4
+     - 12
+     - 6
+     - 6
+
+That is 772 spare cells, 11,242 um2 and their tie cells, about 1.1% of the
+placed area, counted in the 50% like every placed cell.
+
+Path classes and budgets
+------------------------
+
+Budgets at the slow corner from the grade's Liberty figures, with the
+derivative's distances; slack is what the class must keep at sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Class
+     - Budget
+     - Derivative's case
+   * - SRAM read data to the read registers
+     - 0.4 to 0.5 ns for wire and clock lead after 7.5 to 7.6 ns
+     - read-register strips at every macro, as released
+   * - SRAM inputs (enables, address, data)
+     - 7.2 to 7.4 ns from launch, driver slew under 0.3 ns
+     - crossbar outputs and drain addresses reach both banks of a column
+   * - Crossbar grant to a bank's `A_MEN`
+     - as SRAM inputs; +0.373 ns in the grade
+     - farthest bank about 1.5 mm from the crossbar
+   * - Bank merge loop
+     - one cycle through the read register
+     - within the bank's column
+   * - Arbiter stall to the warp lanes
+     - 8.0 ns less 0.26 ns; about 0.8 ns of wire
+     - about 1.5 mm each way, 0.6 mm up through the gap
+   * - Mesh rows to the lanes
+     - 8.0 ns; +0.713 ns in the grade
+     - up to about 1.5 mm
+   * - Inside the mesh ingress
+     - 8.0 ns; +0.260 ns in the grade
+     - group column to the M macros' read address through the gap
+   * - Stream ports (4.3 ns)
+     - 3.44 ns from pin to register
+     - capture registers in the pocket, within about 200 um
+   * - `pix_tready` (4.6 ns)
+     - 8.0 - 4.6 - 0.26 ns, about 3.1 ns to the pixel and FIFO registers
+     - output stage in a 180 x 280 um box at the pins (+0.058 ns in the
+       grade's revision B, whose stage stood 400 um from its pin)
+   * - Pixel outputs (4.6 ns)
+     - 3.1 ns from the output register to the pin
+     - within 180 um
+   * - Crossings (8.0 ns bound)
+     - 8.0 ns
+     - ring fence to the drain, about 2 mm
+
+No stage over 1.0 ns of slew may stay on a setup path under 0.3 ns of slack at
+sign-off (`make northwest-path-slews`).
+
+Checks
+------
+
+The project's checks on the derivative's layout: the feed points against its
+grid, latency at 8.0 ns on ECO 2's copy, the scan shift through every chain,
+the four-state reset simulation, clock arrival against 3.0 ns, the floorplan
+check (utilization at 50% within one point, the notch's corner, pin sides,
+keep-outs, macro orientation, chains and routing layers; seen to fail on an
+outline one point off), the spare reach report and the path slews. The
+configuration's faults: a patch that keeps the 8.70 ns period, and one that
+gives the pixel stream revision A's 3.5 ns, each fail `sdc`.
