@@ -51,11 +51,11 @@ settings = $(foreach name,$(1),$(name)=$($(name)))
 SPARE_SETTINGS = SPARES SPARE_MIX SPARE_MIX_MESH SPARE_TIE_FANOUT SPARE_CLUSTER_WIDTH
 spare_settings = $(if $(SPARES), $(call settings,$(SPARE_SETTINGS)))
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl $(FRONT_CONFIG) $(GRADE_CONFIG)
-FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SDC) $(FRONT_CONFIG) flow/floorplan.py flow/floorplan_hook.tcl \
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl $(FRONT_CONFIG) $(GRADE_CONFIG) $(VARIANT_CONFIG)
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SDC) $(FRONT_CONFIG) $(FLOORPLAN_SCRIPTS) flow/floorplan_hook.tcl \
   flow/regions.tcl flow/scan_replace.tcl flow/tracks.tcl flow/pdn.tcl flow/write_def.tcl $(HASHES)/synth.sha
 PLACE_INPUTS = $(FRONT_CONFIG) flow/rescue_place.tcl flow/place_hook.tcl flow/scan_stitch.tcl flow/check_place.tcl \
-  flow/write_def.tcl $(HASHES)/floorplan.sha $(if $(SPARES),flow/spares.tcl $(SPARES_CONFIG))
+  flow/write_def.tcl $(HASHES)/floorplan.sha $(if $(SPARES),flow/spares.tcl $(SPARES_CONFIG)) $(VARIANT_CONFIG)
 CTS_INPUTS = $(FLOW_SDC) flow/cts_hook.tcl $(HASHES)/place.sha
 GRT_INPUTS = flow/global_route_hook.tcl flow/antenna_hook.tcl $(HASHES)/cts.sha
 ROUTE_INPUTS = flow/eco_capacitance.tcl flow/extract.tcl $(if $(ECO_SETUP_MARGIN),flow/eco_setup.tcl) $(HASHES)/grt.sha \
@@ -141,7 +141,7 @@ $(RESULTS)/1_synth.odb: $(HASHES)/synth.sha
 
 # Floorplan: outline, macros, pins, scan swap and power grid
 $(RESULTS)/2_floorplan.def: $(HASHES)/floorplan.sha
-	$(PYTHON) flow/floorplan.py --macro-lef $(MACRO_LEF) --cell-lef $(PLATFORM_PATH)/lef/sg13g2_stdcell.lef --out $(FLOORPLAN_DIR) $(FLOORPLAN_ARGS)
+	$(PYTHON) $(FLOORPLAN_SCRIPT) --macro-lef $(MACRO_LEF) --cell-lef $(PLATFORM_PATH)/lef/sg13g2_stdcell.lef --out $(FLOORPLAN_DIR) $(FLOORPLAN_ARGS)
 	$(call timed,floorplan,$(ORFS) do-floorplan)
 	DB_IN=$(RESULTS)/2_floorplan.odb DEF_OUT=$@ $(PNR) -exit flow/write_def.tcl > $(FLOW_BUILD)/logs/write_def_2.log 2>&1
 
@@ -376,11 +376,11 @@ define revision_views
 	cp $(2)/6_final.v $(VIEWS)/$(3)/$(DESIGN_NAME).v
 	cp $(2)/6_final.gds $(VIEWS)/$(3)/$(DESIGN_NAME).gds
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call handoff_timing,$(1),$(2),$(mode),$(corner),$(3))))
-	$(PYTHON) scripts/handoff_summary.py --revision "$(5)" --database $(2)/6_final.odb --layout $(2)/6_final.def \
+	$(PYTHON) scripts/handoff_summary.py --revision "$(5)" $(if $(VIEW_NAME),--name "$(VIEW_NAME)") --database $(2)/6_final.odb --layout $(2)/6_final.def \
 	  --commit $(VIEW_COMMIT) --out $(VIEWS)/$(3)/timing.rst timing --figures $(VIEWS)/$(3)/figures \
 	  --sdc $(VIEWS)/$(3) --chains $(4) $(if $(wildcard $(HANDOFF_REPORT_$(3))),--signoff-report $(HANDOFF_REPORT_$(3)))
 	cp $(VIEWS)/$(3)/$(DESIGN_NAME).pins $(VIEWS)/$(3)/pin_order.txt
-	$(PYTHON) scripts/handoff_summary.py --revision "$(5)" --database $(2)/6_final.odb --layout $(2)/6_final.def \
+	$(PYTHON) scripts/handoff_summary.py --revision "$(5)" $(if $(VIEW_NAME),--name "$(VIEW_NAME)") --database $(2)/6_final.odb --layout $(2)/6_final.def \
 	  --commit $(VIEW_COMMIT) --out $(VIEWS)/$(3)/ir.rst ir --report $(HANDOFF_REPORT_$(3))
 	@ls -l $(VIEWS)/$(3)
 endef
