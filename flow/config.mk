@@ -127,3 +127,15 @@ SPARES_CONFIG = $(if $(SPARES),flow/spares.mk)
 ifneq ($(SPARES),)
 include $(SPARES_CONFIG)
 endif
+
+# Variant
+# Empty for releases 1.2 to 1.5. northwest is the northwest derivative, laid out anew in its own slot
+# (flow/northwest.mk), read after the grade's and the spare cells' settings.
+# FLOORPLAN_SCRIPT writes the floorplan's scripts; FLOORPLAN_SCRIPTS are the files that its stage hashes.
+FLOORPLAN_SCRIPT = flow/floorplan.py
+FLOORPLAN_SCRIPTS = flow/floorplan.py
+VARIANT ?=
+VARIANT_CONFIG = $(if $(VARIANT),flow/$(VARIANT).mk)
+ifneq ($(VARIANT),)
+include $(VARIANT_CONFIG)
+endif

@@ -128,7 +128,7 @@ foreach {unit clock pattern mix_name} $units {
     if {$master eq "NULL"} {
       utl::error FLW 31 "spare cell $master_name is not in the library"
     }
-    set function [regsub {^sg13g2_(.*)_\d+$} $master_name {\1}]
+    set function [regsub {^sg13g2_(.*?)(_\d+)?$} $master_name {\1}]
     lappend contents "$number $function"
     for {set index 0} {$index < $number} {incr index} {
       set inst [odb::dbInst_create $block $master "spare_${unit}_${function}_$index"]

@@ -204,11 +204,14 @@ def timing(args):
                             "same layout with its own extraction and timer.")
 
     lines = stamp(args, " from the figures of flow/handoff_timing.tcl")
-    lines += heading(f"Revision {args.revision} timing summary", "=")
+    title = args.name or f"Revision {args.revision}"
+    owner = args.name or f"revision {args.revision}"
+    lines += heading(f"{title} timing summary", "=")
     lines += [
-        f"These figures come from the router's timer on revision {args.revision}'s routed database, with the",
+        f"These figures come from the router's timer on {owner}'s routed database, with the",
         "parasitics that the views extracted (capacitance times 1.12 at the slow corner and 0.88 at",
-        "the fast one) and the constraints of each mode under this revision's budgets. Each mode",
+        "the fast one) and the constraints of each mode under " + ("its" if args.name else "this revision's")
+        + " budgets. Each mode",
         "and corner was timed in a session of its own. Slack is in ns.",
         "",
     ]
@@ -305,7 +308,7 @@ def ir(args):
     print(f"handoff_summary: read {args.report}, IR check {check.get('status')}")
 
     lines = stamp(args, f" from the sign-off report {args.report}")
-    lines += heading(f"Revision {args.revision} IR-drop summary", "=")
+    lines += heading(f"{args.name or 'Revision ' + args.revision} IR-drop summary", "=")
     lines += [
         f"These figures are those of the sign-off command's static IR check in ``{args.report}``",
         f"(sign-off {report.get('version', '?')}, IR check {check.get('status', '?')}, verdict of the whole run",
@@ -335,6 +338,7 @@ def write(path, lines):
 def main():
     parser = argparse.ArgumentParser(description="Timing and IR-drop summaries of a revision for hand-off")
     parser.add_argument("--revision", required=True)
+    parser.add_argument("--name", help="name of the layout in the titles, in place of the revision's")
     parser.add_argument("--design", default="bancroft_ras")
     parser.add_argument("--database", required=True, help="routed database that the figures come from")
     parser.add_argument("--layout", required=True, help="DEF of that database, hashed into the stamp")

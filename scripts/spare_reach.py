@@ -8,7 +8,7 @@ import statistics
 import sys
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
-SPARE = re.compile(r"^spare_(\w+?)_(sdfrbpq|nand2|nor2|inv|buf|mux2|xor2|a21oi|dlygate4sd\d|tie)_\d+$")
+SPARE = re.compile(r"^spare_(\w+?)_(sdfrbpq|nand2|nor2|inv|buf|mux2|xor2|a21oi|dlygate4sd\d|antennanp|tie)_\d+$")
 REGISTER_MASTER = re.compile(r"^sg13g2_s?dfrbpq?_\d$")
 
 # Register groups reported beside the units, where an ECO is expected to land

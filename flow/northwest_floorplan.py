@@ -1,0 +1,382 @@
+#!/usr/bin/env python3
+"""Floorplan generator of the northwest derivative of Bancroft-RAS.
+
+The derivative's slot is 3.00 mm wide, with the top's DDR and fetch block in a notch at its northwest
+corner. The outline is an L: a full-width lower part under the notch that holds the two bank rows and
+the core band between them, and an east arm beside the notch that holds the four input macros and the
+ingress. The plan is the document The northwest derivative; the file names and the plan's Tcl
+variables are the released floorplan's, so that the flow's hooks read either.
+"""
+
+import argparse
+import json
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from floorplan import (MACRO_MASTER, MACRO_ROLES, TRACK_PITCH, ceil_to, fmt, macro_size, site_size, snap,  # noqa: E402
+                       union_area)
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(description="Generate the northwest derivative's floorplan scripts.")
+    parser.add_argument("--macro-lef", required=True, help="LEF of the SRAM macro")
+    parser.add_argument("--cell-lef", required=True, help="LEF of the standard cells, for the site")
+    parser.add_argument("--out", required=True, help="folder for the generated files")
+    parser.add_argument("--cell-area", type=float, required=True,
+                        help="expected placed standard-cell area in um2")
+    parser.add_argument("--utilization", type=float, default=0.50,
+                        help="share of the free area that cells fill")
+    parser.add_argument("--die-width", type=float, default=3000.0, help="width of the slot in um")
+    parser.add_argument("--notch-width-share", type=float, default=0.40,
+                        help="notch width as a share of the die width")
+    parser.add_argument("--notch-height-share", type=float, default=0.40,
+                        help="notch height as a share of the die height")
+    parser.add_argument("--area-scale", type=float, default=1.0,
+                        help="scale of the die height after derivation, for the floorplan check's self-test")
+    return parser.parse_args()
+
+
+# Margins in um
+HALO = 10.0
+# Gaps between the banks of a row: the two outer gaps, and the crossing gap below the ingress strip,
+# where the record and mesh flows come down through the upper bank row
+BANK_GAP = 40.0
+# Gap between the arm's macro rows and the upper bank row: two halos
+ARM_GAP = 2 * HALO
+# Gap between the arm's two macro columns
+ARM_COLUMN_GAP = 40.0
+# Height of the ingress pocket at the inner corner, below the ring's fence in the ingress strip
+POCKET_HEIGHT = 200.0
+
+
+def derive(args):
+    width, height = macro_size(args.macro_lef)
+    site_x, site_y = site_size(args.cell_lef)
+    die_width = ceil_to(args.die_width, site_x)
+    if die_width > args.die_width + 1e-6:
+        die_width -= site_x
+    notch_width = snap(die_width * args.notch_width_share, site_x)
+    fp = {"macro_width": width, "macro_height": height, "site": [site_x, site_y], "halo": HALO,
+          "bank_gap": BANK_GAP, "die_width": die_width, "notch_width": notch_width}
+
+    # Bank columns: two from the west edge, two flush with the east edge, the crossing gap between
+    columns = [0.0, width + BANK_GAP, die_width - 2 * width - BANK_GAP, die_width - width]
+    crossing = [columns[1] + width, columns[2]]
+    if crossing[1] - crossing[0] < 2 * HALO + 100.0:
+        raise SystemExit(f"floorplan: the crossing gap is {crossing[1] - crossing[0]:.1f} um, too narrow")
+    # The arm's macro columns: the mesh buffers beside the ingress strip, the queue flush east
+    arm_columns = [die_width - 2 * width - ARM_COLUMN_GAP, die_width - width]
+    if arm_columns[0] - HALO - notch_width < 300.0:
+        raise SystemExit("floorplan: the ingress strip beside the notch is under 300 um wide")
+    fp.update(columns=columns, crossing_gap=crossing, arm_columns=arm_columns,
+              strip=[notch_width, arm_columns[0] - HALO])
+
+    band_y = height + HALO
+
+    def fp_with(band):
+        trial = dict(fp)
+        upper_y = ceil_to(band_y + band + HALO, site_y)
+        inner_y = ceil_to(upper_y + height, site_y)
+        arm_low_y = ceil_to(inner_y + ARM_GAP, site_y)
+        die_height = ceil_to(inner_y / (1 - args.notch_height_share), site_y)
+        arm_top_y = die_height - height
+        trial.update(band_y=band_y, band_top=upper_y - HALO, upper_y=upper_y, inner_y=inner_y,
+                     arm_low_y=arm_low_y, arm_top_y=arm_top_y, die_height=die_height,
+                     arm_channel=[arm_low_y + height, arm_top_y])
+        return trial
+
+    needed = args.cell_area / args.utilization
+    band = 0.0
+    while free_area(fp_with(band + site_y)) <= needed:
+        band += site_y
+    fp = fp_with(band)
+    if args.area_scale != 1.0:
+        fp["die_height"] = ceil_to(fp["die_height"] * args.area_scale, site_y)
+        fp["arm_top_y"] = fp["die_height"] - height
+        fp["arm_channel"] = [fp["arm_low_y"] + height, fp["arm_top_y"]]
+    channel = fp["arm_channel"]
+    if channel[1] - channel[0] < 2 * HALO + 60.0:
+        raise SystemExit(f"floorplan: the arm's channel is {channel[1] - channel[0]:.1f} um, too low")
+    fp.update(band_height=fp["band_top"] - band_y, free_area=free_area(fp), needed_area=needed,
+              channel_box=[0.0, band_y, die_width, fp["band_top"]],
+              die_area=die_width * fp["die_height"])
+    return fp
+
+
+def die_area_of(fp):
+    w, h = fp["die_width"], fp["die_height"]
+    return w * h - fp["notch_width"] * (h - fp["inner_y"])
+
+
+def free_area(fp):
+    halos = union_area([halo_box(box, fp) for box in macro_boxes(fp).values()])
+    return die_area_of(fp) - halos
+
+
+def macro_boxes(fp):
+    """Lower-left, orientation and outline of each macro, by role.
+
+    The lower bank row is flipped (MX) so that its pins face north into the core band, the upper row
+    unflipped (R0) with its pins facing south. In the arm, the lower row is flipped and the upper
+    unflipped, so that both face the arm's channel."""
+    width, height = fp["macro_width"], fp["macro_height"]
+    boxes = {}
+    for k, x in enumerate(fp["columns"]):
+        boxes[f"B{k}"] = (x, 0.0, "MX", x, 0.0, x + width, height)
+        y = fp["upper_y"]
+        boxes[f"B{k + 4}"] = (x, y, "R0", x, y, x + width, y + height)
+    low, top = fp["arm_low_y"], fp["arm_top_y"]
+    for x, (upper, lower) in zip(fp["arm_columns"], [("M0", "M1"), ("T0", "T1")]):
+        boxes[upper] = (x, top, "R0", x, top, x + width, top + height)
+        boxes[lower] = (x, low, "MX", x, low, x + width, low + height)
+    return boxes
+
+
+def halo_box(box, fp):
+    _, _, _, lx, ly, ux, uy = box
+    return (max(lx - HALO, 0), max(ly - HALO, 0), min(ux + HALO, fp["die_width"]), min(uy + HALO, fp["die_height"]))
+
+
+def outline(fp):
+    w, h = fp["die_width"], fp["die_height"]
+    nx, iy = fp["notch_width"], fp["inner_y"]
+    return [(0, 0), (w, 0), (w, h), (nx, h), (nx, iy), (0, iy)]
+
+
+def notch_box(fp):
+    return [0.0, fp["inner_y"], fp["notch_width"], fp["die_height"]]
+
+
+def ring_fence(fp):
+    """The ingress strip above the pocket at the inner corner, which holds the configuration ring."""
+    row = fp["site"][1]
+    strip = fp["strip"]
+    return [strip[0], ceil_to(fp["inner_y"] + POCKET_HEIGHT, row), strip[1], fp["die_height"]]
+
+
+def read_boxes(fp):
+    """Strip of three rows along the pin edge of each macro, outside its halo."""
+    row = fp["site"][1]
+    depth = 3 * row
+    result = {}
+    for role, (_, _, orient, x0, y0, x1, y1) in macro_boxes(fp).items():
+        if orient == "MX":
+            low = ceil_to(y1 + HALO, row)
+            result[role] = [x0, low, x1, low + depth]
+        else:
+            high = math.floor(round((y0 - HALO) / row, 6)) * row
+            result[role] = [x0, high - depth, x1, high]
+    return result
+
+
+def landing_box(fp):
+    """Box in the middle of the core band below the crossing gap, where the queue's records come down."""
+    centre = sum(fp["crossing_gap"]) / 2
+    middle = (fp["band_y"] + fp["band_top"]) / 2
+    return [centre - 200.0, middle - 100.0, centre + 200.0, middle + 100.0]
+
+
+def drain_output_box(fp):
+    """The drain's output stage at the core band's east end, beside the pixel pins."""
+    middle = (fp["band_y"] + fp["band_top"]) / 2
+    return [fp["die_width"] - 180.0, middle - 140.0, fp["die_width"], middle + 140.0]
+
+
+def write_outline(fp, path):
+    points = " ".join(f"{fmt(x)} {fmt(y)}" for x, y in outline(fp))
+    with open(path, "w") as out:
+        out.write("# Generated by flow/northwest_floorplan.py\n")
+        out.write(f"export DIE_AREA = {points}\n")
+        out.write(f"export CORE_AREA = {points}\n")
+        out.write(f"NORTHWEST_DRAIN_OUTPUT_REGION = {' '.join(fmt(v) for v in drain_output_box(fp))}\n")
+
+
+def write_blockages(fp, path):
+    boxes = macro_boxes(fp)
+    w, h = fp["die_width"], fp["die_height"]
+    with open(path, "w") as out:
+        out.write("# Halos and keep-outs, generated by flow/northwest_floorplan.py\n\n")
+        out.write("set block [ord::get_db_block]\n")
+        out.write("proc to_dbu {value} {\n"
+                  "  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]\n}\n\n")
+        out.write("# Block placement in the halo around each macro\n")
+        for role, box in sorted(boxes.items()):
+            out.write(f"odb::dbBlockage_create $block {' '.join(f'[to_dbu {fmt(v)}]' for v in halo_box(box, fp))}\n")
+        out.write("\n# Keep logic out of the gaps of the upper bank row and between the arm's macro columns\n")
+        out.write("# The record and mesh flows, the ring's weights and the stall cross the upper bank row in the\n"
+                  "# crossing gap, and cells placed in a gap take the tracks at its mouth. The blockages are soft,\n"
+                  "# so repair buffers may still go in.\n")
+        for left, right in [("B4", "B5"), ("B5", "B6"), ("B6", "B7"), ("M1", "T1"), ("M0", "T0")]:
+            gap = [boxes[left][5] + HALO, boxes[left][4], boxes[right][3] - HALO, boxes[left][6]]
+            out.write(f"[odb::dbBlockage_create $block {' '.join(f'[to_dbu {fmt(v)}]' for v in gap)}] setSoft\n")
+        notch = notch_box(fp)
+        out.write("\n# Replace the floorplan's notch obstructions on the routing layers by ones 0.3 um off its edges\n")
+        out.write("# The floorplan blocks the notch on every layer up to its edge, which the stream pins touch, and the\n"
+                  "# router counts each touch as a short. At 0.3 um the gap meets Metal2 spacing but holds no wire.\n")
+        out.write("set tech [ord::get_db_tech]\n")
+        out.write(f"set notch [list {' '.join(f'[to_dbu {fmt(v)}]' for v in notch)}]\n")
+        out.write("set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}\n")
+        out.write("foreach obstruction [$block getObstructions] {\n"
+                  "  set box [$obstruction getBBox]\n"
+                  "  set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]\n"
+                  "  if {$edges eq $notch && [[$box getTechLayer] getName] in $routing_layers} {\n"
+                  "    odb::dbObstruction_destroy $obstruction\n"
+                  "  }\n"
+                  "}\n")
+        clear = 0.3
+        keep_out = [notch[0], notch[1] + clear, notch[2] - clear, notch[3]]
+        out.write("foreach layer $routing_layers {\n")
+        out.write("  odb::dbObstruction_create $block [$tech findLayer $layer] "
+                  f"{' '.join(f'[to_dbu {fmt(v)}]' for v in keep_out)}\n}}\n")
+
+
+def write_macros(path):
+    """Macro placement by query: each macro is found by its master and named by the role its path gives."""
+    with open(path, "w") as out:
+        out.write("""# Macro placement, generated by flow/northwest_floorplan.py
+
+source [file join [file dirname [info script]] plan.tcl]
+
+# Find the macros by master and name each by its role
+set macro_roles [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $plan_master} {
+    continue
+  }
+  set name [$inst getName]
+  set roles [dict keys [dict filter $plan_macros script {role spot} {regexp [lindex $spot 0] $name}]]
+  if {[llength $roles] != 1 || [dict exists $macro_roles $roles]} {
+    utl::error FLW 1 "macro $name matches roles {$roles}"
+  }
+  dict set macro_roles $roles $name
+}
+if {[dict size $macro_roles] != [dict size $plan_macros]} {
+  utl::error FLW 2 "found [dict size $macro_roles] of [dict size $plan_macros] macros"
+}
+
+# Place and fix each macro on its spot
+dict for {role spot} $plan_macros {
+  lassign $spot pattern x y orient
+  set name [dict get $macro_roles $role]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+""")
+
+
+def write_pins(fp, path):
+    """Pins by side, each group centred on the logic that it serves, on its edge's routing layer."""
+    w, iy, nx = fp["die_width"], fp["inner_y"], fp["notch_width"]
+    pin_length = 1.0
+    track_x, track_y = TRACK_PITCH
+    middle = (fp["band_y"] + fp["band_top"]) / 2
+    groups = []
+
+    # West edge below the notch: clocks, resets, ring and test across the core band, on Metal3 tracks
+    west = (["clk_core", "rst_core_n", "clk_ring", "rst_ring_n",
+             "ring_data_in", "ring_shift", "ring_update", "ring_capture", "ring_data_out",
+             "scan_en", "test_mode"]
+            + [f"scan_in[{k}]" for k in range(9)] + [f"scan_out[{k}]" for k in range(9)])
+    step = track_y * min(29, math.floor((fp["band_top"] - fp["band_y"] - 80.0) / len(west) / track_y))
+    top = snap(middle + step * (len(west) - 1) / 2, track_y)
+    groups.append(("west", "Metal3", [(name, pin_length / 2, top - i * step) for i, name in enumerate(west)]))
+
+    # Notch east edge, the inner vertical edge: trapezoid stream next to the inner corner, then the mesh
+    # stream, upwards on Metal3 tracks four apart, so that all 102 stand beside the ingress pocket
+    streams = (["trap_tvalid", "trap_tready", "trap_tlast"] + [f"trap_tdata[{b}]" for b in range(64)]
+               + ["mesh_tvalid", "mesh_tready", "mesh_tlast"] + [f"mesh_tdata[{b}]" for b in range(32)])
+    pitch = 4 * track_y
+    start = ceil_to(iy + 15.0, track_y)
+    groups.append(("notch_east", "Metal3", [(name, nx + pin_length / 2, start + i * pitch)
+                                            for i, name in enumerate(streams)]))
+
+    # East edge below the arm: pixel stream, centred on the core band, on Metal3 tracks
+    pixels = ["pix_tvalid", "pix_tready", "pix_tlast"] + [f"pix_tdata[{b}]" for b in range(32)]
+    pitch = 10 * track_y
+    low = snap(middle - len(pixels) * pitch / 2, track_y)
+    groups.append(("east", "Metal3", [(name, w - pin_length / 2, low + i * pitch) for i, name in enumerate(pixels)]))
+
+    with open(path, "w") as out:
+        out.write("# Pin placement, generated by flow/northwest_floorplan.py\n\n")
+        for _, layer, pins in groups:
+            for name, x, y in pins:
+                out.write(f"place_pin -pin_name {{{name}}} -layer {layer} "
+                          f"-location {{{fmt(x)} {fmt(y)}}} -pin_size {{{fmt(pin_length)} 0.2}}\n")
+    return groups
+
+
+def write_plan(fp, path):
+    boxes = macro_boxes(fp)
+    w, h = fp["die_width"], fp["die_height"]
+    strip = fp["strip"]
+    with open(path, "w") as out:
+        out.write("# Floorplan figures for the checks, generated by flow/northwest_floorplan.py\n\n")
+        out.write(f"set plan_die {{0 0 {fmt(w)} {fmt(h)}}}\n")
+        out.write("set plan_notch {" + " ".join(fmt(v) for v in notch_box(fp)) + "}\n")
+        out.write("# The ingress strip beside the notch, which no macro or halo may enter\n")
+        out.write("set plan_corridor {" + " ".join(fmt(v) for v in
+                  [strip[0], fp["inner_y"], strip[1], h]) + "}\n")
+        out.write("set plan_channel {" + " ".join(fmt(v) for v in fp["channel_box"]) + "}\n")
+        out.write("set plan_read {\n")
+        for bank, box in read_boxes(fp).items():
+            out.write(f"  {bank} {{{' '.join(fmt(v) for v in box)}}}\n")
+        out.write("}\n")
+        out.write("set plan_landing {" + " ".join(fmt(v) for v in landing_box(fp)) + "}\n")
+        band = fp["channel_box"]
+        spread = [band[0] + 50.0, band[1] + 50.0, band[2] - 50.0, band[3] - 50.0]
+        out.write("set plan_band_spread {" + " ".join(fmt(v) for v in spread) + "}\n")
+        out.write(f"set plan_upper_row {fmt(fp['upper_y'])}\n")
+        out.write("set plan_ring_fence {" + " ".join(fmt(v) for v in ring_fence(fp)) + "}\n")
+        out.write(f"set plan_halo {fmt(HALO)}\n")
+        out.write(f"set plan_master {MACRO_MASTER}\n")
+        out.write("set plan_macros {\n")
+        for role, pattern in MACRO_ROLES:
+            x, y, orient = boxes[role][:3]
+            out.write(f"  {role} {{{{{pattern}}} {fmt(x)} {fmt(y)} {orient}}}\n")
+        out.write("}\n")
+
+
+def main():
+    args = parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    fp = derive(args)
+    write_outline(fp, os.path.join(args.out, "outline.mk"))
+    write_macros(os.path.join(args.out, "macros.tcl"))
+    write_blockages(fp, os.path.join(args.out, "blockages.tcl"))
+    pins = write_pins(fp, os.path.join(args.out, "pins.tcl"))
+    write_plan(fp, os.path.join(args.out, "plan.tcl"))
+
+    record = dict(fp)
+    record["variant"] = "northwest"
+    record["outline"] = outline(fp)
+    record["outline_mode"] = "polygon"
+    record["notch_box"] = notch_box(fp)
+    record["macros"] = {role: {"x": b[0], "y": b[1], "orient": b[2], "box": list(b[3:])}
+                        for role, b in macro_boxes(fp).items()}
+    record["roles"] = dict(MACRO_ROLES)
+    record["strip_box"] = [fp["strip"][0], fp["inner_y"], fp["strip"][1], fp["die_height"]]
+    record["read_boxes"] = read_boxes(fp)
+    record["landing_box"] = landing_box(fp)
+    record["ring_fence"] = ring_fence(fp)
+    record["drain_output_box"] = drain_output_box(fp)
+    record["pins"] = {edge: [pin[0] for pin in group] for edge, _, group in pins}
+    record["pin_spans"] = {edge: [min(p[2] for p in group), max(p[2] for p in group)] for edge, _, group in pins}
+    with open(os.path.join(args.out, "floorplan.json"), "w") as out:
+        json.dump(record, out, indent=1)
+
+    h = fp["die_height"]
+    print(f"floorplan: northwest derivative, die {fmt(fp['die_width'])} x {fmt(h)} um "
+          f"(bounding box {fp['die_area'] / 1e6:.4f} mm2), notch {fmt(fp['notch_width'])} x "
+          f"{fmt(h - fp['inner_y'])} um from (0, {fmt(fp['inner_y'])}), "
+          f"{fp['notch_width'] / fp['die_width']:.1%} by {(h - fp['inner_y']) / h:.1%}")
+    print(f"floorplan: core band {fmt(fp['band_y'])} to {fmt(fp['band_top'])} um, arm channel "
+          f"{fmt(fp['arm_channel'][0])} to {fmt(fp['arm_channel'][1])} um, crossing gap "
+          f"{fmt(fp['crossing_gap'][0])} to {fmt(fp['crossing_gap'][1])} um")
+    print(f"floorplan: free area {fp['free_area'] / 1e6:.3f} mm2 for {fp['needed_area'] / 1e6:.3f} mm2 "
+          f"at {args.utilization:.0%}")
+
+
+if __name__ == "__main__":
+    main()
