@@ -10,12 +10,20 @@ export VARIANT
 export REVISION = B
 
 # Outline from the placed cell area, at 50% of the area left by macros and halos, in a slot 3,000 um wide
-# with a notch of 40% by 40% at the northwest. The cell area is the derivative's own first placement
-# (run 38a), spares and diodes included.
+# with a notch of 40% by 40% at the northwest. The cell area is the derivative's first placement (run 38a, from
+# an outline derived from 1.042 mm2), spares, diodes and placement repair included.
 FLOORPLAN_SCRIPT = flow/northwest_floorplan.py
-FLOORPLAN_SCRIPTS = flow/floorplan.py flow/northwest_floorplan.py
-FLOORPLAN_ARGS = --cell-area 1.042e6 --utilization 0.50 --die-width 3000 --notch-width-share 0.40 \
+FLOORPLAN_SCRIPTS = flow/floorplan.py flow/northwest_floorplan.py flow/northwest_floorplan_hook.tcl \
+  flow/northwest_regions.tcl
+export POST_FLOORPLAN_TCL = flow/northwest_floorplan_hook.tcl
+FLOORPLAN_ARGS = --cell-area 1.053e6 --utilization 0.50 --die-width 3000 --notch-width-share 0.40 \
   --notch-height-share 0.40
+
+# Global placement density
+# With the core band 58% full, the placer packed the cells at the crossing gaps' feet to 72%, where the
+# mesh rows and the records meet the lanes, and global routing overflowed there (run 38); at 0.65 they
+# spread along the band.
+export PLACE_DENSITY = 0.65
 
 # The drain's output stage at the core band's east end, beside the pixel pins (flow/regions.tcl); the box
 # comes from the floorplan (outline.mk)

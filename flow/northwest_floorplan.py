@@ -40,15 +40,15 @@ def parse_args():
 
 # Margins in um
 HALO = 10.0
-# Gaps between the banks of a row: the two outer gaps, and the crossing gap below the ingress strip,
-# where the record and mesh flows come down through the upper bank row
-BANK_GAP = 40.0
+# Gap between the two western banks of a row: their halos alone. The rest of the row's width goes to the two
+# crossing gaps, the mesh gap below the ingress strip and the record gap below the arm's column gap.
+BANK_GAP = 2 * HALO
 # Gap between the arm's macro rows and the upper bank row: two halos
 ARM_GAP = 2 * HALO
-# Gap between the arm's two macro columns
-ARM_COLUMN_GAP = 40.0
+# Gap between the arm's two macro columns, where the records come down to the record gap
+ARM_COLUMN_GAP = 60.0
 # Height of the ingress pocket at the inner corner, below the ring's fence in the ingress strip
-POCKET_HEIGHT = 200.0
+POCKET_HEIGHT = 180.0
 
 
 def derive(args):
@@ -61,16 +61,21 @@ def derive(args):
     fp = {"macro_width": width, "macro_height": height, "site": [site_x, site_y], "halo": HALO,
           "bank_gap": BANK_GAP, "die_width": die_width, "notch_width": notch_width}
 
-    # Bank columns: two from the west edge, two flush with the east edge, the crossing gap between
-    columns = [0.0, width + BANK_GAP, die_width - 2 * width - BANK_GAP, die_width - width]
-    crossing = [columns[1] + width, columns[2]]
-    if crossing[1] - crossing[0] < 2 * HALO + 100.0:
-        raise SystemExit(f"floorplan: the crossing gap is {crossing[1] - crossing[0]:.1f} um, too narrow")
+    # Bank columns: two from the west edge, one flush with the east edge, and the two crossing gaps shared
+    # equally between them
+    crossing = (die_width - 4 * width - BANK_GAP) / 2
+    if crossing < 2 * HALO + 80.0:
+        raise SystemExit(f"floorplan: the crossing gaps are {crossing:.1f} um, too narrow")
+    columns = [0.0, width + BANK_GAP, 2 * width + BANK_GAP + crossing, die_width - width]
+    mesh_gap = [columns[1] + width, columns[2]]
+    record_gap = [columns[2] + width, columns[3]]
     # The arm's macro columns: the mesh buffers beside the ingress strip, the queue flush east
     arm_columns = [die_width - 2 * width - ARM_COLUMN_GAP, die_width - width]
     if arm_columns[0] - HALO - notch_width < 300.0:
         raise SystemExit("floorplan: the ingress strip beside the notch is under 300 um wide")
-    fp.update(columns=columns, crossing_gap=crossing, arm_columns=arm_columns,
+    if not (arm_columns[0] - ARM_COLUMN_GAP < record_gap[1] and record_gap[0] < arm_columns[1]):
+        raise SystemExit("floorplan: the record gap is not below the arm's column gap")
+    fp.update(columns=columns, mesh_gap=mesh_gap, record_gap=record_gap, arm_columns=arm_columns,
               strip=[notch_width, arm_columns[0] - HALO])
 
     band_y = height + HALO
@@ -78,8 +83,8 @@ def derive(args):
     def fp_with(band):
         trial = dict(fp)
         upper_y = ceil_to(band_y + band + HALO, site_y)
-        inner_y = ceil_to(upper_y + height, site_y)
-        arm_low_y = ceil_to(inner_y + ARM_GAP, site_y)
+        inner_y = ceil_to(upper_y + height + HALO, site_y)
+        arm_low_y = ceil_to(upper_y + height + ARM_GAP, site_y)
         die_height = ceil_to(inner_y / (1 - args.notch_height_share), site_y)
         arm_top_y = die_height - height
         trial.update(band_y=band_y, band_top=upper_y - HALO, upper_y=upper_y, inner_y=inner_y,
@@ -111,8 +116,28 @@ def die_area_of(fp):
 
 
 def free_area(fp):
-    halos = union_area([halo_box(box, fp) for box in macro_boxes(fp).values()])
-    return die_area_of(fp) - halos
+    """Die area less the macros and halos, each halo clipped to the L."""
+    w, h, iy = fp["die_width"], fp["die_height"], fp["inner_y"]
+    parts = [(0.0, 0.0, w, iy), (fp["notch_width"], iy, w, h)]
+    clipped = []
+    for box in macro_boxes(fp).values():
+        x0, y0, x1, y1 = halo_box(box, fp)
+        for px0, py0, px1, py1 in parts:
+            cut = (max(x0, px0), max(y0, py0), min(x1, px1), min(y1, py1))
+            if cut[0] < cut[2] and cut[1] < cut[3]:
+                clipped.append(cut)
+    return die_area_of(fp) - union_area(clipped)
+
+
+def check_halos(fp):
+    """Stop where a macro's halo leaves the L, as it would at the notch's edge."""
+    w, h, iy, nx = fp["die_width"], fp["die_height"], fp["inner_y"], fp["notch_width"]
+    for role, box in macro_boxes(fp).items():
+        _, _, _, x0, y0, x1, y1 = box
+        if x0 - HALO < nx and y1 + HALO > iy and y1 <= iy + 1e-6:
+            raise SystemExit(f"floorplan: the halo of {role} crosses the notch's edge")
+        if y0 >= iy - 1e-6 and x0 - HALO < nx - 1e-6:
+            raise SystemExit(f"floorplan: the halo of {role} enters the notch")
 
 
 def macro_boxes(fp):
@@ -171,9 +196,26 @@ def read_boxes(fp):
     return result
 
 
+def mesh_entry_box(fp):
+    """East part of the ingress pocket, above the mesh gap: the mesh rows' entry stage."""
+    row = fp["site"][1]
+    x1 = fp["strip"][1]
+    y0 = ceil_to(fp["inner_y"], row)
+    return [x1 - 190.0, y0, x1, ring_fence(fp)[1]]
+
+
+def channel_keep_out(fp):
+    """The arm's channel between the rows that the ingress keeps beside each read-register strip."""
+    row = fp["site"][1]
+    reads = read_boxes(fp)
+    low = reads["M1"][3] + 6 * row
+    high = reads["M0"][1] - 6 * row
+    return [[fp["arm_columns"][0] - HALO, low, fp["die_width"], high]] if high > low else []
+
+
 def landing_box(fp):
-    """Box in the middle of the core band below the crossing gap, where the queue's records come down."""
-    centre = sum(fp["crossing_gap"]) / 2
+    """Box in the middle of the core band below the record gap, where the queue's records come down."""
+    centre = sum(fp["record_gap"]) / 2
     middle = (fp["band_y"] + fp["band_top"]) / 2
     return [centre - 200.0, middle - 100.0, centre + 200.0, middle + 100.0]
 
@@ -205,12 +247,24 @@ def write_blockages(fp, path):
         for role, box in sorted(boxes.items()):
             out.write(f"odb::dbBlockage_create $block {' '.join(f'[to_dbu {fmt(v)}]' for v in halo_box(box, fp))}\n")
         out.write("\n# Keep logic out of the gaps of the upper bank row and between the arm's macro columns\n")
-        out.write("# The record and mesh flows, the ring's weights and the stall cross the upper bank row in the\n"
-                  "# crossing gap, and cells placed in a gap take the tracks at its mouth. The blockages are soft,\n"
-                  "# so repair buffers may still go in.\n")
+        out.write("# The mesh and record flows cross the upper bank row in its two crossing gaps, and the records\n"
+                  "# the arm's lower row between its columns. Cells placed in a gap take the tracks at its mouth.\n"
+                  "# The blockages are soft, so repair buffers may still go in.\n")
         for left, right in [("B4", "B5"), ("B5", "B6"), ("B6", "B7"), ("M1", "T1"), ("M0", "T0")]:
             gap = [boxes[left][5] + HALO, boxes[left][4], boxes[right][3] - HALO, boxes[left][6]]
+            if gap[2] <= gap[0]:
+                continue
             out.write(f"[odb::dbBlockage_create $block {' '.join(f'[to_dbu {fmt(v)}]' for v in gap)}] setSoft\n")
+        out.write("\n# Keep cells out of the sliver between the upper bank row and the arm's lower row\n")
+        out.write("# Its rows are too short for tap cells.\n")
+        sliver = [boxes["M1"][3] - HALO, boxes["B6"][6], w, boxes["M1"][4]]
+        out.write(f"odb::dbBlockage_create $block {' '.join(f'[to_dbu {fmt(v)}]' for v in sliver)}\n")
+        out.write("\n# Keep cells out of the middle of the arm's channel\n")
+        out.write("# The notch's proportions, not the ingress, size the arm, and the placer filled the channel's spare\n"
+                  "# room with core logic, which then crossed the arm's lower row between its columns. The ingress\n"
+                  "# keeps the pocket and six rows beside each read-register strip.\n")
+        for box in channel_keep_out(fp):
+            out.write(f"odb::dbBlockage_create $block {' '.join(f'[to_dbu {fmt(v)}]' for v in box)}\n")
         notch = notch_box(fp)
         out.write("\n# Replace the floorplan's notch obstructions on the routing layers by ones 0.3 um off its edges\n")
         out.write("# The floorplan blocks the notch on every layer up to its edge, which the stream pins touch, and the\n"
@@ -329,6 +383,7 @@ def write_plan(fp, path):
         out.write("set plan_band_spread {" + " ".join(fmt(v) for v in spread) + "}\n")
         out.write(f"set plan_upper_row {fmt(fp['upper_y'])}\n")
         out.write("set plan_ring_fence {" + " ".join(fmt(v) for v in ring_fence(fp)) + "}\n")
+        out.write("set plan_mesh_entry {" + " ".join(fmt(v) for v in mesh_entry_box(fp)) + "}\n")
         out.write(f"set plan_halo {fmt(HALO)}\n")
         out.write(f"set plan_master {MACRO_MASTER}\n")
         out.write("set plan_macros {\n")
@@ -342,6 +397,7 @@ def main():
     args = parse_args()
     os.makedirs(args.out, exist_ok=True)
     fp = derive(args)
+    check_halos(fp)
     write_outline(fp, os.path.join(args.out, "outline.mk"))
     write_macros(os.path.join(args.out, "macros.tcl"))
     write_blockages(fp, os.path.join(args.out, "blockages.tcl"))
@@ -360,7 +416,9 @@ def main():
     record["read_boxes"] = read_boxes(fp)
     record["landing_box"] = landing_box(fp)
     record["ring_fence"] = ring_fence(fp)
+    record["mesh_entry_box"] = mesh_entry_box(fp)
     record["drain_output_box"] = drain_output_box(fp)
+    record["channel_keep_out"] = channel_keep_out(fp)
     record["pins"] = {edge: [pin[0] for pin in group] for edge, _, group in pins}
     record["pin_spans"] = {edge: [min(p[2] for p in group), max(p[2] for p in group)] for edge, _, group in pins}
     with open(os.path.join(args.out, "floorplan.json"), "w") as out:
@@ -372,8 +430,9 @@ def main():
           f"{fmt(h - fp['inner_y'])} um from (0, {fmt(fp['inner_y'])}), "
           f"{fp['notch_width'] / fp['die_width']:.1%} by {(h - fp['inner_y']) / h:.1%}")
     print(f"floorplan: core band {fmt(fp['band_y'])} to {fmt(fp['band_top'])} um, arm channel "
-          f"{fmt(fp['arm_channel'][0])} to {fmt(fp['arm_channel'][1])} um, crossing gap "
-          f"{fmt(fp['crossing_gap'][0])} to {fmt(fp['crossing_gap'][1])} um")
+          f"{fmt(fp['arm_channel'][0])} to {fmt(fp['arm_channel'][1])} um, mesh gap "
+          f"{fmt(fp['mesh_gap'][0])} to {fmt(fp['mesh_gap'][1])} um, record gap "
+          f"{fmt(fp['record_gap'][0])} to {fmt(fp['record_gap'][1])} um")
     print(f"floorplan: free area {fp['free_area'] / 1e6:.3f} mm2 for {fp['needed_area'] / 1e6:.3f} mm2 "
           f"at {args.utilization:.0%}")
 
