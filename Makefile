@@ -69,29 +69,46 @@ enable-duty:
 	@grep -q "^BENCH PASS" $(DUTY_DIR)/sim.log || { echo "enable-duty: the workload run did not pass"; exit 1; }
 	@$(PYTHON) scripts/gate_duty.py $(DUTY_DIR)/sim.log | tee $(DUTY_DIR)/duty.txt
 
-# Sign-off of release 1.5: every layout to GDS (releases 1.2 to 1.4, the grade's base with spares and ECO 2 on
-# both revisions), the sign-off command and its release bars on the four new layouts, the project's own checks on
-# each of them, and releases 1.2 to 1.4 compared with the build of another commit (RELEASE_REFERENCE_BUILD, the
-# build folder of 2a49d05 for release 1.5). Releases 1.2 to 1.4 get no sign-off run of their own here, because
-# their layouts must come out byte-equal to the ones that runs 17 to 26 signed off; `make signoff-earlier` runs
-# them.
+# Sign-off of release 1.6: the northwest derivative to GDS, the sign-off command and its release bars on it, every
+# earlier layout to GDS (releases 1.2 to 1.5), the project's checks on it, and releases 1.2 to 1.5 compared with the
+# build of another commit (RELEASE_REFERENCE_BUILD, the build folder of aababb9 for release 1.6). Releases 1.2 to 1.5
+# get no sign-off run of their own here, because their layouts must come out byte-equal to the ones that runs 17 to 34
+# signed off; `make signoff-earlier` and `make signoff-release15` run them.
 # The sign-off runs go side by side, SIGNOFF_JOBS at a time with SIGNOFF_RUN_THREADS threads each, because each
 # spends most of its time in the DRC deck's single-threaded rules. Four at a time took 46 of the machine's 47 GB, and
-# the kernel ended one of their checks, so two go at a time. Each layout's release bars follow its own run, whose
-# recorded rows they compare against. The project's checks run one after another beside the sign-off runs. Every
-# check runs even when one before it fails, and the target fails if any of them did.
+# the kernel ended one of their checks, so two go at a time. The release bars follow the run whose recorded rows they
+# compare against. The project's checks run one after another beside the sign-off runs. Every check runs even when
+# one before it fails, and the target fails if any of them did.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_RUN_THREADS ?= 7
-SIGNOFF_RUNS = signoff-spares-run signoff-spares-revb-run release-spares release-spares-revb signoff-eco2-run \
-  signoff-revb-eco2-run release-eco2 release-revb-eco2
-SIGNOFF_CHECKS = $(SPARES_SIGNOFF_CHECKS) $(ECO2_SIGNOFF_CHECKS) $(if $(RELEASE_REFERENCE_BUILD),release-compare-all)
+# The earlier releases are built beside the derivative's sign-off runs, as the first of the checks that follow them.
+SIGNOFF_RUNS = signoff-northwest-run release-northwest
+SIGNOFF_CHECKS = $(NW_SIGNOFF_CHECKS) earlier-layouts $(if $(RELEASE_REFERENCE_BUILD),release-compare-all)
 
-signoff: gds revb eco1 grade spares eco2
-	@[ -n "$(RELEASE_REFERENCE_BUILD)" ] || echo "signoff: NOTE releases 1.2 to 1.4 are not compared, RELEASE_REFERENCE_BUILD is unset"
+.PHONY: earlier-layouts
+earlier-layouts: gds revb eco1 grade spares eco2
+
+signoff: northwest
+	@[ -n "$(RELEASE_REFERENCE_BUILD)" ] || echo "signoff: NOTE releases 1.2 to 1.5 are not compared, RELEASE_REFERENCE_BUILD is unset"
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-pool POOL_RUNS="$(SIGNOFF_RUNS)" POOL_CHECKS="$(SIGNOFF_CHECKS)" || failed=" pool"; \
-	$(MAKE) --no-print-directory path-slews-release || failed="$$failed path-slews-release"; \
+	$(MAKE) --no-print-directory northwest-path-slews || failed="$$failed northwest-path-slews"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Sign-off of release 1.5 again: the grade's base with spares and ECO 2 on both revisions, their release bars and
+# their project checks
+RELEASE15_SIGNOFF_RUNS = signoff-spares-run signoff-spares-revb-run release-spares release-spares-revb \
+  signoff-eco2-run signoff-revb-eco2-run release-eco2 release-revb-eco2
+RELEASE15_SIGNOFF_CHECKS = $(SPARES_SIGNOFF_CHECKS) $(ECO2_SIGNOFF_CHECKS)
+
+.PHONY: signoff-release15
+
+signoff-release15: spares eco2
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-pool POOL_RUNS="$(RELEASE15_SIGNOFF_RUNS)" POOL_CHECKS="$(RELEASE15_SIGNOFF_CHECKS)" \
+	  || failed=" pool"; \
+	$(MAKE) --no-print-directory path-slews-release || failed="$$failed path-slews-release"; \
+	if [ -n "$$failed" ]; then echo "signoff-release15: failed:$$failed"; exit 1; fi
 
 # Every stage of sign-off's setup paths under 0.3 ns of slack at the slow corner, with its slew, load and wire,
 # read from a sign-off run's own database, parasitics and constraints
@@ -772,8 +789,8 @@ release-compare:
 	$(PYTHON) scripts/compare_builds.py $(RELEASE_REFERENCE) $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME) \
 	  $(if $(COMPARE_LAYOUTS),--layouts $(COMPARE_LAYOUTS))
 
-# Releases 1.2 and 1.3 (release 1.2's build with ECO 1) and release 1.4 (the grade's build) against another
-# commit's build folder, such as that of 2a49d05 (release 1.4)
+# Releases 1.2 and 1.3 (release 1.2's build with ECO 1), release 1.4 (the grade's build) and release 1.5 (the build
+# with spares, ECO 2 included) against another commit's build folder, such as that of aababb9 (release 1.5)
 RELEASE_REFERENCE_BUILD ?=
 
 .PHONY: release-compare-all
@@ -783,13 +800,124 @@ release-compare-all:
 	$(MAKE) --no-print-directory release-compare RELEASE_REFERENCE=$(RELEASE_REFERENCE_BUILD)/bancroft_ras/results/$(PLATFORM)/$(DESIGN_NAME)
 	$(PYTHON) scripts/compare_builds.py $(RELEASE_REFERENCE_BUILD)/bancroft_ras_125mhz/results/$(PLATFORM)/$(DESIGN_NAME) \
 	  $(GRADE_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME) --layouts base revb
+	$(PYTHON) scripts/compare_builds.py $(RELEASE_REFERENCE_BUILD)/bancroft_ras_125mhz_spares/results/$(PLATFORM)/$(DESIGN_NAME) \
+	  $(SPARES_RESULTS) --layouts base revb eco2 revb_eco2
+
+# Northwest derivative (release 1.6): release 1.5's function with ECO 2's short-mesh rule built from RTL (ECO 2's copy,
+# synthesized afresh), at 125 MHz with spare cells, laid out anew in a 3.00 mm slot notched at its northwest corner
+# (VARIANT=northwest, flow/northwest.mk). It has one revision, and its build folder is its own, so no earlier build is
+# touched.
+NW_BUILD = build/bancroft_ras_northwest
+NW_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(NW_BUILD) DESIGN_JSON=$(ECO2_COPY)/design.json \
+  SPEED_GRADE=125mhz SPARES=1 VARIANT=northwest SIM_BUILD=build/sim/northwest CI_BUILD=build/ci/northwest \
+  SIGNOFF_THREADS=$(SIGNOFF_THREADS) POWER_TOML=signoff/bancroft_ras_northwest.power.toml
+NW_RESULTS = $(NW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+NW_REPORTS = $(NW_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+NW_SIGNOFF_CONFIG = signoff/bancroft_ras_northwest.toml
+
+.PHONY: northwest northwest-place northwest-grt northwest-picture northwest-congestion northwest-power-sources
+
+northwest: eco2-copy
+	$(NW_MAKE) gds
+
+northwest-place: eco2-copy
+	$(NW_MAKE) place
+
+northwest-grt: eco2-copy
+	$(NW_MAKE) grt
+
+northwest-picture: eco2-copy
+	$(NW_MAKE) picture
+
+northwest-congestion: eco2-copy
+	$(NW_MAKE) congestion
+
+# The derivative's feed points, written from its floorplan's grid
+northwest-power-sources: eco2-copy
+	$(NW_MAKE) floorplan
+	$(PYTHON) scripts/power_sources.py $(NW_RESULTS)/2_floorplan.def --out signoff/bancroft_ras_northwest.power.toml
+
+# Sign-off run and release bars of the derivative
+.PHONY: signoff-northwest-run release-northwest
+
+signoff-northwest-run:
+	signoff run $(NW_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_northwest $(SIGNOFF_RECORD)
+
+release-northwest: signoff-northwest-run
+	signoff run $(NW_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_northwest_release
+
+# The project's checks on the derivative's routed layout
+# Latency and the model are ECO 2's copy's, which is the derivative's RTL.
+NW_SIGNOFF_CHECKS = eco2-model-check latency-eco2 power-sources-northwest scan-sim-northwest xsim-northwest \
+  clock-arrival-northwest floorplan-northwest floorplan-northwest-selftest spare-reach-northwest
+.PHONY: $(NW_SIGNOFF_CHECKS) northwest-path-slews northwest-path-classes northwest-early northwest-equiv \
+  northwest-floorplan views-northwest
+
+power-sources-northwest: eco2-copy
+	$(NW_MAKE) power-sources-check FLOORPLAN_DEF=$(NW_RESULTS)/6_final.def POWER_CHECK_DIR=build/ci/northwest/power_sources
+
+scan-sim-northwest xsim-northwest clock-arrival-northwest: eco2-copy
+	$(NW_MAKE) $(patsubst %-northwest,%,$@)
+
+floorplan-northwest: eco2-copy
+	$(PYTHON) scripts/check_floorplan_northwest.py $(NW_RESULTS)/6_final.def --placed-def $(NW_RESULTS)/3_place.def \
+	  --floorplan $(NW_BUILD)/floorplan/floorplan.json
+
+floorplan-northwest-selftest: eco2-copy
+	SELFTEST_DIR=build/ci/northwest/floorplan_selftest tests/check_floorplan_northwest_selftest.sh $(NW_RESULTS)/3_place.def
+
+spare-reach-northwest: eco2-copy
+	$(PYTHON) scripts/spare_reach.py $(NW_RESULTS)/6_final.def
+
+northwest-path-slews:
+	$(MAKE) --no-print-directory path-slews SLEWS_RUN=build/signoff/bancroft_ras_northwest
+
+northwest-path-classes: eco2-copy
+	$(NW_MAKE) path-classes $(if $(CLASSES_STAGE),CLASSES_STAGE=$(CLASSES_STAGE))
+
+# CI's share of the derivative: placement, the equivalence proof and the early sign-off on it, and the floorplan check
+northwest-early: northwest-place
+	signoff run $(NW_SIGNOFF_CONFIG) --early $(NW_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out build/ci/northwest/early
+
+northwest-equiv: northwest-place
+	$(NW_MAKE) equiv
+
+northwest-floorplan: northwest-place
+	$(PYTHON) scripts/check_floorplan_northwest.py $(NW_RESULTS)/3_place.def --floorplan $(NW_BUILD)/floorplan/floorplan.json
+	SELFTEST_DIR=build/ci/northwest/floorplan_selftest tests/check_floorplan_northwest_selftest.sh $(NW_RESULTS)/3_place.def
+
+# Hand-off views of the derivative, in its build folder
+# The derivative's budgets are revision B's, so its views are timed as revision B
+views-northwest: eco2-copy
+	$(NW_MAKE) views-northwest-layout VIEW_NAME="The northwest derivative" \
+	  HANDOFF_REPORT_northwest=build/signoff/bancroft_ras_northwest/report.json
+
+.PHONY: views-northwest-layout
+views-northwest-layout: $(RESULTS)/6_final.gds
+	$(call revision_views,B,$(RESULTS),northwest,$(REPORTS)/scan_chains.txt,B)
 
 # Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan, the
-# model and bench of the ECO 1 copy, the 125 MHz grade's bench and its CPU time, the placement of the grade's base
-# with spares with its early sign-off, equivalence and floorplan check, and ECO 2's model and bench
+# model and bench of the ECO 1 copy, the 125 MHz grade's bench and its CPU time, the placement of the northwest
+# derivative with its equivalence proof, early sign-off, floorplan check and spare reach self-test, and ECO 2's model
+# and bench. The derivative's placement took the place of the grade's base with spares, which `make ci-spares` still
+# runs, to keep CI near 20 minutes.
 ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power eco1-model-check eco1-bench \
-  grade-bench bench-cpu-grade spares-early spares-equiv spares-floorplan spare-reach-selftest eco2-model-check eco2-bench
+  grade-bench bench-cpu-grade northwest-early northwest-equiv northwest-floorplan northwest-spare-reach-selftest \
+  eco2-model-check eco2-bench
 	@echo "ci: all steps passed"
+
+.PHONY: ci-spares northwest-spare-reach-selftest
+
+ci-spares: spares-early spares-equiv spares-floorplan spare-reach-selftest
+
+# The spare reach report on the derivative's placement, and its failure on release 1.2's placement, which has none
+northwest-spare-reach-selftest: northwest-place place
+	@mkdir -p build/ci/northwest
+	$(PYTHON) scripts/spare_reach.py $(NW_RESULTS)/3_place.def > build/ci/northwest/spare_reach_place.txt
+	@echo "northwest-spare-reach-selftest: a placement with no spare must fail"
+	@if $(PYTHON) scripts/spare_reach.py $(PLACED_DEF) > build/ci/northwest/spare_reach_none.txt 2>&1; then \
+	  echo "northwest-spare-reach-selftest: FAIL, $(PLACED_DEF) passed"; exit 1; fi
+	@echo "northwest-spare-reach-selftest: pass"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(CI_BUILD)/function
