@@ -1172,3 +1172,121 @@ figures are from the slow corner with 5% OCV unless a row says otherwise.
        setup slack as special wiring during the route.
      - The ECO log's list of moved nets, and sign-off setup/func/slow on both
        ECO 2 layouts.
+
+Review of the northwest derivative's plan
+-----------------------------------------
+
+Rows D1 and D2 are the findings of the review of the derivative's draft plan
+and limits, which put the block in a slot 2.60 mm wide; both were fixed before
+the limits were locked. Rows N1 to N8 are the findings of the review of the
+derivative's floorplan plan (document The northwest derivative), made before
+its first layout against the requirements, the plan, its generator and the
+generated floorplan. No layout of the derivative existed then, so the timing
+and area figures of N1 to N8 were measured on release 1.5's routed base with
+spares (flow extraction, slow corner, revision A's budgets, with the
+derivative's budgets taken as 0.8 and 1.1 ns less slack) and read against the
+derivative's geometry. The derivative also takes up rows K11 (antenna diodes
+in every cluster) and K14 (the mix from ECO 2's cones with a margin); its
+spare mix is in the document's section Spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - D1
+     - Eight banks cannot face one core band in a 2.60 mm slot: four banks in
+       a row take 2,741.96 um, so a third bank row would stand in the arm, and
+       its grant and drain-address paths to `A_MEN` would cross a macro row.
+       Rotating the macros breaks the grid.
+     - high
+     - The slot is 3.00 mm wide, both bank rows hold four banks and face one
+       core band, and the macros stay unrotated.
+     - The floorplan check's macros and orientation items, and the first
+       placements' congestion (run 38).
+   * - D2
+     - The draft limits held neither the slot's width nor the utilization: a
+       die of 2,800 x 1,740 um passed the area goal, and one of 2,600 x 1,903
+       um at 48.3% passed the released floorplan check (45 to 55%).
+     - medium
+     - The limits hold `die_width_um` to 3,000 and the bounding box to
+       4.90e6 um2, and the derivative's floorplan check holds utilization to
+       50% within one point.
+     - Sign-off's goals on the derivative, and the floorplan check's self-test,
+       which fails it on an outline one point off (48.90%).
+   * - N1
+     - The mesh buffers' read side to the row sums had no class and grows by
+       about 0.5 mm: +0.375 ns in release 1.5 and +0.222 ns with ECO 2, with
+       the farthest read register 1.42 mm from the gap's foot in the
+       derivative against 0.92 mm.
+     - high
+     - The class is added (`mesh_read_to_row_sums` in `make
+       northwest-path-classes`), and the entry stage (`read_buffer`,
+       `node_previous`, the adder and the sums' heads) is held in the pocket
+       above the mesh gap (flow/northwest_regions.tcl). No RTL change.
+     - The class on run 38f's routed layout (+1.410 ns, flow extraction) and
+       sign-off's setup/func/slow and path slews on run 39.
+   * - N2
+     - The `pix_tready` budget left out setup and the clock's lead: about 2.5
+       ns, not 3.1, and release 1.5's output stage would take 3.14 ns
+       (-0.628 ns at 4.6 ns); revision B met it only through its ECO's input
+       buffer at the pin.
+     - medium
+     - Budgets are given from the pin to the data pin after setup and clock
+       lead. The derivative's flow times 4.6 ns from synthesis on, so its
+       repair shortens the path; only the output stage is held at the pins,
+       and the gather stays free.
+     - The `pix_tready` class at placement, global route and routed (+0.451
+       ns in run 38f), and sign-off's setup/func/slow.
+   * - N3
+     - The upper bank row stood 3.25 um under the notch edge, so the halos of
+       B4 and B5 left the die, B5's entered the ingress strip, and the free
+       area counted 7,965 um2 outside the die (50.2% reported, 50.0% true).
+     - medium
+     - The inner corner's height includes the halo, the generator clips halos
+       to the L and stops where one crosses the notch's edge.
+     - The floorplan check's strip, halos and utilization items.
+   * - N4
+     - The stall and group-column paths were described wrongly: the stall goes
+       to the crossbar, the lanes and the node registers, not to the ingress,
+       and its worst endpoint is a node register; the group column selects the
+       row sums in the band and does not reach the mesh buffers' address; the
+       node rows are 2 x 4 x 34 bits.
+     - low
+     - The document's paths and bus list are corrected.
+     - The stall and lanes-to-mesh classes with their worst endpoints (run
+       38f: +0.812 and +0.367 ns).
+   * - N5
+     - The cell area of 1.042 mm2 was called measured but was release 1.5's
+       figure with the new spares, and the settings cited a run that did not
+       exist; the floorplan-dependent repair (about 78,000 um2) dwarfs the
+       21,000 um2 of one point.
+     - low
+     - The first placement measured 1.053 mm2 (run 38a, 50.75%), and the
+       outline was derived again from it before the layout went on.
+     - The floorplan check's utilization item on every placement and in CI.
+   * - N6
+     - The ring's fence figure was low: release 1.5's fence held 0.106 to
+       0.114 mm2, so the derivative's fence runs at 63 to 68%, its densest
+       region.
+     - low
+     - The figure is corrected. The fence keeps the strip's full height above
+       the pocket.
+     - The floorplan check's ring item, and the congestion at global route.
+   * - N7
+     - The farthest point from a feed is 156.5 um (VDD) and 150 um (VSS), not
+       under 110 um; the drop that adds is under 0.4 mV.
+     - low
+     - The figure is corrected.
+     - Sign-off's `ir` on the derivative.
+   * - N8
+     - The build's floorplan was older than the committed generator (stream
+       pins at 2.1 um pitch, 13 beside the fence).
+     - low
+     - The floorplan stage hashes the generator, its hook and its region
+       script (FLOORPLAN_SCRIPTS), so a change to any of them redoes it.
+     - The floorplan check's pins and pin order items against the record.

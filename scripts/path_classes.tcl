@@ -90,6 +90,8 @@ set classes [list \
   [list mesh_rows_to_lanes [cells "u_mesh_ingress.*"] {} [cells "gen_lane*"]] \
   [list mesh_ingress_inner [cells "u_mesh_ingress.*"] {} [cells "u_mesh_ingress.*"]] \
   [list lanes_to_mesh [cells "gen_lane*"] {} [cells "u_mesh_ingress.*"]] \
+  [list mesh_read_to_row_sums [concat [cells "u_mesh_ingress.buffer*_node*"] [cells "u_mesh_ingress.read_buffer*"] \
+    [cells "u_mesh_ingress.node_previous*"]] {} [pins "u_mesh_ingress.gen_row*sums*/D"]] \
   [list stream_inputs [get_ports {trap_t* mesh_tvalid mesh_tdata* mesh_tlast}] {} {}] \
   [list stream_outputs {} {} [get_ports {trap_tready mesh_tready}]] \
   [list pix_tready [get_ports pix_tready] {} {}] \
