@@ -289,21 +289,23 @@ clock-arrival-revb: $(REVB_RESULTS)/6_final.def
 floorplan-revb: $(REVB_RESULTS)/6_final.def $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --revision B --placed-def $(PLACED_DEF) $<
 
-# Hand-off summaries of both revisions of release 1.2, of both with ECO 1, of both revisions of the 125 MHz grade, and
-# of both with spares and with ECO 2, copied from the views for commit
+# Hand-off summaries of both revisions of release 1.2, of both with ECO 1, of both revisions of the 125 MHz grade, of
+# both with spares and with ECO 2, and of the northwest derivative, copied from the views for commit
 HANDOFF_DIR = doc/handoff
 HANDOFF_FILES = pin_order.txt timing.rst ir.rst
 
 handoff:
-	@for revision in A B A_eco1 B_eco1 A_125mhz B_125mhz A_125mhz_spares B_125mhz_spares A_125mhz_eco2 B_125mhz_eco2; do \
+	@for revision in A B A_eco1 B_eco1 A_125mhz B_125mhz A_125mhz_spares B_125mhz_spares A_125mhz_eco2 B_125mhz_eco2 \
+	  northwest; do \
 	  case $$revision in \
+	    northwest) views=$(NW_BUILD)/views/northwest;; \
 	    *_125mhz_spares) views=$(SPARES_BUILD)/views/$${revision%_125mhz_spares};; \
 	    *_125mhz_eco2) views=$(SPARES_BUILD)/views/$${revision%_125mhz_eco2}_eco2;; \
 	    *_125mhz) views=$(GRADE_BUILD)/views/$${revision%_125mhz};; \
 	    *) views=$(VIEWS)/$$revision;; \
 	  esac; \
 	  for file in $(HANDOFF_FILES); do \
-	    [ -f $$views/$$file ] || { echo "handoff: $$views/$$file is missing, run make views views-grade views-spares first"; exit 1; }; \
+	    [ -f $$views/$$file ] || { echo "handoff: $$views/$$file is missing, run make views views-grade views-spares views-northwest first"; exit 1; }; \
 	  done; \
 	  mkdir -p $(HANDOFF_DIR)/$$revision; \
 	  for file in $(HANDOFF_FILES); do cp $$views/$$file $(HANDOFF_DIR)/$$revision/$$file; done; \

@@ -1228,7 +1228,7 @@ spare mix is in the document's section Spare cells.
        northwest-path-classes`), and the entry stage (`read_buffer`,
        `node_previous`, the adder and the sums' heads) is held in the pocket
        above the mesh gap (flow/northwest_regions.tcl). No RTL change.
-     - The class on run 38f's routed layout (+1.410 ns, flow extraction) and
+     - The class on run 38h's routed layout (+1.410 ns, flow extraction) and
        sign-off's setup/func/slow and path slews on run 39.
    * - N2
      - The `pix_tready` budget left out setup and the clock's lead: about 2.5
@@ -1241,7 +1241,7 @@ spare mix is in the document's section Spare cells.
        repair shortens the path; only the output stage is held at the pins,
        and the gather stays free.
      - The `pix_tready` class at placement, global route and routed (+0.451
-       ns in run 38f), and sign-off's setup/func/slow.
+       ns in run 38h), and sign-off's setup/func/slow.
    * - N3
      - The upper bank row stood 3.25 um under the notch edge, so the halos of
        B4 and B5 left the die, B5's entered the ingress strip, and the free
@@ -1259,7 +1259,7 @@ spare mix is in the document's section Spare cells.
      - low
      - The document's paths and bus list are corrected.
      - The stall and lanes-to-mesh classes with their worst endpoints (run
-       38f: +0.812 and +0.367 ns).
+       38h: +0.812 and +0.367 ns).
    * - N5
      - The cell area of 1.042 mm2 was called measured but was release 1.5's
        figure with the new spares, and the settings cited a run that did not

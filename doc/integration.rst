@@ -455,3 +455,85 @@ handoff`. The base's views differ from release 1.4's in their cells and
 clock tree, so time the block with the views of the layout that you tape out.
 ECO 2's views share the base's clock tree and cells, and differ in the
 rewired spares' arcs and the routed nets' parasitics.
+
+The northwest derivative (release 1.6)
+--------------------------------------
+
+Release 1.6 is Bancroft-RAS for the second controller: release 1.5's
+function with ECO 2's short-mesh rule, at 125 MHz, laid out anew in a slot
+3.00 mm wide whose northwest corner holds your DDR and fetch block. It has one
+revision. Its ports, clocks, modes and registers are release 1.5's, so the
+interface description holds; its outline, pins, macros, grid, feed points and
+views are its own (document The northwest derivative).
+
+Outline and notch
+~~~~~~~~~~~~~~~~~
+
+The die is an L, in um, with the origin at the slot's southwest corner:
+
+    (0, 0)  (3000, 0)  (3000, 1614.06)  (1200, 1614.06)  (1200, 967.68)  (0, 967.68)
+
+The notch is 1,200 x 646.38 um (40% of the width and of the height) with its
+inner corner at (1200, 967.68). The bounding box is 3,000 x 1,614.06 um,
+4.8422e6 um2. The nearest macro halo ends 0.81 um below the notch's bottom
+edge and the macros 10.81 um below it; no block shape enters the notch, and
+the routing layers keep 0.3 um off its edges.
+
+Pins and pin order
+~~~~~~~~~~~~~~~~~~
+
+Every signal pin is on Metal3, 1.0 x 0.2 um, on the kit's tracks.
+
+==========================  ==========================  ===================================================
+Edge                        Pins                        Span
+==========================  ==========================  ===================================================
+West (x = 0), below the     29: clocks, resets, ring,   y 307.86 to 648.90 um, 12.18 um apart, from the top
+notch                       scan                        clk_core to scan_out[8]
+Notch east edge             102: trapezoid and mesh     y 982.80 to 1,152.48 um, 1.68 um apart, upwards
+(x = 1,200)                 streams                     trap_tvalid to mesh_tdata[31]
+East (x = 3,000), below     35: pixel stream            y 404.88 to 547.68 um, 4.2 um apart, upwards
+the arm                                                 pix_tvalid to pix_tdata[31]
+==========================  ==========================  ===================================================
+
+The exact order with every pin's place is `pin_order.txt` in
+doc/handoff/northwest, written from the routed layout.
+
+Supply and feed points
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block's supply pins are its TopMetal1 straps, 2.2 um wide every 75.6 um,
+VDD and VSS alternating; TopMetal2 is yours. The IR figure assumes your
+TopMetal2 straps run east-west with a VDD strap every 200 um from y 50 um and
+a VSS strap every 200 um from y 150 um, and a via where each crosses a
+TopMetal1 strap of its net: 264 feed points for VDD and 272 for VSS, listed in
+signoff/bancroft_ras_northwest.power.toml. Give the straps of the arm and of
+the part under the notch their own feeds; they join only through the block's
+grid.
+
+Budgets and clocks
+~~~~~~~~~~~~~~~~~~
+
+=========================  ==================================================
+Item                       Derivative
+=========================  ==================================================
+`clk_core`                 8.0 ns in func, 50 ns in shift
+`clk_ring`                 50 ns
+Crossing bound             8.0 ns
+Trapezoid and mesh         4.3 ns input and output delay, on `clk_core`
+streams
+Pixel stream               4.6 ns input and output delay, on `clk_core`
+Ring ports                 20 ns, on `clk_ring`
+Clocks, resets, scan       3.5 ns in func, 20 ns in shift
+=========================  ==================================================
+
+The budgets are revision B's, so the block's own constraints take them with
+`REVISION` set to B, as the views' resolved constraints do. The latest clock
+arrival at a register or macro clock pin is in the hand-off timing summary.
+
+Views of release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+You build them with `make signoff`, then `make views-northwest` and `make
+handoff`: build/bancroft_ras_northwest/views/northwest holds the same files as
+the other layouts' views, and doc/handoff/northwest the pin order and the
+timing and IR summaries. Release 1.5's views do not describe the derivative.

@@ -186,18 +186,21 @@ in the core band, and the drain at the band's east end.
        middle (y 1,243.62 to 1,349.46 um) is kept out
 
 The channel's middle is kept out because the notch's proportions, not the
-ingress, size the arm. In run 38c the placer filled the spare room with mesh
-row sums and lane logic, whose wires then crossed the arm's lower row between
-its columns, and global routing overflowed there by 1,370 tracks. This is the
-released floorplan's finding in its north arm (run 12), met again.
+ingress, size the arm. In runs 38c and 38g the placer filled the channel's
+spare room with mesh row sums and lane logic, whose wires then crossed the
+arm's lower row between its columns: 1,574 and 2,205 of their 4,160 and 3,267
+tracks of global-route overflow stood there. This is the released floorplan's
+finding in its north arm (run 12), met again.
 
 The record and mesh flows cross the upper bank row in gaps of their own. In
 run 38b both came down one gap of 178 um below the strip, and the dispatcher,
 the mesh rows and the crossbar met at its foot, where global routing
 overflowed by 5,328 tracks; with two gaps of 119 um, 805 um apart, the two
 hubs stand apart as in the released floorplan. Placement density is 0.65
-(flow/northwest.mk): at the stock 0.72 the hubs packed to 72% while the band
-as a whole is 58% full.
+(flow/northwest.mk): with the channel kept out, 0.72 left 568 tracks of
+overflow and a latest clock arrival of 3.106 ns (run 38i), where 0.65 left 151
+tracks and 2.714 ns (run 38h), because at 0.72 the hubs packed to 72% while the
+band as a whole is 58% full.
 
 Three paths decide the arrangement:
 
@@ -281,7 +284,7 @@ Metal3 0.5, Metal4 and Metal5 0.15, the flow's global route hook) leave 35%,
 The ring's column bits and weights (4 and 40) and its configuration fields
 cross the arm's lower row at the strip, above the mesh gap, beside the sums.
 The released base never reached zero overflow at global route (84 tracks in
-the base with spares). The derivative aims at zero; run 38f reached 151
+the base with spares). The derivative aims at zero; run 38h reached 151
 tracks over the adjusted capacity, one track on each of 149 gcell edges at the
 mesh gap's foot, and routed with no violation.
 
@@ -360,7 +363,7 @@ no macro clock by hand; the path classes on the routed layout show d for every
 bank (`make northwest-path-classes`).
 
 `clk_ring` reaches the ring's fence in the ingress strip, about 1.3 mm across
-and 0.8 mm up from its pin. Run 38f's tree reached 2.535 ns at the latest
+and 0.8 mm up from its pin. Run 38h's tree reached 2.535 ns at the latest
 `clk_core` pin and 1.568 ns on `clk_ring` (slow corner, flow extraction). Its 50 ns period leaves the ring's ports (20 ns)
 and the crossings (8.0 ns bound) far from their limits.
 
@@ -434,7 +437,7 @@ register's data pin after the external delay, the 0.26 ns of uncertainty, the
 register's setup (0.43 ns for a scan flop with a slow data edge) and the
 capturing clock's lead over the mean arrival that the budgets count from
 (about 0.2 ns). The last column is the flow's own extraction of the routed
-layout of run 38f (`make northwest-path-classes`); sign-off's figures are in
+layout of run 38h (`make northwest-path-classes`); sign-off's figures are in
 the run record.
 
 .. list-table::
@@ -444,7 +447,7 @@ the run record.
    * - Class
      - Budget
      - Derivative's case
-     - Run 38f, ns
+     - Run 38h, ns
    * - SRAM read data to the read registers
      - 0.4 to 0.5 ns for wire and clock lead after 7.5 to 7.6 ns
      - read-register strips at every macro, as released

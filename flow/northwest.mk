@@ -21,7 +21,7 @@ FLOORPLAN_ARGS = --cell-area 1.053e6 --utilization 0.50 --die-width 3000 --notch
 
 # Global placement density
 # With the core band 58% full, the placer packed the cells at the crossing gaps' feet to 72%, where the
-# mesh rows and the records meet the lanes, and global routing overflowed there (run 38); at 0.65 they
+# mesh rows and the records meet the lanes, and global routing overflowed there (run 38i); at 0.65 they
 # spread along the band.
 export PLACE_DENSITY = 0.65
 
