@@ -5,7 +5,8 @@ The plan of Bancroft-RAS was reviewed against the hand-off sheet before design
 work. Rows R1 to R12 are the findings of that plan review, and rows S1 to S4
 are the cases of the second review of the plan. Rows M1 to M4 are the
 mutants that survive the sign-off's mutant check, each with the reason why no
-test catches it: M1 and M2 in runs 05 and 07, M2 to M4 in run 15. Rows F1 to F11 are the findings of the review of the
+test catches it: M1 and M2 in runs 05 and 07, M2 to M4 in run 15; M5 survived
+on ECO 2's copy in runs 33, 34 and 39 and is now caught. Rows F1 to F11 are the findings of the review of the
 floorplan that faces the two bank rows across one core band, made before its
 first layout run. Rows G1 to G18 are the findings of the review of the third
 floorplan attempt, which puts the configuration ring in the north arm's spare
@@ -296,6 +297,21 @@ the reason for none, and the test or run that covers it, with its result.
        bench on the ECO 1 copy the mutant check drew it again (mutant 99)
        and the straddle run caught it (1,012 wrong beats in a scratch copy
        of the mutant; run 19's mutant check).
+   * - M5
+     - Mutant on ECO 2's copy: the condition that sets `mesh_complete` in
+       `mesh_ingress` (line 172, `mesh_end & ~mesh_short`) is inverted, so the
+       flag is set in the first cycle after a core reset, and the short meshes
+       sent before any complete mesh are taken as reuse of a mesh that never
+       came, and their tiles read the other buffer's old contents.
+     - miss, not equivalent
+     - The bench's phase "short meshes first after a core reset" counted those
+       two tiles and did not compare them, although their records read only
+       the nodes that the short mesh brings. ECO 2's bench patch now compares
+       them on the short mesh's own nodes. Survived release 1.5's ECO 2
+       sign-off runs (33 and 34) and run 39.
+     - A scratch copy of ECO 2's RTL with the inversion fails the errors run
+       (`short job 27 (case tile 31): 76 wrong beats`); the unmutated copy
+       passes it, and `make eco2-bench` passes (sign-off's bench, 16 of 16).
    * - F1
      - The queue and mesh macros' read data comes 6.56 to 6.86 ns after the
        clock (slow corner), which leaves 1.58 to 1.88 ns, but only the banks

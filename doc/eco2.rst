@@ -186,8 +186,12 @@ Short mesh behind two held meshes      complete, complete, short (200 beats),   
                                        cycles                                      for 2000 cycles or more
 Long mesh right after a short one      complete, short, long (373 beats), short,   The long tile on its first 361 nodes
                                        complete                                    and the short tile after it on them
-Short meshes first after a core reset  core reset, short, short, complete, short   The first two tiles are not
-                                                                                   compared, the next two are
+Short meshes first after a core reset  core reset, short, short, complete, short   The first two tiles on the
+                                                                                   short mesh's own nodes (their
+                                                                                   records stay in bands -1 and 0,
+                                                                                   which read node rows 0 to 2 of
+                                                                                   its 62 beats), the next two on
+                                                                                   the complete mesh
 Core reset in a short mesh             complete, short cut at its 100th beat by    Counts restart from the reset
                                        a core reset, then complete, short,
                                        complete

@@ -23,7 +23,7 @@
 +  int half_after_second;
 +  int short_after_long;
 +  int half_after_fifth;
-+  int short_undefined;
++  int short_own_nodes;
 +
 +  // Counts of the tiles that the short-mesh phases sent since the last core reset
 +  int sent_tiles;
@@ -108,7 +108,7 @@
    endtask
  
    // Check that a trace in a column window runs unbroken across the seam of two tiles
-@@ -2309,6 +2358,438 @@
+@@ -2309,6 +2358,439 @@
    endtask
  
    // Scanlines that emit no group, among the lanes
@@ -188,17 +188,17 @@
 +    add_short_tile(half_after_fifth, half_mesh, 200, 13, 4);
 +    add_short_tile(short_after_long, cut_mesh, cut_beats, 14, 5);
 +
-+    // a short mesh with no complete mesh since the core reset: bands -1 and 0 read only the nodes that it brings,
-+    // so that the counters stay defined
-+    begin_tile(short_undefined, cut_mesh);
-+    tile_mesh_end[short_undefined] = cut_mesh + cut_beats;
-+    tile_defined[short_undefined] = 0;
-+    add_painted_record(short_undefined, -8, 8, 0, 2048, 0, 0);
-+    add_painted_record(short_undefined, 0, 8, 200, 1200, 5, 5);
++    // A short mesh with no complete mesh since the core reset is used as it is. The records lie in bands -1 and 0,
++    // which read node rows 0 to 2 alone, and the 62 beats bring all of them, so the tile is expected as moved by the
++    // short mesh's (-6, +3).
++    begin_tile(short_own_nodes, cut_mesh);
++    tile_mesh_end[short_own_nodes] = cut_mesh + cut_beats;
++    add_painted_record(short_own_nodes, -8, 8, 0, 2048, 0, 0, -6, 3);
++    add_painted_record(short_own_nodes, 0, 8, 200, 1200, 5, 5, -6, 3);
 +    if (built_tiles > MAX_TILES)
 +      fail($sformatf("short-mesh tiles: %0d tiles do not fit the testbench's %0d", built_tiles, MAX_TILES));
 +    $display("short-mesh tiles: complete %0d to %0d, long %0d, short %0d to %0d, %0d mesh beats in all",
-+             complete_tiles[0], complete_tiles[4], long_tile, short_after_first, short_undefined, built_mesh_beats);
++             complete_tiles[0], complete_tiles[4], long_tile, short_after_first, short_own_nodes, built_mesh_beats);
 +  endtask
 +
 +  task automatic send_tile(input int tile);
@@ -322,13 +322,14 @@
 +    send_tile(complete_tiles[3]);
 +    end_short_phase("long mesh right after a short one");
 +
-+    // the short tiles before a complete mesh are counted, not compared
++    // check the short tiles before a complete mesh against their own nodes
 +    begin_short_phase("short meshes first after a core reset");
 +    pulse_resets(1, 0);
 +    forget_sent_tiles();
 +    phase_checked = tiles_checked;
-+    send_tile(short_undefined);
-+    send_tile(short_undefined);
++    $display("short tile %0d twice, expected on its own nodes", short_own_nodes);
++    send_tile(short_own_nodes);
++    send_tile(short_own_nodes);
 +    send_tile(complete_tiles[0]);
 +    send_tile(short_after_first);
 +    end_short_phase("short meshes first after a core reset");
