@@ -38,3 +38,10 @@ export SPARE_MIX = sg13g2_sdfrbpq_1 6 sg13g2_nand2_1 12 sg13g2_nor2_1 8 sg13g2_i
   sg13g2_mux2_1 3 sg13g2_xor2_1 2 sg13g2_a21oi_1 6 sg13g2_dlygate4sd3_1 4 sg13g2_antennanp 4
 export SPARE_MIX_MESH = sg13g2_sdfrbpq_1 10 sg13g2_nand2_1 24 sg13g2_nor2_1 12 sg13g2_inv_1 14 sg13g2_buf_1 6 \
   sg13g2_mux2_1 6 sg13g2_xor2_1 4 sg13g2_a21oi_1 12 sg13g2_dlygate4sd3_1 6 sg13g2_antennanp 6
+
+# Setup repair on the routed database's own extraction, to this margin in ns (flow/eco_setup.tcl)
+# Sign-off's extraction read the derivative 0.07 ns slower than the flow's (run 39: +0.298 against +0.367 ns),
+# and left an inv_1 with 1.03 ns of slew on 784 um of wire on the path from the drain's read address to bank
+# 3's A_MEN, under 0.3 ns of slack; at 0.45 ns the repair reaches that path and sizes its driver.
+export ECO_SETUP_MARGIN = 0.45
+
