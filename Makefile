@@ -292,11 +292,13 @@ floorplan-revb: $(REVB_RESULTS)/6_final.def $(PLACED_DEF)
 # Hand-off summaries of both revisions of release 1.2, of both with ECO 1, of both revisions of the 125 MHz grade, of
 # both with spares and with ECO 2, and of the northwest derivative, copied from the views for commit
 HANDOFF_DIR = doc/handoff
+# The layouts to copy, all by default; a release run gives its own layouts alone
+HANDOFF_LAYOUTS ?= A B A_eco1 B_eco1 A_125mhz B_125mhz A_125mhz_spares B_125mhz_spares A_125mhz_eco2 B_125mhz_eco2 \
+  northwest
 HANDOFF_FILES = pin_order.txt timing.rst ir.rst
 
 handoff:
-	@for revision in A B A_eco1 B_eco1 A_125mhz B_125mhz A_125mhz_spares B_125mhz_spares A_125mhz_eco2 B_125mhz_eco2 \
-	  northwest; do \
+	@for revision in $(HANDOFF_LAYOUTS); do \
 	  case $$revision in \
 	    northwest) views=$(NW_BUILD)/views/northwest;; \
 	    *_125mhz_spares) views=$(SPARES_BUILD)/views/$${revision%_125mhz_spares};; \
