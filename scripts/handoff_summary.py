@@ -205,7 +205,7 @@ def timing(args):
 
     lines = stamp(args, " from the figures of flow/handoff_timing.tcl")
     title = args.name or f"Revision {args.revision}"
-    owner = args.name or f"revision {args.revision}"
+    owner = args.name[:1].lower() + args.name[1:] if args.name else f"revision {args.revision}"
     lines += heading(f"{title} timing summary", "=")
     lines += [
         f"These figures come from the router's timer on {owner}'s routed database, with the",
