@@ -121,3 +121,48 @@ Hold, sign-off         +0.0575 ns  +0.0575 ns
 Paths under 0.3 ns     1           0
 Stages over 1.0 ns     1           0
 =====================  ==========  ==========
+
+Run 40: the release run
+-----------------------
+
+`make signoff SIGNOFF_RECORD=--record RELEASE_REFERENCE_BUILD=<build of
+aababb9>` in a clean clone of 38c6fd1, at the project's default of 8 threads
+for the layout tool and 7 for each sign-off run. The derivative's layout came
+out byte-equal to run 39a's (DEF and netlist), so run 39a's figures and the
+picture stand for it.
+
+- `signoff run signoff/bancroft_ras_northwest.toml --record`: SIGNOFF PASS,
+  30 checks passed, frozen, rebuilt, levels and record not applicable. Setup
+  +0.411 ns, hold +0.058 ns, 48.08 mW, fill 22.83 and drain 8.00 pixels a
+  cycle, IR drop 0.098% (VDD) and 0.062% (VSS), DRC and LVS clean, 772 spare
+  cells of 57,862 placed cells (1.33%); both faults
+  failed `sdc` as they should. The mutant check left survivors 15 and 30 (rows
+  M3 and M2) and no longer 27 (row M5).
+- `signoff run --release` on the same configuration: SIGNOFF PASS, 31 checks
+  passed, its record check 21 of 21 items against the rows that the first run
+  wrote to runs/signoff.csv.
+- The project's checks, all passing (runs/excerpts/40_project_checks.txt):
+  ECO 2's model self-test, latency at 8.0 ns (9 and 5 cycles), the feed points
+  against the routed grid, the scan shift through all nine chains, the
+  four-state reset run (7 of 7), clock arrival (latest 2.538 ns against 3.0
+  ns), the floorplan check (15 of 15, utilization 49.74%) and its self-test (6
+  of 6, the outline one point off failing at 48.90%), and the spare reach
+  report (772 spares in 13 clusters).
+- Releases 1.2 to 1.5 rebuilt byte-equal to the build of aababb9: 33 files,
+  DEFs and netlists byte-equal and GDS equal but for the dates of writing
+  (runs/excerpts/40_release_compare.txt). Their sign-off runs were left out,
+  because their layouts are the ones that runs 17 to 34 signed off.
+- `make northwest-path-slews`: no setup path under 0.3 ns in either mode and
+  no stage over 1.0 ns (runs/excerpts/40_path_slews.txt).
+
+Sign-off's verdict lines are runs/excerpts/40_signoff_verdicts.txt. The
+hand-off views and summaries (doc/handoff/northwest) were made after the run
+with `make views-northwest` and `make handoff HANDOFF_LAYOUTS=northwest` in
+the same clone, brought to commit 5d5a17c, which corrects the pin order's
+notch line for a notch at the northwest and changes no layout input; they
+are stamped with that clean commit and the layout's SHA-256 (5d637a78c5d88fb6).
+The whole `make signoff` took 85 minutes.
+
+Not checked: the density rules of DRC (sign-off notes that it did not check
+them), the SRAMs' insides (black boxes to DRC and LVS), glitch power, and the
+kit's extra DRC rules in the release bars, as for release 1.5.

@@ -67,6 +67,18 @@ Run   Change                                  Stage reached   WNS (ns)  TNS     
 37a   Slew repair trial, limit on all pins    ECO stopped
 37b   Slew repair trial, three attempts       frozen failed
 37    Slew repair trial on A, five attempts   sign-off, some  +0.039    0        +0.041                     1.094 mm2
+38a   Derivative, outline from 1.042 mm2      placement                                                     1.053 mm2
+38b   Outline from 1.053 mm2, one gap         global route    +0.366    0        +0.070    5,328            1.113 mm2
+38c   Mesh gap and record gap                 global route    +0.327    0        +0.081    4,160            1.105 mm2
+38d   Landing between the gaps                global route    +0.285    0        +0.026    8,144            1.117 mm2
+38e   A region for each lane                  global route    -1.457    -63.048  -0.333    16,605           1.137 mm2
+38f   38c at placement density 0.60           global route    +0.276    0        +0.040    10,683           1.101 mm2
+38g   38c at placement density 0.65           global route    +0.349    0        +0.073    3,267            1.103 mm2
+38h   38g, arm channel's middle kept out      route           +0.367    0        +0.083    151       0      1.086 mm2
+38i   38h at placement density 0.72           global route    +0.291    0        +0.082    568              1.091 mm2
+39    Sign-off of 38h, working build          sign-off        +0.299    0        +0.058              0      1.086 mm2
+39a   Routed setup repair to 0.45 ns          sign-off, some  +0.411    0        +0.058                     1.086 mm2
+40    Release 1.6, derivative, at 38c6fd1     sign-off        +0.411    0        +0.058    151       0      1.086 mm2
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 
 The slack and hold of runs 03 and 05 are sign-off's, in the functional mode,
@@ -124,3 +136,15 @@ and a slew repair, judged by sign-off's rtl, equiv, frozen, slack,
 electrical, routing and parasitics checks alone, with sign-off's slack and
 hold; 36a to 36d and 37a stopped in the ECO script (36b to 36d as the
 repair's own checks should), and 37b failed the frozen check.
+
+Runs 38a to 38i (runs/38_northwest.rst) are the northwest derivative's
+floorplans, judged at placement and global route on the flow's parasitics;
+38h went on through detailed route, with the router's DRC count. Run 39 is
+sign-off on 38h's layout in the working build (every check but `record`,
+which needs a recorded row), and 39a the layout with the routed setup repair
+to 0.45 ns, judged by sign-off's slack, electrical, parasitics, routing and
+clocks checks alone. Run 40 is one `make signoff` from a clean clone of
+38c6fd1, release 1.6, with sign-off's slack and hold: its derivative layout is
+byte-equal to 39a's, and releases 1.2 to 1.5 came out byte-equal to the build
+of aababb9 in the same run, so they have no rows of their own.
+

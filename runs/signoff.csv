@@ -155,6 +155,25 @@ bancroft_ras_eco1,setup_slack_ns,0.170271
 bancroft_ras_eco1,synth_cells,44082
 bancroft_ras_eco1,timed_endpoints,61534
 bancroft_ras_eco1,wire_length_um,4.49924e+06
+bancroft_ras_northwest,bench_clear_ready_cycles,516
+bancroft_ras_northwest,bench_drain_pixels_per_cycle,8
+bancroft_ras_northwest,bench_fill_pixels_per_cycle,22.834
+bancroft_ras_northwest,bench_heavy_drain_pixels_per_cycle,7.2581
+bancroft_ras_northwest,bench_queue_tile_ends_held,7
+bancroft_ras_northwest,bench_spill_first_tile_latency_cycles,1973
+bancroft_ras_northwest,cell_area_um2,1.08602e+06
+bancroft_ras_northwest,core_area_um2,4.84218e+06
+bancroft_ras_northwest,die_area_um2,4.84218e+06
+bancroft_ras_northwest,excepted_endpoints,12659
+bancroft_ras_northwest,exceptions,15
+bancroft_ras_northwest,hold_slack_ns,0.057508
+bancroft_ras_northwest,max_delays_ns,8
+bancroft_ras_northwest,period_ns,8
+bancroft_ras_northwest,power_mw,48.0839
+bancroft_ras_northwest,setup_slack_ns,0.410682
+bancroft_ras_northwest,synth_cells,43646
+bancroft_ras_northwest,timed_endpoints,61868
+bancroft_ras_northwest,wire_length_um,4.58491e+06
 bancroft_ras_revb,bench_clear_ready_cycles,516
 bancroft_ras_revb,bench_drain_pixels_per_cycle,8
 bancroft_ras_revb,bench_fill_pixels_per_cycle,22.834
