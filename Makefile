@@ -900,6 +900,131 @@ views-northwest: eco2-copy
 views-northwest-layout: $(RESULTS)/6_final.gds
 	$(call revision_views,B,$(RESULTS),northwest,$(REPORTS)/scan_chains.txt,B)
 
+# Single-port derivative (release 1.7): the northwest derivative with its two mesh buffers on single-port macros, in
+# the same slot and notch, with a lower die (VARIANT=single_port, flow/single_port.mk). Its RTL is ECO 2's copy with
+# the patches in single_port/, applied to a copy of its own; the bench is ECO 2's.
+SP_COPY = build/single_port
+SP_PATCHES = $(ECO2_PATCHES) single_port/design.patch single_port/rtl.patch
+SP_BUILD = build/bancroft_ras_single_port
+SP_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+SP_SIM_MODELS = $(SIM_MODELS) $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODEL_DIR)/$(SP_SRAM).v
+SP_EQUIV_LIBS = $(EQUIV_LIBS) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SP_SRAM)_slow_1p08V_125C.lib
+SP_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(SP_BUILD) DESIGN_JSON=$(SP_COPY)/design.json \
+  SPEED_GRADE=125mhz SPARES=1 VARIANT=single_port SIM_BUILD=build/sim/single_port CI_BUILD=build/ci/single_port \
+  SIGNOFF_THREADS=$(SIGNOFF_THREADS) POWER_TOML=signoff/bancroft_ras_single_port.power.toml \
+  SIM_MODELS="$(SP_SIM_MODELS)" EQUIV_LIBS="$(SP_EQUIV_LIBS)"
+SP_RESULTS = $(SP_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+SP_REPORTS = $(SP_BUILD)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+SP_SIGNOFF_CONFIG = signoff/bancroft_ras_single_port.toml
+
+.PHONY: single-port-copy single-port single-port-place single-port-grt single-port-picture single-port-congestion \
+  single-port-power-sources
+
+single-port-copy: build/hashes/single_port_copy.sha
+
+# The copy's stamp stands outside the layout's build folder, so that trial layouts share the copy
+build/hashes/single_port_copy.sha: FORCE
+	@mkdir -p $(@D)
+	$(call content_hash,$(SP_PATCHES) scripts/eco_copy.py design.json $(RTL_FILES) tb/*.sv $(wildcard model/*.py) \
+	  $(shell find tests/cases -type f | sort) doc/specification.rst,)
+	@[ -f $(SP_COPY)/design.json ] && [ $(SP_COPY)/design.json -nt $@ ] || \
+	  $(PYTHON) scripts/eco_copy.py --out $(SP_COPY) $(SP_PATCHES)
+
+single-port: single-port-copy
+	$(SP_MAKE) gds
+
+single-port-place: single-port-copy
+	$(SP_MAKE) place
+
+single-port-grt: single-port-copy
+	$(SP_MAKE) grt
+
+single-port-picture: single-port-copy
+	$(SP_MAKE) picture
+
+single-port-congestion: single-port-copy
+	$(SP_MAKE) congestion
+
+# The derivative's feed points, written from its floorplan's grid
+single-port-power-sources: single-port-copy
+	$(SP_MAKE) floorplan
+	$(PYTHON) scripts/power_sources.py $(SP_RESULTS)/2_floorplan.def --out signoff/bancroft_ras_single_port.power.toml
+
+# Sign-off run and release bars of the derivative
+.PHONY: signoff-single-port-run release-single-port
+
+signoff-single-port-run:
+	signoff run $(SP_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_single_port $(SIGNOFF_RECORD)
+
+release-single-port: signoff-single-port-run
+	signoff run $(SP_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_single_port_release
+
+# The project's checks on the derivative's routed layout
+SP_SIGNOFF_CHECKS = single-port-model-check latency-single-port single-port-property power-sources-single-port \
+  scan-sim-single-port xsim-single-port clock-arrival-single-port floorplan-single-port \
+  floorplan-single-port-selftest spare-reach-single-port
+.PHONY: $(SP_SIGNOFF_CHECKS) single-port-path-slews single-port-early single-port-equiv single-port-floorplan \
+  views-single-port
+
+single-port-model-check: single-port-copy
+	$(PYTHON) $(SP_COPY)/model/test_model.py
+	$(PYTHON) $(SP_COPY)/model/bancroft_model.py tests/cases/*
+
+latency-single-port: single-port-copy
+	$(MAKE) --no-print-directory latency LATENCY_DIR=build/sim/single_port/latency LATENCY_PERIOD=8.0 \
+	  SIM_MODELS="$(SP_SIM_MODELS)" \
+	  LATENCY_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(SP_COPY)/design.json'))['files']))") \
+	  $(SP_COPY)/tb/latency_pkg.sv $(SP_COPY)/tb/latency_probes.sv $(SP_COPY)/tb/bancroft_ras_tb.sv"
+
+# The one-port rule of the mesh buffers, proved on the copy's dispatcher and mesh ingress together
+single-port-property: single-port-copy
+	tests/formal/single_port_property.sh prove
+
+.PHONY: single-port-property-selftest
+single-port-property-selftest: single-port-copy
+	tests/formal/single_port_property.sh selftest
+
+power-sources-single-port: single-port-copy
+	$(SP_MAKE) power-sources-check FLOORPLAN_DEF=$(SP_RESULTS)/6_final.def POWER_CHECK_DIR=build/ci/single_port/power_sources
+
+scan-sim-single-port xsim-single-port clock-arrival-single-port: single-port-copy
+	$(SP_MAKE) $(patsubst %-single-port,%,$@)
+
+floorplan-single-port: single-port-copy
+	$(PYTHON) scripts/check_floorplan_single_port.py $(SP_RESULTS)/6_final.def --placed-def $(SP_RESULTS)/3_place.def \
+	  --floorplan $(SP_BUILD)/floorplan/floorplan.json
+
+floorplan-single-port-selftest: single-port-copy
+	SELFTEST_DIR=build/ci/single_port/floorplan_selftest tests/check_floorplan_single_port_selftest.sh \
+	  $(SP_RESULTS)/3_place.def
+
+spare-reach-single-port: single-port-copy
+	$(PYTHON) scripts/spare_reach.py $(SP_RESULTS)/6_final.def
+
+single-port-path-slews:
+	$(MAKE) --no-print-directory path-slews SLEWS_RUN=build/signoff/bancroft_ras_single_port
+
+# CI's share of the derivative: placement, the equivalence proof and the early sign-off on it, and the floorplan check
+single-port-early: single-port-place
+	signoff run $(SP_SIGNOFF_CONFIG) --early $(SP_RESULTS)/3_place.def -j $(SIGNOFF_THREADS) --out build/ci/single_port/early
+
+single-port-equiv: single-port-place
+	$(SP_MAKE) equiv
+
+single-port-floorplan: single-port-place
+	$(PYTHON) scripts/check_floorplan_single_port.py $(SP_RESULTS)/3_place.def --floorplan $(SP_BUILD)/floorplan/floorplan.json
+	SELFTEST_DIR=build/ci/single_port/floorplan_selftest tests/check_floorplan_single_port_selftest.sh \
+	  $(SP_RESULTS)/3_place.def
+
+# Hand-off views of the derivative, in its build folder, timed as revision B
+views-single-port: single-port-copy
+	$(SP_MAKE) views-single-port-layout VIEW_NAME="The single-port derivative" \
+	  HANDOFF_REPORT_single_port=build/signoff/bancroft_ras_single_port/report.json
+
+.PHONY: views-single-port-layout
+views-single-port-layout: $(RESULTS)/6_final.gds
+	$(call revision_views,B,$(RESULTS),single_port,$(REPORTS)/scan_chains.txt,B)
+
 # Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan, the
 # model and bench of the ECO 1 copy, the 125 MHz grade's bench and its CPU time, the placement of the northwest
 # derivative with its equivalence proof, early sign-off, floorplan check and spare reach self-test, and ECO 2's model
