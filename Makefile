@@ -960,7 +960,8 @@ release-single-port: signoff-single-port-run
 	signoff run $(SP_SIGNOFF_CONFIG) --release -j $(SIGNOFF_THREADS) --out build/signoff/bancroft_ras_single_port_release
 
 # The project's checks on the derivative's routed layout
-SP_SIGNOFF_CHECKS = single-port-model-check latency-single-port single-port-property power-sources-single-port \
+SP_SIGNOFF_CHECKS = single-port-model-check latency-single-port single-port-property single-port-property-selftest \
+  power-sources-single-port \
   scan-sim-single-port xsim-single-port clock-arrival-single-port floorplan-single-port \
   floorplan-single-port-selftest spare-reach-single-port
 .PHONY: $(SP_SIGNOFF_CHECKS) single-port-path-slews single-port-early single-port-equiv single-port-floorplan \
@@ -980,7 +981,6 @@ latency-single-port: single-port-copy
 single-port-property: single-port-copy
 	tests/formal/single_port_property.sh prove
 
-.PHONY: single-port-property-selftest
 single-port-property-selftest: single-port-copy
 	tests/formal/single_port_property.sh selftest
 

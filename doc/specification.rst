@@ -785,6 +785,138 @@ them, and the crossbar and lanes sat in a middle band above the upper row.
 Every bank bus then crossed the upper row through its gaps, and a die sized
 for 50% overflowed the middle band (runs 04 and 05 in runs/).
 
+The single-port derivative
+--------------------------
+
+The single-port derivative (release 1.7) is a cost-down version of the
+northwest derivative (document The northwest derivative) for the same top and
+slot. Its two mesh buffers M0 and M1 are single-port 512x32 macros
+(`RM_IHPSG13_1P_512x32_c2_bm_bist`, 416.64 x 191.34 um) in place of two-port
+ones (685.49 x 219.77 um). Each takes about half the area, and the die is made
+lower below the notch by what the two give back, about 50 um. Function, ports,
+clocks and budgets are the northwest derivative's.
+
+This departs from the rule that every macro is a two-port 512x32 SRAM. The
+rule stays for the main block's layouts, which keep twelve two-port macros,
+and the derivative departs from it for the two mesh buffers alone. The queue
+and the tile banks stay two-port, because each bank reads and writes in every
+cycle of its merge and the queue is pushed and popped in one cycle. Each mesh
+buffer sits behind `sram_1p_512x32`, which drives the macro's one port with
+the write address while the write is enabled and with the read address
+otherwise, so a row load reads over that port in place of port B.
+
+One-port rule
+~~~~~~~~~~~~~
+
+No mesh buffer is read and written in one cycle. The stream writes the buffer
+that `write_buffer` names, and only while its `buffer_full` bit is clear. A
+row load reads the buffer that `read_buffer` names while `load_active` is
+high, and the mesh ingress does not gate that read by `buffer_full`. The two
+pointers are equal while both buffers are free, for example while the first
+mesh after a core reset loads. The rule therefore holds only through three
+guarantees of the dispatcher:
+
+* It requests a row load (`row_load_valid`) only while it holds a taken
+  buffer, after its `mesh_take` and before its `mesh_release`.
+* It gives `mesh_take` only in a cycle in which `mesh_ready` is high, so the
+  taken buffer is full.
+* It gives `mesh_release` only when no row load is requested, running or
+  still in the read pipeline. `loader_busy` and `row_load_valid` must both be
+  low, and `loader_busy` falls only in the cycle after `row_load_done`, which
+  comes after the row's last node has been captured and selected.
+
+A buffer is then read only while its `buffer_full` bit is set and written
+only while it is clear. The cases below use two chains of cycles from the
+RTL. A row load requested in cycle `a` reads in cycles `a+1` to `a+19`,
+selects its last node with `read_buffer` in `a+21` and gives `row_load_done`
+in `a+22`, so its tile's `mesh_release` comes in `a+24` at the earliest. A
+mesh whose last beat is written in cycle `e` raises `mesh_ready` in `e+1`.
+A tile opened in cycle `s` on that mesh gives `mesh_take` in `s+1`, holds its
+first record in `s+2`, requests its first row in `s+3` and reads in `s+4`, so
+no read of a new mesh comes before `e+5`. Every register takes its new value
+at the edge that ends its cycle.
+
+Core reset and the first mesh after it
+   The mesh ingress and the dispatcher share the core reset, which clears
+   `buffer_full`, both pointers, `buffer_taken`, `load_active` and the read
+   pipeline together with `tile_open`, `loader_busy`, `row_load_valid` and
+   `mesh_take`. A read or write in progress stops in the same cycle. The
+   macros keep their contents, but no bit marks them full. `mesh_tready`
+   stays low through the clear, and the first mesh is then written into M0
+   with `read_buffer` also 0. M0 is not full, so `mesh_ready` stays low, no
+   tile opens and no row load can be requested. The mesh's end in cycle `e`
+   sets M0's bit and turns `write_buffer` to M1, and M0 is read from `e+5`
+   at the earliest while the second mesh goes into M1. A short first mesh is
+   used as it is and takes the same cycles.
+
+Short mesh while C is still the previous tile's
+   Buffer C holds the last complete mesh and W is the buffer that the short
+   mesh filled. At the short mesh's end in cycle `t`, `read_buffer` is C and
+   C's bit is set for the previous tile, which may be reading it or may not
+   have opened yet, so a row load on C may be running. `reuse_held` sets W's
+   bit as well as C's, and both pointers stay where they are. W now counts
+   as full, so the stream writes nothing more until the previous tile's
+   `mesh_release` in cycle `r`, which comes with no row load in flight.
+   That release clears W's bit alone and leaves `read_buffer` on C.
+   From `r+1` the next mesh may write W, and the short mesh's tile is
+   opened on C and reads it from `r+5` at the earliest.
+
+Short mesh after the previous tile released C
+   If C was released before `t`, both buffers are free and both pointers
+   name W while the short mesh loads. No tile holds a buffer then, so no row
+   load is requested. At `t` C's bit is set again and `read_buffer` turns to
+   C, which the stream has not written since its complete mesh. If the
+   release falls in cycle `t` itself, the set of C's bit wins over the clear
+   and `read_buffer` stays on C. Either way W takes the next mesh from `t+1`,
+   the short mesh's tile reads C from `t+5` at the earliest, and the
+   previous tile's last read of C came at least five cycles before its
+   release.
+
+Last beat in the cycle in which a band's fetch starts
+   The fetch reads the taken buffer R, which is full, while the last beat
+   goes into W, which is not, so the two are different macros. The end of a
+   complete mesh sets W's bit and turns `write_buffer` to R. R's bit is set,
+   so the stream holds its next beat (see the last case), and the row load
+   goes on reading R because `read_buffer` moves only at a release. A short
+   mesh that is reused here leaves `read_buffer` on R, which is
+   `~write_buffer`.
+
+Last beat in the cycle in which a tile is released
+   With `mesh_end` and `mesh_release` both high in cycle `c`, R loses its
+   bit and `read_buffer` turns to W, whose bit the end sets, while
+   `write_buffer` turns to R. From `c+1` the stream writes R, whose last read
+   came at least five cycles before `c`, and the next tile reads W from `c+5`
+   at the earliest. A short mesh that ends in the release cycle is the case
+   above in which the release falls in cycle `t`.
+
+Mesh stream held off by a full shadow buffer
+   A mesh that completes while the other buffer is still held turns
+   `write_buffer` onto the held buffer, whose bit is set, so `beat_pop` stays
+   low. The next beat waits in the head register, the skid entry takes one
+   more and `mesh_tready` falls. The held buffer's `mesh_release` in cycle
+   `r` clears its bit and turns `read_buffer` to the other buffer. The
+   waiting beat is written in `r+1`, at least six cycles after the last read
+   of that buffer, and the next tile reads the other buffer from `r+5` at the
+   earliest. The shared state of a short mesh holds the stream in the same
+   way.
+
+If both enables were high, the wrapper would give the port to the write, and
+the macro would return the word being written in place of the row's node.
+There is no fallback for a broken rule. Letting the fetch go first would
+return a buffer that is still loading, with a mesh that is incomplete or two
+meshes old, so the rule is proved instead. You run the proof with `make
+single-port-property`. It takes the dispatcher and the mesh ingress of the
+derivative's RTL, connected as in `bancroft_ras`, with every other input free
+in every cycle, the core reset asserted in the first cycle and free after it,
+and the SRAM macros' read data free. It proves, unbounded, the assertion at
+each macro's enables in `sram_1p_512x32` (no read while writing), the three
+guarantees above and the existing checks of both units. The assertions at the
+macros and in both units stay in the RTL, so that every testbench run checks
+them as well. `make
+single-port-property-selftest` removes the third guarantee from a copy of the
+dispatcher and passes only when the proof then fails with a counterexample at
+a macro's enables.
+
 Sizing
 ------
 
