@@ -69,11 +69,12 @@ enable-duty:
 	@grep -q "^BENCH PASS" $(DUTY_DIR)/sim.log || { echo "enable-duty: the workload run did not pass"; exit 1; }
 	@$(PYTHON) scripts/gate_duty.py $(DUTY_DIR)/sim.log | tee $(DUTY_DIR)/duty.txt
 
-# Sign-off of release 1.6: the northwest derivative to GDS, the sign-off command and its release bars on it, every
-# earlier layout to GDS (releases 1.2 to 1.5), the project's checks on it, and releases 1.2 to 1.5 compared with the
-# build of another commit (RELEASE_REFERENCE_BUILD, the build folder of aababb9 for release 1.6). Releases 1.2 to 1.5
-# get no sign-off run of their own here, because their layouts must come out byte-equal to the ones that runs 17 to 34
-# signed off; `make signoff-earlier` and `make signoff-release15` run them.
+# Sign-off of release 1.7: the single-port derivative to GDS, the sign-off command and its release bars on it, the
+# project's checks on it, every earlier layout to GDS (releases 1.2 to 1.6), release 1.5's two ECO 2 layouts through
+# their bench and gate-level simulation with the current bench patch, and releases 1.2 to 1.6 compared with the build
+# of another commit (RELEASE_REFERENCE_BUILD, the build folder of 7650c54 for release 1.7). Releases 1.2 to 1.6 get no
+# sign-off run of their own here, because their layouts must come out byte-equal to the ones that runs 17 to 40 signed
+# off; `make signoff-earlier`, `make signoff-release15` and `make signoff-release16` run them.
 # The sign-off runs go side by side, SIGNOFF_JOBS at a time with SIGNOFF_RUN_THREADS threads each, because each
 # spends most of its time in the DRC deck's single-threaded rules. Four at a time took 46 of the machine's 47 GB, and
 # the kernel ended one of their checks, so two go at a time. The release bars follow the run whose recorded rows they
@@ -82,18 +83,37 @@ enable-duty:
 SIGNOFF_JOBS ?= 2
 SIGNOFF_RUN_THREADS ?= 7
 # The earlier releases are built beside the derivative's sign-off runs, as the first of the checks that follow them.
-SIGNOFF_RUNS = signoff-northwest-run release-northwest
-SIGNOFF_CHECKS = $(NW_SIGNOFF_CHECKS) earlier-layouts $(if $(RELEASE_REFERENCE_BUILD),release-compare-all)
+SIGNOFF_RUNS = signoff-single-port-run release-single-port
+SIGNOFF_CHECKS = $(SP_SIGNOFF_CHECKS) earlier-layouts release15-eco2-bench $(if $(RELEASE_REFERENCE_BUILD),release-compare-all)
 
-.PHONY: earlier-layouts
-earlier-layouts: gds revb eco1 grade spares eco2
+.PHONY: earlier-layouts release15-eco2-bench
+earlier-layouts: gds revb eco1 grade spares eco2 northwest
 
-signoff: northwest
-	@[ -n "$(RELEASE_REFERENCE_BUILD)" ] || echo "signoff: NOTE releases 1.2 to 1.5 are not compared, RELEASE_REFERENCE_BUILD is unset"
+# Release 1.5's ECO 2 layouts through the bench and the gate-level simulation of sign-off again, with ECO 2's current
+# bench patch, which gained the short tiles after a core reset after release 1.5 (review row M5)
+release15-eco2-bench: eco2
+	@failed=""; for config in bancroft_ras_125mhz_eco2 bancroft_ras_125mhz_revb_eco2; do \
+	  signoff run signoff/$$config.toml --only bench,gatesim -j $(SIGNOFF_RUN_THREADS) \
+	    --out build/signoff/$${config}_bench || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release15-eco2-bench: failed:$$failed"; exit 1; fi
+
+signoff: single-port
+	@[ -n "$(RELEASE_REFERENCE_BUILD)" ] || echo "signoff: NOTE releases 1.2 to 1.6 are not compared, RELEASE_REFERENCE_BUILD is unset"
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-pool POOL_RUNS="$(SIGNOFF_RUNS)" POOL_CHECKS="$(SIGNOFF_CHECKS)" || failed=" pool"; \
-	$(MAKE) --no-print-directory northwest-path-slews || failed="$$failed northwest-path-slews"; \
+	$(MAKE) --no-print-directory single-port-path-slews || failed="$$failed single-port-path-slews"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Sign-off of release 1.6 again: the northwest derivative, its release bars, its project checks and path slews
+.PHONY: signoff-release16
+
+signoff-release16: northwest
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-pool POOL_RUNS="signoff-northwest-run release-northwest" \
+	  POOL_CHECKS="$(NW_SIGNOFF_CHECKS)" || failed=" pool"; \
+	$(MAKE) --no-print-directory northwest-path-slews || failed="$$failed northwest-path-slews"; \
+	if [ -n "$$failed" ]; then echo "signoff-release16: failed:$$failed"; exit 1; fi
 
 # Sign-off of release 1.5 again: the grade's base with spares and ECO 2 on both revisions, their release bars and
 # their project checks
@@ -290,24 +310,25 @@ floorplan-revb: $(REVB_RESULTS)/6_final.def $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --revision B --placed-def $(PLACED_DEF) $<
 
 # Hand-off summaries of both revisions of release 1.2, of both with ECO 1, of both revisions of the 125 MHz grade, of
-# both with spares and with ECO 2, and of the northwest derivative, copied from the views for commit
+# both with spares and with ECO 2, and of the northwest and single-port derivatives, copied from the views for commit
 HANDOFF_DIR = doc/handoff
 # The layouts to copy, all by default; a release run gives its own layouts alone
 HANDOFF_LAYOUTS ?= A B A_eco1 B_eco1 A_125mhz B_125mhz A_125mhz_spares B_125mhz_spares A_125mhz_eco2 B_125mhz_eco2 \
-  northwest
+  northwest single_port
 HANDOFF_FILES = pin_order.txt timing.rst ir.rst
 
 handoff:
 	@for revision in $(HANDOFF_LAYOUTS); do \
 	  case $$revision in \
 	    northwest) views=$(NW_BUILD)/views/northwest;; \
+	    single_port) views=$(SP_BUILD)/views/single_port;; \
 	    *_125mhz_spares) views=$(SPARES_BUILD)/views/$${revision%_125mhz_spares};; \
 	    *_125mhz_eco2) views=$(SPARES_BUILD)/views/$${revision%_125mhz_eco2}_eco2;; \
 	    *_125mhz) views=$(GRADE_BUILD)/views/$${revision%_125mhz};; \
 	    *) views=$(VIEWS)/$$revision;; \
 	  esac; \
 	  for file in $(HANDOFF_FILES); do \
-	    [ -f $$views/$$file ] || { echo "handoff: $$views/$$file is missing, run make views views-grade views-spares views-northwest first"; exit 1; }; \
+	    [ -f $$views/$$file ] || { echo "handoff: $$views/$$file is missing, run make views views-grade views-spares views-northwest views-single-port first"; exit 1; }; \
 	  done; \
 	  mkdir -p $(HANDOFF_DIR)/$$revision; \
 	  for file in $(HANDOFF_FILES); do cp $$views/$$file $(HANDOFF_DIR)/$$revision/$$file; done; \
@@ -793,8 +814,9 @@ release-compare:
 	$(PYTHON) scripts/compare_builds.py $(RELEASE_REFERENCE) $(FLOW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME) \
 	  $(if $(COMPARE_LAYOUTS),--layouts $(COMPARE_LAYOUTS))
 
-# Releases 1.2 and 1.3 (release 1.2's build with ECO 1), release 1.4 (the grade's build) and release 1.5 (the build
-# with spares, ECO 2 included) against another commit's build folder, such as that of aababb9 (release 1.5)
+# Releases 1.2 and 1.3 (release 1.2's build with ECO 1), release 1.4 (the grade's build), release 1.5 (the build with
+# spares, ECO 2 included) and release 1.6 (the northwest derivative) against another commit's build folder, such as
+# that of 7650c54 (release 1.6)
 RELEASE_REFERENCE_BUILD ?=
 
 .PHONY: release-compare-all
@@ -806,6 +828,8 @@ release-compare-all:
 	  $(GRADE_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME) --layouts base revb
 	$(PYTHON) scripts/compare_builds.py $(RELEASE_REFERENCE_BUILD)/bancroft_ras_125mhz_spares/results/$(PLATFORM)/$(DESIGN_NAME) \
 	  $(SPARES_RESULTS) --layouts base revb eco2 revb_eco2
+	$(PYTHON) scripts/compare_builds.py $(RELEASE_REFERENCE_BUILD)/bancroft_ras_northwest/results/$(PLATFORM)/$(DESIGN_NAME) \
+	  $(NW_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME) --layouts base
 
 # Northwest derivative (release 1.6): release 1.5's function with ECO 2's short-mesh rule built from RTL (ECO 2's copy,
 # synthesized afresh), at 125 MHz with spare cells, laid out anew in a 3.00 mm slot notched at its northwest corner
@@ -1026,20 +1050,23 @@ views-single-port-layout: $(RESULTS)/6_final.gds
 	$(call revision_views,B,$(RESULTS),single_port,$(REPORTS)/scan_chains.txt,B)
 
 # Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan, the
-# model and bench of the ECO 1 copy, the 125 MHz grade's bench and its CPU time, the placement of the northwest
-# derivative with its equivalence proof, early sign-off, floorplan check and spare reach self-test, and ECO 2's model
-# and bench. The derivative's placement took the place of the grade's base with spares, which `make ci-spares` still
-# runs, to keep CI near 20 minutes.
+# model and bench of the ECO 1 copy, the 125 MHz grade's bench and its CPU time, the placement of the single-port
+# derivative with its equivalence proof, early sign-off, floorplan check and spare reach self-test, the one-port
+# property check with its self-test, and ECO 2's model and bench. The single-port derivative's placement took the
+# place of the northwest derivative's, which `make ci-northwest` still runs, as `make ci-spares` runs the grade's base
+# with spares, to keep CI near 20 minutes.
 ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power eco1-model-check eco1-bench \
-  grade-bench bench-cpu-grade northwest-early northwest-equiv northwest-floorplan northwest-spare-reach-selftest \
-  eco2-model-check eco2-bench
+  grade-bench bench-cpu-grade single-port-early single-port-equiv single-port-floorplan single-port-spare-reach-selftest \
+  single-port-property single-port-property-selftest eco2-model-check eco2-bench
 	@echo "ci: all steps passed"
 
-.PHONY: ci-spares northwest-spare-reach-selftest
+.PHONY: ci-spares ci-northwest northwest-spare-reach-selftest single-port-spare-reach-selftest
 
 ci-spares: spares-early spares-equiv spares-floorplan spare-reach-selftest
 
-# The spare reach report on the derivative's placement, and its failure on release 1.2's placement, which has none
+ci-northwest: northwest-early northwest-equiv northwest-floorplan northwest-spare-reach-selftest
+
+# The spare reach report on a derivative's placement, and its failure on release 1.2's placement, which has none
 northwest-spare-reach-selftest: northwest-place place
 	@mkdir -p build/ci/northwest
 	$(PYTHON) scripts/spare_reach.py $(NW_RESULTS)/3_place.def > build/ci/northwest/spare_reach_place.txt
@@ -1047,6 +1074,14 @@ northwest-spare-reach-selftest: northwest-place place
 	@if $(PYTHON) scripts/spare_reach.py $(PLACED_DEF) > build/ci/northwest/spare_reach_none.txt 2>&1; then \
 	  echo "northwest-spare-reach-selftest: FAIL, $(PLACED_DEF) passed"; exit 1; fi
 	@echo "northwest-spare-reach-selftest: pass"
+
+single-port-spare-reach-selftest: single-port-place place
+	@mkdir -p build/ci/single_port
+	$(PYTHON) scripts/spare_reach.py $(SP_RESULTS)/3_place.def > build/ci/single_port/spare_reach_place.txt
+	@echo "single-port-spare-reach-selftest: a placement with no spare must fail"
+	@if $(PYTHON) scripts/spare_reach.py $(PLACED_DEF) > build/ci/single_port/spare_reach_none.txt 2>&1; then \
+	  echo "single-port-spare-reach-selftest: FAIL, $(PLACED_DEF) passed"; exit 1; fi
+	@echo "single-port-spare-reach-selftest: pass"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(CI_BUILD)/function
