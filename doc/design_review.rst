@@ -1306,3 +1306,92 @@ spare mix is in the document's section Spare cells.
      - The floorplan stage hashes the generator, its hook and its region
        script (FLOORPLAN_SCRIPTS), so a change to any of them redoes it.
      - The floorplan check's pins and pin order items against the record.
+
+Rows S1 to S7 are the findings of the review of the single-port derivative's
+plan (architecture, section The single-port derivative), made by one reviewer
+with no part in the plan before anything was built, against the requirements,
+the plan, the northwest derivative's floorplan document, the mesh ingress RTL
+with ECO 2's patch, the northwest generator and the kit's data for both 512x32
+macros. The plan was fixed before the derivative's limits were locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 34 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - S1
+     - A proof of the one-port rule on the mesh ingress alone is false: with
+       `row_load_valid`, `mesh_take` and `mesh_release` free, a beat accepted
+       in the cycle of a row load leaves `write_buffer` and `read_buffer` both
+       0 with `node_write` and `load_active` high, and a release during a fetch
+       turns the row's remaining reads onto the buffer being written.
+     - high
+     - The property is proved on the dispatcher and the mesh ingress together,
+       with every other input free, the dispatcher's three guarantees asserted
+       beside it, and the rule stated at each single-port macro's enables in
+       its wrapper (`sram_1p_512x32`).
+     - `make single-port-property` (13 of 13 assertions proved unbounded) and
+       its self-test, in which a dispatcher that releases with a row load in
+       flight fails the rule at both macros; both run in CI. The wrapper's
+       assertion fires in every bench run of the derivative's RTL.
+   * - S2
+     - The arm's freed room (about 0.15 mm2 in two pieces) cannot take the mesh
+       rows: their 1,836 sum bits and the lanes' selectors need more, and
+       about 320 nets would then cross the mesh gap's 298 tracks, where the
+       northwest derivative's runs 38c and 38g overflowed.
+     - high
+     - The mesh rows stay in the core band, planned at about 64% full (document
+       The single-port derivative), and the first run was a trial floorplan,
+       placement and global route judged before any later stage.
+     - Runs 41a to 41f (runs/41_single_port.rst): the band at 62.7% after
+       placement, 529 tracks over at global route at the mesh gap's foot,
+       latest clock arrival 2.797 ns, setup +0.336 ns.
+   * - S3
+     - The released northwest generator gives all twelve macros the two-port
+       size and makes the notch 40% of the height, so it rebuilds release
+       1.6's outline or lowers the notch to about 622 um, 24 um short of the
+       DDR and fetch block; its macro placement stops at "found 10 of 12
+       macros".
+     - high
+     - A generator of the derivative's own (flow/single_port_floorplan.py)
+       sizes each macro from its master's LEF, fixes the notch at 1,200 x
+       646.38 um and derives the band from the free area; the macro placement
+       finds both masters by query and refuses a macro on the wrong master.
+     - The derivative's floorplan check (notch, masters and utilization items)
+       and its self-test, which fails a swapped master either way, the notch 1
+       um off and an outline one point off.
+   * - S4
+     - The requirements list every macro as two-port 512x32, and the
+       derivative's two mesh buffers are single-port.
+     - high
+     - None to the requirement, which stands for the main block's layouts
+       with twelve two-port macros. The derivative is a separate part, and the
+       specification's section The single-port derivative states the departure
+       and its reason.
+     - The specification's section and the derivative's structure file, which
+       names both masters; sign-off's structure and macros checks.
+   * - S5
+     - A fallback that lets the fetch go first when the rule breaks returns a
+       mesh that is still loading or two meshes old, the undefined tile that
+       ECO 2 removed.
+     - low
+     - No fallback. The wrapper selects the write address only while it
+       writes, and the property check shows the case cannot be reached.
+     - The property check of S1.
+   * - S6
+     - The plan called 4.75e6 um2 the main block's bounding box; the main block
+       measures 4.7397e6 um2, and 4.75e6 um2 is its goal.
+     - low
+     - The plan and the limits call it the main block's goal; the expected box
+       of 4.69e6 um2 (4.663e6 to 4.747e6 um2 at 51% to 49%) fits under it.
+     - Sign-off's `goals` on the derivative's layout (4.6948e6 um2).
+   * - S7
+     - The single-port macro has an `A_DLY` input that is neither a BIST pin
+       nor in the plan's pin list, so it would float.
+     - low
+     - The wrapper ties it to 1, as the two-port wrapper does.
+     - Sign-off's structure and LVS checks on the derivative.

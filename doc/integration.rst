@@ -537,3 +537,80 @@ You build them with `make signoff`, then `make views-northwest` and `make
 handoff`: build/bancroft_ras_northwest/views/northwest holds the same files as
 the other layouts' views, and doc/handoff/northwest the pin order and the
 timing and IR summaries. Release 1.5's views do not describe the derivative.
+
+The single-port derivative (release 1.7)
+----------------------------------------
+
+Release 1.7 is the northwest derivative with its two mesh buffers on
+single-port 512x32 macros, for the same top and slot, on a lower die. Its
+ports, clocks, modes, budgets, registers and pin order are release 1.6's, so
+the interface description and the northwest derivative's section above hold
+but for the outline, the pin positions, the feed points and the macro list
+given here (document The single-port derivative).
+
+Outline and notch
+~~~~~~~~~~~~~~~~~
+
+The die is an L, in um, with the origin at the slot's southwest corner:
+
+    (0, 0)  (3000, 0)  (3000, 1564.92)  (1200, 1564.92)  (1200, 918.54)  (0, 918.54)
+
+The notch keeps release 1.6's size, 1,200 x 646.38 um, with its inner corner
+at (1200, 918.54), 49.14 um lower than release 1.6's. The bounding box is
+3,000 x 1,564.92 um, 4.6948e6 um2 (release 1.6: 3,000 x 1,614.06 um). The
+nearest macro halo ends 0.81 um below the notch's bottom edge and the macros
+10.81 um below it, and the routing layers keep 0.3 um off the notch's edges,
+as in release 1.6.
+
+Pins
+~~~~
+
+The pins keep release 1.6's edges, layer, size, order and spacing, and move
+with the core band and the inner corner:
+
+======================  ====  ======================================  =======================
+Edge                    Pins  Release 1.7 span                        Release 1.6 span
+======================  ====  ======================================  =======================
+West (x = 0)            29    y 283.50 to 624.54 um, 12.18 um apart   y 307.86 to 648.90 um
+Notch east (x = 1,200)  102   y 933.66 to 1,103.34 um, 1.68 um apart  y 982.80 to 1,152.48 um
+East (x = 3,000)        35    y 380.52 to 523.32 um, 4.2 um apart     y 404.88 to 547.68 um
+======================  ====  ======================================  =======================
+
+Every pin's place is in `pin_order.txt` in doc/handoff/single_port, written
+from the routed layout.
+
+Supply and feed points
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid and your TopMetal2 straps are as in release 1.6 (a VDD strap every
+200 um from y 50 um, a VSS strap every 200 um from y 150 um). On the lower die
+they give 264 feed points for VDD and 256 for VSS (release 1.6: 264 and 272),
+listed in signoff/bancroft_ras_single_port.power.toml.
+
+Macros
+~~~~~~
+
+========  =====================================  ===============================  ===============================  ===========
+Role      Instance                               Master                           Lower left (um)                  Orientation
+========  =====================================  ===============================  ===============================  ===========
+M0        u_mesh_ingress.u_buffer0.u_macro       RM_IHPSG13_1P_512x32_c2_bm_bist  1569.02, 1373.58                 R0
+M1        u_mesh_ingress.u_buffer1.u_macro       RM_IHPSG13_1P_512x32_c2_bm_bist  1569.02, 929.88                  MX
+T0        u_trap_ingress.u_queue_lo.u_macro      RM_IHPSG13_2P_512x32_c2_bm_bist  2314.51, 1345.15                 R0
+T1        u_trap_ingress.u_queue_hi.u_macro      RM_IHPSG13_2P_512x32_c2_bm_bist  2314.51, 929.88                  MX
+B0 to B3  gen_bank[k].u_tile_bank.u_ram.u_macro  RM_IHPSG13_2P_512x32_c2_bm_bist  x 0, 705.49, 1510, 2314.51; y 0  MX
+B4 to B7  gen_bank[k].u_tile_bank.u_ram.u_macro  RM_IHPSG13_2P_512x32_c2_bm_bist  x as B0 to B3; y 687.96          R0
+========  =====================================  ===============================  ===============================  ===========
+
+The mesh buffers are the kit's single-port macro, 416.64 x 191.34 um, with
+`A_DLY` tied to 1 and the BIST pins tied off as on the two-port macros. The
+block's netlist, GDS and LVS need both masters' views from the kit's SRAM
+library.
+
+Views of release 1.7
+~~~~~~~~~~~~~~~~~~~~
+
+You build them with `make signoff`, then `make views-single-port` and `make
+handoff`: build/bancroft_ras_single_port/views/single_port holds the same
+files as release 1.6's views, and doc/handoff/single_port the pin order and
+the timing and IR summaries, stamped with the release commit. Release 1.6's
+views do not describe this derivative.
