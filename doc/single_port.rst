@@ -143,3 +143,11 @@ The first run is a trial floorplan, placement and global route at this
 outline, judged on the band's congestion map, the global route's overflow, the
 latest clock arrival and the worst paths before any later stage. If the band
 does not route at 64%, the arrangement is decided again with those figures.
+
+The trial (run 41a) placed the band at 62.7% and routed it, with 529 tracks
+over the adjusted capacity at global route at the mesh gap's foot, which the
+router cleared, and a latest clock arrival of 2.797 ns at global route. A
+lower placement density, a band taller within the floorplan check's point,
+the router's congestion in placement and a density limit under the mesh gap
+each made it no better (runs 41b to 41f, runs/41_single_port.rst), so this
+arrangement stands.
