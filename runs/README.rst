@@ -79,6 +79,14 @@ Run   Change                                  Stage reached   WNS (ns)  TNS     
 39    Sign-off of 38h, working build          sign-off        +0.299    0        +0.058              0      1.086 mm2
 39a   Routed setup repair to 0.45 ns          sign-off, some  +0.411    0        +0.058                     1.086 mm2
 40    Release 1.6, derivative, at 38c6fd1     sign-off        +0.411    0        +0.058    151       0      1.086 mm2
+41a   Single-port, the plan at 50%            route           +0.336    0        +0.064    529       0      1.103 mm2
+41b   41a at placement density 0.66           global route    +0.340    0        +0.060    2,616            1.091 mm2
+41c   41a sized for 49% (placed 48.7%)        global route    +0.423    0        +0.078    51               1.090 mm2
+41d   41a sized for 49.2% (placed 49.4%)      global route    +0.171    0        +0.069    790              1.092 mm2
+41e   41a, router's congestion in placement   global route    +0.336    0        +0.064    529              1.103 mm2
+41f   41a, 55% density under the mesh gap     global route                                 39,626           1.053 mm2
+42    Sign-off of 41a, working build          sign-off        +0.354    0        +0.059              0      1.103 mm2
+43    Release 1.7, single-port, at d72cb71    sign-off        +0.354    0        +0.059    529       0      1.103 mm2
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 
 The slack and hold of runs 03 and 05 are sign-off's, in the functional mode,
@@ -148,3 +156,12 @@ clocks checks alone. Run 40 is one `make signoff` from a clean clone of
 byte-equal to 39a's, and releases 1.2 to 1.5 came out byte-equal to the build
 of aababb9 in the same run, so they have no rows of their own.
 
+Runs 41a to 41f (runs/41_single_port.rst) are the single-port derivative's
+floorplans, judged at placement and global route on the flow's parasitics;
+41a went on through detailed route, with the router's DRC count, and 41f
+stopped in global route (its cell area is the placement's). Run 42 is
+sign-off on 41a's layout in the working build (every check but `record`).
+Run 43 is one `make signoff` from a clean clone of d72cb71, release 1.7, with
+sign-off's slack and hold: its layout is byte-equal to 41a's, and releases
+1.2 to 1.6 came out byte-equal to the build of 7650c54 in the same run, so
+they have no rows of their own.
