@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.7 (d72cb71)
+---------------------
+
+Release 1.7 is the single-port derivative, a cost-down version of release 1.6
+for the same top and slot. Its two mesh buffers are the kit's single-port
+512x32 macro, about half the area of the two-port one, and the die is 49 um
+lower below the notch: 3,000 x 1,564.92 um with the notch fixed at 1,200 x
+646.38 um, a bounding box of 4.6948e6 um2 against release 1.6's 4.8422e6 um2
+(document The single-port derivative, doc/single_port.rst, and
+runs/41_single_port.rst). Function, clocks, modes, ports, budgets and the pin
+order are release 1.6's. doc/single_port_layout.png is its routed layout.
+
+The RTL is ECO 2's copy with two patches in single_port/: a wrapper of its
+own for the single-port macro, and the mesh buffers on it with the read and
+write addresses muxed in front of the one port. The mesh buffers now depend
+on the one-port rule, that no buffer is read and written in one cycle, which
+holds only through three guarantees of the dispatcher (specification, section
+The single-port derivative). `make single-port-property` proves the rule at
+both macros' enables on the dispatcher and the mesh ingress together, with
+every other input free, and its self-test sees the rule fail when the
+dispatcher releases a buffer with a row load in flight. The plan was reviewed
+before anything was built (doc/design_review.rst, rows S1 to S7).
+
+The core band is 448.19 um high and about 63% full, close to the main block's
+band. The trial floorplan (run 41a) routed with 529 tracks over at global
+route at the mesh gap's foot, and five trials on its causes made it no better
+(runs 41b to 41f), so the plan's arrangement stands.
+
+One `make signoff SIGNOFF_RECORD=--record RELEASE_REFERENCE_BUILD=<build of
+7650c54>` from a clean clone of commit d72cb71 (run 43, 111 minutes) gave
+SIGNOFF PASS on signoff/bancroft_ras_single_port.toml (30 checks, setup
++0.354 ns, hold +0.059 ns, 48.70 mW, IR drop 0.111%) and `signoff run
+--release` PASS on it (31 checks). Every project check passed on the
+derivative, the property check among them (runs/excerpts/43_project_checks.txt),
+and `make single-port-path-slews` listed no setup path under 0.3 ns. Release
+1.5's two ECO 2 layouts passed sign-off's bench and gate-level simulation
+again with ECO 2's current bench patch (runs/excerpts/43_release15_eco2_bench.txt).
+Releases 1.2 to 1.6 came out byte-equal to the build of 7650c54 (37 files,
+runs/excerpts/43_release_compare.txt), so their sign-off runs were left out of
+this run. The hand-off views were made from the release commit itself, and
+their summaries are in doc/handoff/single_port.
+
+CI now places the single-port derivative in place of the northwest derivative
+(`make ci-northwest` keeps the latter) and runs the property check with its
+self-test.
+
 Release 1.6 (38c6fd1)
 ---------------------
 
