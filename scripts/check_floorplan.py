@@ -34,7 +34,7 @@ def parse_args():
     parser.add_argument("--config", default="flow/config.mk", help="flow settings")
     parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and the SRAM)")
-    parser.add_argument("--tolerance", type=float, default=0.05,
+    parser.add_argument("--tolerance", type=float, default=0.01,
                         help="allowed distance of the utilization from its target, as a fraction")
     parser.add_argument("--chain-spread", type=int, default=1,
                         help="largest difference in flops between clk_core chains")

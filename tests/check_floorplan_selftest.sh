@@ -71,5 +71,53 @@ awk '/^ *- u_config_ring\.active_q\\\[0\\\]/ { for (i = 1; i <= NF; i++) if ($i 
   "$placed" > "$work/escaped.def"
 expect_caught arm "$work/escaped.def"
 
+# Raise the outline's north edge until utilization is just under 49%, one point below the target
+# Halos that the old edge clipped grow with the outline, so the height is corrected from each measurement.
+raise_north() {
+  python3 - "$placed" "$2" "$1" << 'END'
+import re
+import sys
+
+source, target, shift = sys.argv[1], sys.argv[2], round(float(sys.argv[3]) * 1000)
+point = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+text = open(source).read()
+die = re.search(r"^DIEAREA.*?;", text, re.M | re.S)
+top = max(int(y) for _, y in point.findall(die.group(0)))
+raised = point.sub(lambda m: f"( {m.group(1)} {int(m.group(2)) + shift if int(m.group(2)) == top else m.group(2)} )",
+                   die.group(0))
+open(target, "w").write(text[:die.start()] + raised + text[die.end():])
+END
+}
+figures='s/^check_floorplan: [a-zA-Z]* utilization: \([0-9.]*\) mm2 of cells in \([0-9.]*\) mm2 left.* is \([0-9.]*\)%.*/\1 \2 \3/p'
+read -r cells free percent <<< "$(sed -n "$figures" "$work/placed.log")" || true
+if [ -z "${free:-}" ]; then
+  echo "selftest: FAIL, no utilization figures in $work/placed.log"
+  failed=$((failed + 1))
+else
+  width=$(sed -n 's/^DIEAREA.*( 0 \([0-9]*\) ) ( \([0-9]*\) \1 ).*/\2/p' "$placed" | awk '{ print $1 / 1000 }')
+  shift_um=$(awk -v cells="$cells" -v free="$free" -v width="${width:-1000}" \
+    'BEGIN { printf "%.3f", (cells / 0.4895 - free) * 1e6 / width }')
+  reached=""
+  for attempt in 1 2 3 4; do
+    echo "selftest: raising the north edge by $shift_um um"
+    raise_north "$shift_um" "$work/raised.def"
+    run_check "$work/raised.def" "$work/raised.def.log"
+    read -r _ raised_free reached <<< "$(sed -n "$figures" "$work/raised.def.log")" || true
+    echo "selftest: utilization ${reached:-unread}%"
+    [ -n "$reached" ] || break
+    if awk -v value="$reached" 'BEGIN { exit !(value >= 48.0 && value < 49.0) }'; then
+      break
+    fi
+    shift_um=$(awk -v shift="$shift_um" -v cells="$cells" -v free="$free" -v raised="$raised_free" \
+      'BEGIN { printf "%.3f", shift * (cells / 0.4895 - free) / (raised - free) }')
+  done
+  if awk -v value="${reached:-0}" 'BEGIN { exit !(value >= 48.0 && value < 49.0) }'; then
+    expect_caught utilization "$work/raised.def"
+  else
+    echo "selftest: FAIL, the raised outline gives ${reached:-no}%, not one point below the target"
+    failed=$((failed + 1))
+  fi
+fi
+
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
