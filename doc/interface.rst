@@ -92,9 +92,10 @@ paint fastest. A malformed record paints nothing and counts in
 `trap_tready` is low while the core is in reset or in the clear after reset,
 while the queue holds 512 records, and while the count FIFO holds four tile
 ends. A tile's end leaves the FIFO when the tile's painting ends, so the tile
-being painted keeps its place. One further record waits in the input register
-beyond the queue, so with painting stopped up to five tile ends are accepted
-ahead of it.
+being painted keeps its place. The queue reads ahead into an output buffer of
+four records, and one further record waits in the input register, so with
+painting stopped 517 records beyond the painted tiles, and up to five tile
+ends ahead of the tile being painted, are accepted.
 
 Mesh stream
 ~~~~~~~~~~~
@@ -103,16 +104,20 @@ Each beat carries one node of the tile's 19x19 mesh, `dx` in bits 15:0 and
 `dy` in bits 31:16, signed, in 1/256 pixel. Nodes come in row-major order, 361
 beats a tile, with `mesh_tlast` on the last. A mesh whose `mesh_tlast` comes
 early, or late, counts once in `mesh_errors`. Beats after the 361st up to
-`mesh_tlast` are discarded. From release 1.5 a short mesh is not used, and
+`mesh_tlast` are discarded. A long mesh is complete at its `mesh_tlast` beat,
+where it counts in `mesh_errors`, so its tile waits for the whole tail, which
+can idle the pixel stream. From release 1.5 a short mesh is not used, and
 its tile is warped with the last complete mesh before it since the core reset.
 `mesh_tready` and the order of tiles are then exactly as for a complete mesh.
 Only a short mesh with no complete mesh before it since the core reset is
 used, and it leaves its missing nodes undefined, so that tile's pixel values
-are undefined, and only its beat count, `pix_tlast` and the counters can be
-checked. Release 1.4 and earlier treat every short mesh in that way.
+are undefined, and only its beat count, `pix_tlast` and the counters other
+than `clamped_groups` can be checked. Release 1.4 and earlier treat every short mesh in that way.
 
 `mesh_tready` is low while the core is in reset or in the clear after reset,
-and while both mesh buffers are taken (see Tile order).
+and while both mesh buffers are taken and two beats of the next mesh wait in
+the input register and its skid entry (see Tile order). Those two beats are
+written once a buffer is free, so nothing is lost.
 
 Pixel stream
 ~~~~~~~~~~~~
@@ -142,12 +147,14 @@ one. The queue holds 512 records and the ends of four tiles. The two tile
 buffers hold the tile being sent and the tile being painted. While tile n is
 painted, you can therefore run ahead as follows:
 
-* The mesh stream can deliver the whole mesh of tile n+1. The mesh of tile
-  n+2 waits at the port until painting of tile n ends.
+* The mesh stream can deliver the whole mesh of tile n+1 and the first two
+  beats of the mesh of tile n+2. The rest of that mesh waits at the port
+  until painting of tile n ends.
 * The trapezoid stream can deliver the records of tiles n+1 onwards until the
   queue holds 512 records or four tile ends, counting tile n's own end while
-  it is painted, plus one record in the input register (tiles n+1 to n+4
-  while tile n is painted, n+1 to n+5 once it is painted).
+  it is painted, plus four records in the queue's output buffer and one in
+  the input register, 517 records in all (tiles n+1 to n+4 while tile n is
+  painted, n+1 to n+5 once it is painted).
 * Painting runs at most one tile ahead of the tile on the pixel stream. When
   `pix_tready` stays low, painting stops after one tile, and both input
   streams stop when their buffers are full.
@@ -246,9 +253,10 @@ has no tile this lasts only briefly, and a snapshot will rarely show it.
 Each tile is weighted with the configuration that was active when the drain
 started reading it, so no tile mixes two configurations. An update that is
 pending while tile n is held mid-tile by `pix_tready` applies from tile n+1.
-The drain reads a few words ahead of the pixel port, so an update that becomes
-pending during the last beats of tile n applies from tile n+1 or from tile
-n+2. That order is free.
+The drain reads at most 7 words ahead of the beat on the pixel port, so an
+update that is pending while 8 or more beats of tile n are still to be
+accepted applies from tile n+1. Only one that becomes pending later may apply
+from tile n+2, and that order is free.
 
 Status snapshot
 ---------------
@@ -270,8 +278,9 @@ Latency
 =================================  ======================================  ==================================
 From                               To                                      Figure
 =================================  ======================================  ==================================
-`rst_core_n` rises                 `trap_tready`, `mesh_tready` rise       After 2 synchronizer edges and the
-                                                                           512-cycle clear
+`rst_core_n` rises                 `trap_tready`, `mesh_tready` rise       At the 517th `clk_core` edge after
+                                                                           the release, the first at which a
+                                                                           held beat moves
 `rst_ring_n` rises                 Ring acts on its controls               From the third `clk_ring` edge
 Capture edge                       Chain bit 0 on `ring_data_out`          After that edge
 Update edge                        Update pending in the core              Within 12 `clk_ring` cycles
@@ -305,7 +314,8 @@ specification (section Sustained workload), with `pix_tready` held high.
 Fill figure
    8 x `fill_groups` / `fill_cycles`, at least 20. `fill_groups` counts every
    group that the span lanes emit, including groups that the warp drops
-   outside the tile. `fill_cycles` counts the `clk_core` cycles in which the
+   outside the tile. The dispatcher drops null and malformed records, so
+   they reach no lane and add nothing to it. `fill_cycles` counts the `clk_core` cycles in which the
    fill owns a tile buffer and has records waiting. Read both through the
    ring at least 2 us after the run, and subtract a reading taken before it
    (modulo 2\ :sup:`32`) unless the core was reset just before the run.
@@ -330,18 +340,21 @@ together.
 Core reset alone
    `trap_tready`, `mesh_tready` and `pix_tvalid` fall at once. The tile in
    flight on the pixel stream is cut off, and every queued record, every
-   stored mesh and tile, and the status counters are lost. After the release,
-   the two synchronizer edges and the 512-cycle clear of the tile buffers pass
-   with `trap_tready`, `mesh_tready` and `pix_tvalid` low. A beat that you
-   hold valid is accepted on the first edge at which `tready` is high. The
-   core fetches the ring's held configuration again during the clear, so the
-   first tile after the reset uses it, provided that the ring is out of reset
-   and `clk_ring` runs. You must restart both streams at the start of a tile,
-   and send again the mesh and the records of every tile whose `pix_tlast`
-   beat was not accepted before the reset. The ring keeps working, and a
-   capture reads the last snapshot from before the reset. From release 1.3,
-   `late_tiles` restarts at 0, and the next snapshot, within 2 us, shows the
-   zero; the first tile after the reset never counts as late.
+   stored mesh and tile, and the status counters are lost. After the
+   release, the two synchronizer edges and the 512-cycle clear of the tile
+   buffers pass with `trap_tready`, `mesh_tready` and `pix_tvalid` low.
+   `trap_tready` and `mesh_tready` are first high at the 517th `clk_core`
+   edge after the release, and a beat that you hold valid is accepted on
+   that edge. A release close to an edge may take one edge more. The core
+   fetches the ring's held configuration again during the clear, so the
+   first tile after the reset uses it, provided that the ring is out of
+   reset and `clk_ring` runs. You must restart both streams at the start of
+   a tile, and send again the mesh and the records of every tile whose
+   `pix_tlast` beat was not accepted before the reset. The ring keeps
+   working, and a capture reads the last snapshot from before the reset.
+   From release 1.3, `late_tiles` restarts at 0, and the next snapshot,
+   within 2 us, shows the zero; the first tile after the reset never counts
+   as late.
 
 Ring reset alone
    The chain, the held configuration (weights of 16), the stored snapshot

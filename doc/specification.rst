@@ -108,8 +108,9 @@ The band of a record is `y_top >>> 3` (arithmetic shift). A record is
 malformed when `y_top` lies outside -8 to 135, or when it leaves its band,
 that is when `(y_top & 7) + rows_m1 > 7`. A malformed record paints nothing
 and increments the `malformed_records` status counter. A null record paints
-nothing and is not counted as malformed. An empty tile is sent as one null
-record with `trap_tlast` set.
+nothing and is not counted as malformed. The dispatcher drops both kinds, so
+they reach no lane, emit no group and add nothing to `fill_groups`. An empty
+tile is sent as one null record with `trap_tlast` set.
 
 Records of one tile may come in any band order. Ascending bands run fastest,
 because the next band's mesh row is prefetched (see Lane dispatch).
@@ -336,7 +337,8 @@ Core reset alone (`rst_core_n`)
    mesh buffers, lanes, crossbar, banks' pipelines, drain and status counters.
    `pix_tvalid` falls at once, so a tile in flight is cut off. After the
    release the core clears both tile buffers (512 cycles), with `trap_tready`,
-   `mesh_tready` and `pix_tvalid` low. The core also requests the ring's held
+   `mesh_tready` and `pix_tvalid` low, and both `tready` rise at the 517th
+   `clk_core` edge after the release. The core also requests the ring's held
    configuration again, which arrives within about 50 cycles, long before the
    clear ends, so the first tile after a core reset uses the configuration
    that the ring holds. The host restarts both streams at a tile boundary.
