@@ -924,11 +924,11 @@ views-northwest: eco2-copy
 views-northwest-layout: $(RESULTS)/6_final.gds
 	$(call revision_views,B,$(RESULTS),northwest,$(REPORTS)/scan_chains.txt,B)
 
-# Single-port derivative (release 1.7): the northwest derivative with its two mesh buffers on single-port macros, in
-# the same slot and notch, with a lower die (VARIANT=single_port, flow/single_port.mk). Its RTL is ECO 2's copy with
-# the patches in single_port/, applied to a copy of its own; the bench is ECO 2's.
+# Single-port derivative (releases 1.7 and 1.8): the northwest derivative with its two mesh buffers on single-port
+# macros, in the same slot and notch, with a lower die (VARIANT=single_port, flow/single_port.mk). Its RTL and bench
+# are ECO 2's copy with the patches in single_port/, applied to a copy of its own.
 SP_COPY = build/single_port
-SP_PATCHES = $(ECO2_PATCHES) single_port/design.patch single_port/rtl.patch
+SP_PATCHES = $(ECO2_PATCHES) single_port/design.patch single_port/rtl.patch single_port/tb.patch
 SP_BUILD = build/bancroft_ras_single_port
 SP_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
 SP_SIM_MODELS = $(SIM_MODELS) $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODEL_DIR)/$(SP_SRAM).v

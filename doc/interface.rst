@@ -286,8 +286,9 @@ Capture edge                       Chain bit 0 on `ring_data_out`          After
 Update edge                        Update pending in the core              Within 12 `clk_ring` cycles
 Update pending                     Update active                           Next tile the drain starts, or at
                                                                            once with no tile
-`rst_core_n` rises                 Ring's held configuration active        Within 20 `clk_ring` cycles (1 us),
-                                                                           before the clear ends
+`rst_core_n` rises                 Ring's held configuration active        Within 20 `clk_ring` cycles (1 us)
+                                                                           of the release, or of the restart
+                                                                           of a stopped `clk_ring`
 Counter event                      Seen by a capture                       At most 2 us
 Last beat of tile n accepted       First beat of tile n+1 valid            Next cycle, when tile n+1 is
                                                                            painted
@@ -348,13 +349,15 @@ Core reset alone
    that edge. A release close to an edge may take one edge more. The core
    fetches the ring's held configuration again during the clear, so the
    first tile after the reset uses it, provided that the ring is out of
-   reset and `clk_ring` runs. You must restart both streams at the start of
-   a tile, and send again the mesh and the records of every tile whose
-   `pix_tlast` beat was not accepted before the reset. The ring keeps
-   working, and a capture reads the last snapshot from before the reset.
-   From release 1.3, `late_tiles` restarts at 0, and the next snapshot,
-   within 2 us, shows the zero; the first tile after the reset never counts
-   as late.
+   reset and `clk_ring` runs. If you stop `clk_ring` during the reset, the
+   core fetches the configuration within 20 `clk_ring` cycles of its
+   restart. A tile that the drain starts before then is weighted with 16.
+   You must restart both streams at the start of a tile, and send again the
+   mesh and the records of every tile whose `pix_tlast` beat was not
+   accepted before the reset. The ring keeps working, and a capture reads
+   the last snapshot from before the reset. From release 1.3, `late_tiles`
+   restarts at 0, and the next snapshot, within 2 us, shows the zero; the
+   first tile after the reset never counts as late.
 
 Ring reset alone
    The chain, the held configuration (weights of 16), the stored snapshot
@@ -364,7 +367,7 @@ Ring reset alone
    core keeps its active and pending configuration and goes on with the
    streams undisturbed. A capture now reads weights of 16
    that the core is not using. Program the configuration again after a ring
-   reset, because a later core reset would fetch the weights of 16. From
+   reset, because after a later core reset the core uses the weights of 16. From
    release 1.3, `late_tiles` reads 0 right after a ring reset alone. The
    first snapshot after the release is the one that the core held through
    the reset, and the core's current count, which the ring reset leaves

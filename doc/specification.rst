@@ -276,13 +276,18 @@ configurations.
 Refetch after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core's fetch request is a level that resets high and falls when the core
-commits a transfer. The ring synchronizes it and starts a transfer of its held
-configuration on its rising edge. If a transfer is already in progress, the
-held data is sent again after it. With both clocks running and the ring out of
-reset, the refetch completes within 20 `clk_ring` cycles (1 us), well before
-the 512-cycle clear (4.45 us, or 4.10 us at 8.0 ns) ends. The first tile
-after a core reset therefore uses the ring's held configuration, unless the ring is itself in
+The core's fetch request is a level that the core reset sets and that falls
+only when the core commits a transfer. The ring synchronizes it and starts a
+transfer of its held configuration whenever it sees the request high with no
+transfer in progress, so a ring whose clock was stopped during the core reset
+sends it once the clock runs again. Held data that no update has written since
+the ring's reset equals the core's reset values and is not sent. A transfer
+already in progress serves the request. With the ring out of reset, the
+refetch completes within 20 `clk_ring` cycles (1 us) of the release or of the
+restart of `clk_ring`, whichever is later, so with the clock running it ends
+well before the 512-cycle clear (4.45 us, or 4.10 us at 8.0 ns). The first tile
+after a core reset therefore uses the ring's held configuration when the
+refetch ends before the drain starts that tile, unless the ring is itself in
 reset or updates keep arriving less than 12 `clk_ring` cycles apart, in which
 case it uses the weights of 16 or an earlier update.
 
@@ -339,16 +344,16 @@ Core reset alone (`rst_core_n`)
    release the core clears both tile buffers (512 cycles), with `trap_tready`,
    `mesh_tready` and `pix_tvalid` low, and both `tready` rise at the 517th
    `clk_core` edge after the release. The core also requests the ring's held
-   configuration again, which arrives within about 50 cycles, long before the
-   clear ends, so the first tile after a core reset uses the configuration
-   that the ring holds. The host restarts both streams at a tile boundary.
+   configuration again (see Refetch after a core reset), so the first tile
+   after a core reset uses the configuration that the ring holds. The host
+   restarts both streams at a tile boundary.
 
 Ring reset alone (`rst_ring_n`)
    The chain, the held configuration (weights 16), the stored status snapshot
    and `ring_data_out` return to reset. A transfer in flight is dropped: the
    core discards a capture whose request falls in its window. The core keeps
    its active and pending configuration and goes on painting. A later core
-   reset then fetches the ring's reset values.
+   reset then leaves the core with the ring's reset values.
 
 Both resets
    Everything returns to reset, and the core starts with weights of 16.

@@ -42,7 +42,8 @@ module config_ring #(
   logic                    gap_done;
   logic                    update_ack_seen;
   logic                    fetch_request_seen;
-  logic                    fetch_request_seen_q;
+  logic                    held_written_q;
+  logic                    fetch_wanted;
   logic                    transfer_wanted;
   logic                    request_raise;
   logic                    request_drop;
@@ -131,26 +132,27 @@ module config_ring #(
     end
   end
 
-  // Detect the core's refetch. The synchronizer resets high, so that a ring reset
-  // alone never sees an edge and never overwrites the core's configuration.
-  sync_cell #(
-    .RESET_VALUE (1'b1)
-  ) u_fetch_request_sync (
+  // Mark the held configuration written since the ring's reset
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      held_written_q <= 1'b0;
+    end else if (update_act) begin
+      held_written_q <= 1'b1;
+    end
+  end
+
+  // Serve the core's refetch request while it is high and the handshake is idle. The request is a level, so a
+  // ring whose clock stopped across the core reset still sees it. Held data never written equals the core's
+  // reset weights and is not sent.
+  sync_cell u_fetch_request_sync (
     .clk   (clk_ring),
     .rst_n (rst_ring_n),
     .d     (fetch_request_q),
     .q     (fetch_request_seen)
   );
 
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
-      fetch_request_seen_q <= 1'b1;
-    end else begin
-      fetch_request_seen_q <= fetch_request_seen;
-    end
-  end
-
-  assign transfer_wanted = update_act | (fetch_request_seen & ~fetch_request_seen_q);
+  assign fetch_wanted = fetch_request_seen & held_written_q & ~send_pending_q & ~update_request_q & ~update_ack_seen;
+  assign transfer_wanted = update_act | fetch_wanted;
 
   // Send the held configuration
   sync_cell u_update_ack_sync (
@@ -264,12 +266,12 @@ module config_ring #(
 
   // Core domain
 
-  // Request the held configuration after reset
+  // Request the held configuration from reset until a transfer commits
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      fetch_request_q <= 1'b0;
-    end else begin
       fetch_request_q <= 1'b1;
+    end else if (update_commit) begin
+      fetch_request_q <= 1'b0;
     end
   end
 

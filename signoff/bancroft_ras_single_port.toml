@@ -31,3 +31,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/single_port_pixel_revision_a_budget.patch"
 fails = "sdc"
+
+[[fault]]
+name = "ring_refetch_pulse"
+patch = "tests/faults/ring_refetch_pulse.patch"
+build = "make single-port-copy"
+fails = "bench"
