@@ -22,3 +22,9 @@ simulate = ( mkdir -p $(3); \
   if [ $$status -eq 124 ]; then echo "sim: $(1) stopped at the limit of $(SIM_TIME_LIMIT) s"; fi; \
   echo "sim: $(1) exit $$status after $$((SECONDS - start)) s"; \
   exit $$status )
+
+# Build a testbench into one program with the simulator's Verilator front end, as the sign-off bench is built
+# The arguments are the testbench top, its sources and the build folder, and the program is bench in that folder.
+BENCH_BUILD_JOBS ?= 8
+build_bench = $(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL --top-module $(1) --Mdir $(3) -o bench -j $(BENCH_BUILD_JOBS) $(2)
