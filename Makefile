@@ -69,12 +69,12 @@ enable-duty:
 	@grep -q "^BENCH PASS" $(DUTY_DIR)/sim.log || { echo "enable-duty: the workload run did not pass"; exit 1; }
 	@$(PYTHON) scripts/gate_duty.py $(DUTY_DIR)/sim.log | tee $(DUTY_DIR)/duty.txt
 
-# Sign-off of release 1.7: the single-port derivative to GDS, the sign-off command and its release bars on it, the
-# project's checks on it, every earlier layout to GDS (releases 1.2 to 1.6), release 1.5's two ECO 2 layouts through
-# their bench and gate-level simulation with the current bench patch, and releases 1.2 to 1.6 compared with the build
-# of another commit (RELEASE_REFERENCE_BUILD, the build folder of 7650c54 for release 1.7). Releases 1.2 to 1.6 get no
-# sign-off run of their own here, because their layouts must come out byte-equal to the ones that runs 17 to 40 signed
-# off; `make signoff-earlier`, `make signoff-release15` and `make signoff-release16` run them.
+# Sign-off of release 1.8: the single-port derivative to GDS, the sign-off command and its release bars on it, the
+# project's checks on it and the sustained workload drawn at random (workload-sweep), whose drain figure is open in
+# signoff/pending. The earlier releases are built and signed off at their own commits: the layouts of releases 1.2 to
+# 1.6, their ECO scripts and the comparison with another build (earlier-layouts, release15-eco2-bench,
+# release-compare-all, signoff-earlier, signoff-release15 and signoff-release16) run at d72cb71, because the RTL
+# changed in release 1.8.
 # The sign-off runs go side by side, SIGNOFF_JOBS at a time with SIGNOFF_RUN_THREADS threads each, because each
 # spends most of its time in the DRC deck's single-threaded rules. Four at a time took 46 of the machine's 47 GB, and
 # the kernel ended one of their checks, so two go at a time. The release bars follow the run whose recorded rows they
@@ -82,9 +82,8 @@ enable-duty:
 # one before it fails, and the target fails if any of them did.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_RUN_THREADS ?= 7
-# The earlier releases are built beside the derivative's sign-off runs, as the first of the checks that follow them.
 SIGNOFF_RUNS = signoff-single-port-run release-single-port
-SIGNOFF_CHECKS = $(SP_SIGNOFF_CHECKS) earlier-layouts release15-eco2-bench $(if $(RELEASE_REFERENCE_BUILD),release-compare-all)
+SIGNOFF_CHECKS = $(SP_SIGNOFF_CHECKS) workload-sweep-open
 
 .PHONY: earlier-layouts release15-eco2-bench
 earlier-layouts: gds revb eco1 grade spares eco2 northwest
@@ -99,11 +98,11 @@ release15-eco2-bench: eco2
 	if [ -n "$$failed" ]; then echo "release15-eco2-bench: failed:$$failed"; exit 1; fi
 
 signoff: single-port
-	@[ -n "$(RELEASE_REFERENCE_BUILD)" ] || echo "signoff: NOTE releases 1.2 to 1.6 are not compared, RELEASE_REFERENCE_BUILD is unset"
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-pool POOL_RUNS="$(SIGNOFF_RUNS)" POOL_CHECKS="$(SIGNOFF_CHECKS)" || failed=" pool"; \
 	$(MAKE) --no-print-directory single-port-path-slews || failed="$$failed single-port-path-slews"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: open items, listed in signoff/pending:"; sed 's/^/  /' signoff/pending
 
 # Sign-off of release 1.6 again: the northwest derivative, its release bars, its project checks and path slews
 .PHONY: signoff-release16
@@ -309,12 +308,10 @@ clock-arrival-revb: $(REVB_RESULTS)/6_final.def
 floorplan-revb: $(REVB_RESULTS)/6_final.def $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --revision B --placed-def $(PLACED_DEF) $<
 
-# Hand-off summaries of both revisions of release 1.2, of both with ECO 1, of both revisions of the 125 MHz grade, of
-# both with spares and with ECO 2, and of the northwest and single-port derivatives, copied from the views for commit
+# Hand-off summaries copied from the views for commit: the single-port derivative by default. The other layouts'
+# summaries in doc/handoff were copied at their releases' commits, and HANDOFF_LAYOUTS names them at d72cb71.
 HANDOFF_DIR = doc/handoff
-# The layouts to copy, all by default; a release run gives its own layouts alone
-HANDOFF_LAYOUTS ?= A B A_eco1 B_eco1 A_125mhz B_125mhz A_125mhz_spares B_125mhz_spares A_125mhz_eco2 B_125mhz_eco2 \
-  northwest single_port
+HANDOFF_LAYOUTS ?= single_port
 HANDOFF_FILES = pin_order.txt timing.rst ir.rst
 
 handoff:
@@ -1049,18 +1046,66 @@ views-single-port: single-port-copy
 views-single-port-layout: $(RESULTS)/6_final.gds
 	$(call revision_views,B,$(RESULTS),single_port,$(REPORTS)/scan_chains.txt,B)
 
+# The derivative's bench, which holds ECO 1's and ECO 2's bench patches and its own
+single-port-bench: single-port-copy
+	signoff run $(SP_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/ci/single_port/bench
+
+# Sustained workload drawn at random, one instance for each seed as the specification's Sustained workload section
+# describes it, through one build of the derivative's testbench at the derivative's core period
+SWEEP_FIRST ?= 1
+SWEEP_LAST ?= 1600
+SWEEP_JOBS ?= 8
+SWEEP_DIR ?= build/workload_sweep
+SWEEP_FILES = $(SP_SIM_MODELS) $$($(PYTHON) -c "import json; design = json.load(open('$(SP_COPY)/design.json')); \
+  print(' '.join(design['files'] + design['bench']['files']))")
+SWEEP_PERIOD = $$($(PYTHON) -c "import json; print(json.load(open('$(SP_COPY)/design.json'))['clocks'][0]['period_ns'])")
+.PHONY: workload-sweep
+
+workload-sweep: single-port-copy
+	@mkdir -p $(SWEEP_DIR)
+	@echo "workload-sweep: building the bench in $(SWEEP_DIR)/bench"
+	@$(call build_bench,bancroft_ras_tb,$(SWEEP_FILES),$(SWEEP_DIR)/bench) > $(SWEEP_DIR)/bench_build.log 2>&1 || \
+	  { tail -20 $(SWEEP_DIR)/bench_build.log; echo "workload-sweep: FAIL the bench did not build"; exit 1; }
+	$(PYTHON) scripts/workload_sweep.py --first $(SWEEP_FIRST) --last $(SWEEP_LAST) --jobs $(SWEEP_JOBS) \
+	  --bench "$(SWEEP_DIR)/bench/bench +period_ns=$(SWEEP_PERIOD)" --generator $(SP_COPY)/model/sustained_workload.py \
+	  --out $(SWEEP_DIR)
+
+# The sweep in sign-off: its drain figure is open while signoff/pending lists it. The target passes when the sweep
+# passes with no row, or fails only on drain figures below 8 with the row listed; a fill figure below 20, a run that
+# fails otherwise or an instance that did not run fails it, as does a row left after the sweep passes.
+SWEEP_PENDING = bancroft_ras_single_port:workload-sweep
+.PHONY: workload-sweep-open
+
+workload-sweep-open:
+	@mkdir -p $(SWEEP_DIR)
+	@listed=$$(grep -c "^$(SWEEP_PENDING) " signoff/pending || true); \
+	if $(MAKE) --no-print-directory workload-sweep > $(SWEEP_DIR)/sweep.log 2>&1; then \
+	  tail -8 $(SWEEP_DIR)/sweep.log; \
+	  if [ "$$listed" -gt 0 ]; then echo "workload-sweep-open: FAIL, the sweep passes: remove its row from signoff/pending"; exit 1; fi; \
+	  echo "workload-sweep-open: pass"; \
+	else \
+	  tail -16 $(SWEEP_DIR)/sweep.log; \
+	  verdict=$$(grep "^workload-sweep: FAIL [0-9]* of [0-9]* instances" $(SWEEP_DIR)/sweep.log | tail -1); \
+	  if [ -z "$$verdict" ]; then echo "workload-sweep-open: FAIL, the sweep did not finish"; exit 1; fi; \
+	  set -- $$(echo "$$verdict" | sed 's/^workload-sweep: FAIL \([0-9]*\) of \([0-9]*\) instances, \([0-9]*\) drain below [0-9.]*, \([0-9]*\) fill below [0-9.]*, \([0-9]*\) other failures.*/\1 \2 \3 \4 \5/'); \
+	  if [ $$# -ne 5 ] || [ "$$1" != "$$2" ] || [ "$$3" -eq 0 ] || [ "$$4" -ne 0 ] || [ "$$5" -ne 0 ]; then \
+	    echo "workload-sweep-open: FAIL, the sweep failed on more than the drain figure: $$verdict"; exit 1; fi; \
+	  if [ "$$listed" -eq 0 ]; then echo "workload-sweep-open: FAIL, drain figures below 8 and no row in signoff/pending"; exit 1; fi; \
+	  echo "workload-sweep-open: OPEN, $$3 of $$1 instances give a drain figure below 8, as signoff/pending lists"; \
+	fi
+
 # Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan, the
 # model and bench of the ECO 1 copy, the 125 MHz grade's bench and its CPU time, the placement of the single-port
 # derivative with its equivalence proof, early sign-off, floorplan check and spare reach self-test, the one-port
-# property check with its self-test, and ECO 2's model and bench. The single-port derivative's placement took the
-# place of the northwest derivative's, which `make ci-northwest` still runs, as `make ci-spares` runs the grade's base
-# with spares, to keep CI near 20 minutes.
+# property check with its self-test, ECO 2's model and the derivative's bench. The single-port derivative's placement
+# took the place of the northwest derivative's, which `make ci-northwest` still runs, as `make ci-spares` runs the
+# grade's base with spares, to keep CI near 20 minutes.
 ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power eco1-model-check eco1-bench \
   grade-bench bench-cpu-grade single-port-early single-port-equiv single-port-floorplan single-port-spare-reach-selftest \
-  single-port-property single-port-property-selftest eco2-model-check eco2-bench
+  single-port-property single-port-property-selftest eco2-model-check single-port-bench
 	@echo "ci: all steps passed"
 
-.PHONY: ci-spares ci-northwest northwest-spare-reach-selftest single-port-spare-reach-selftest
+.PHONY: ci-spares ci-northwest northwest-spare-reach-selftest single-port-spare-reach-selftest single-port-bench
 
 ci-spares: spares-early spares-equiv spares-floorplan spare-reach-selftest
 

@@ -506,15 +506,39 @@ the sustained workload below.
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
 
-The workload is eight tiles. Each tile has 8 full-height records (8
-scanlines) in every band from -1 to 16, with widths drawn from 2 to 6 groups
-and random subpixel edges and slopes, about 36,900 group pixels a tile, and a
-smooth mesh with offsets up to 5 pixels, so most groups straddle. The fill
-figure is the `fill_groups` count times 8 over the `fill_cycles` count, and
-must be at least 20. The drain figure is the number of pixels sent divided by
-the cycles from the first beat of the run to the last, both counted, with
-`pix_tready` held high, and must be at least 8. The `tiles_drained` counter
-counts each accepted beat with `pix_tlast`.
+The workload is eight tiles, sent on both streams back to back at full rate
+with `pix_tready` held high. Each tile has 8 full-height records in every band
+`b` from -1 to 16, in ascending band order, with `y_top` = 8b and `rows_m1` =
+7. A record's width `W` is drawn from 2 to 6 groups and its first word column
+`g` from -1 to 17-W, and then `x_left` = 128g + U(0, 127), `x_right` =
+128(g+W-1) + U(1, 128), and `dx_left` and `dx_right` from -6 to 6, all
+uniform integer draws. A tile is kept only when it has 36,000 to 38,000 group
+pixels, and is drawn again otherwise. Its mesh is smooth, with offsets within
+5 pixels:
+
+.. code-block:: text
+
+   dx(i, j) = round(1280 * sum(a_k * sin(f_k * (i + 1.3 j) + p_k)) / sum(a_k))
+   dy(i, j) = round(1280 * sum(b_k * cos(g_k * (1.1 i - j) + q_k)) / sum(b_k))
+
+with `k` from 1 to 3, the weights `a_k` and `b_k` uniform in [0, 1), `f_k`
+and `g_k` in [0.05, 0.45), and `p_k` and `q_k` in [0, 6.3). Most groups
+straddle. model/sustained_workload.py draws one instance from a seed.
+
+The fill figure is the `fill_groups` count times 8 over the `fill_cycles`
+count, and must be at least 20. The drain figure is the number of pixels sent
+divided by the cycles from the first beat of the run to the last, both
+counted, and must be at least 8. The `tiles_drained` counter counts each
+accepted beat with `pix_tlast`. `make workload-sweep` measures both figures on
+the instances of seeds 1 to 1,600.
+
+The testbench's own workload case (tests/cases/workload) is one fixed instance
+drawn differently, by model/gen_cases.py with seed 1001: the 144 widths of a
+tile are dealt from a shuffled deck (28 each of 2 to 6 groups, and 4, 3, 5 and
+4), slopes are drawn from -12 to 12 and a record whose scanlines narrow below
+one pixel is drawn again, each mesh is bilinear between a 4x4 grid of control
+points, 6 nodes apart, drawn from -1,280 to 1,280, and every tile lies in the
+same window of group pixels.
 
 Clocks, modes and scan
 ----------------------
