@@ -1073,7 +1073,7 @@ workload-sweep: single-port-copy
 # The sweep in sign-off: its drain figure is open while signoff/pending lists it. The target passes when the sweep
 # passes with no row, or fails only on drain figures below 8 with the row listed; a fill figure below 20, a run that
 # fails otherwise or an instance that did not run fails it, as does a row left after the sweep passes.
-SWEEP_PENDING = bancroft_ras_single_port:workload-sweep
+SWEEP_PENDING = sustained_workload:drain
 .PHONY: workload-sweep-open
 
 workload-sweep-open:
