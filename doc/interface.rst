@@ -329,7 +329,9 @@ Drain figure
 
 A tile that needs more fill cycles than the drain's 2,048 lowers the drain
 figure below 8, while its pixels stay correct. A tile of about 55,000 group
-pixels shows this.
+pixels shows this, and so do a few tiles of the sustained workload itself:
+of its 1,600 instances in `make workload-sweep`, 6 give a drain figure below
+8, down to 7.964, with a fill figure above 20 on every instance.
 
 Resets
 ------
