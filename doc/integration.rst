@@ -538,15 +538,19 @@ handoff`: build/bancroft_ras_northwest/views/northwest holds the same files as
 the other layouts' views, and doc/handoff/northwest the pin order and the
 timing and IR summaries. Release 1.5's views do not describe the derivative.
 
-The single-port derivative (release 1.7)
-----------------------------------------
+The single-port derivative (releases 1.7 and 1.8)
+-------------------------------------------------
 
 Release 1.7 is the northwest derivative with its two mesh buffers on
 single-port 512x32 macros, for the same top and slot, on a lower die. Its
 ports, clocks, modes, budgets, registers and pin order are release 1.6's, so
 the interface description and the northwest derivative's section above hold
 but for the outline, the pin positions, the feed points and the macro list
-given here (document The single-port derivative).
+given here (document The single-port derivative). Release 1.8 is the same
+derivative with the core's configuration refetch mended and laid out again,
+with release 1.7's outline, notch, pins, feed points and macro places.
+Replace release 1.7's views with release 1.8's, because the cells inside
+differ.
 
 Outline and notch
 ~~~~~~~~~~~~~~~~~
@@ -606,7 +610,7 @@ The mesh buffers are the kit's single-port macro, 416.64 x 191.34 um, with
 block's netlist, GDS and LVS need both masters' views from the kit's SRAM
 library.
 
-Views of release 1.7
+Views of release 1.8
 ~~~~~~~~~~~~~~~~~~~~
 
 You build them with `make signoff`, then `make views-single-port` and `make

@@ -1,6 +1,44 @@
 Release notes
 =============
 
+Release 1.8 (c583165)
+---------------------
+
+Release 1.8 is release 1.7's single-port derivative with the core's
+configuration refetch mended, laid out again from synthesis with release
+1.7's settings (runs/44_refetch_and_workload.rst). The core's fetch request
+is now set by the core reset and cleared only when the core commits a
+transfer, and the ring serves it whenever it sees it high with no transfer
+under way. A system that stops `clk_ring` during a core reset now gets its
+configuration back within 20 `clk_ring` cycles of the restart, where release
+1.7 and earlier weighted every later tile with 16 (specification, section
+Refetch after a core reset). Function is otherwise release 1.7's, and so are
+the outline, notch, pins and feed points.
+
+The sustained workload is now drawn as the specification defines it, and
+`make workload-sweep` measures the figures on 1,600 instances. The fill
+figure is 20.556 or more on all. The drain figure falls below 8 on 6, down
+to 7.964, because one tile's fill outlasts the drain, so the drain target is
+open in signoff/pending. The bench's own workload case still gives 22.834
+and 8. The main block's floorplan check now holds utilization to one point,
+as the derivatives' checks do. The interface description gained the figures
+that a testbench needs: stream capacities, the first accepting edge after a
+core reset, the drain's read-ahead, and what null records and long or short
+meshes do.
+
+One `make signoff SIGNOFF_RECORD=--record` from a clean clone of commit
+c583165 (run 45) gave SIGNOFF PASS on signoff/bancroft_ras_single_port.toml
+(30 checks, setup +0.373 ns, hold +0.061 ns, 49.42 mW, IR drop 0.099%), with
+the old refetch among the faults that the bench must fail.
+The release bars (`signoff run --release`) follow it in the same run; their
+outcome is in the run record.
+Every project check passed on the derivative but the workload sweep, which
+is open as listed (runs/excerpts/45_project_checks.txt). The layouts of
+releases 1.2 to 1.7, their ECO scripts and the comparison of two builds
+left `make signoff`, because the RTL changed. They stay in the tree and run
+at d72cb71. The hand-off views were made from the release commit, and their
+summaries are in doc/handoff/single_port.
+
 Release 1.7 (d72cb71)
 ---------------------
 

@@ -87,6 +87,8 @@ Run   Change                                  Stage reached   WNS (ns)  TNS     
 41f   41a, 55% density under the mesh gap     global route                                 39,626           1.053 mm2
 42    Sign-off of 41a, working build          sign-off        +0.354    0        +0.059              0      1.103 mm2
 43    Release 1.7, single-port, at d72cb71    sign-off        +0.354    0        +0.059    529       0      1.103 mm2
+44    Refetch mended, from synthesis          route           +0.384    0        +0.067    1,645     0      1.103 mm2
+45    Release 1.8, single-port, at c583165    sign-off        +0.373    0        +0.061    1,645     0      1.103 mm2
 ====  ======================================  ==============  ========  =======  ========  ========  =====  ===========
 
 The slack and hold of runs 03 and 05 are sign-off's, in the functional mode,
@@ -165,3 +167,9 @@ Run 43 is one `make signoff` from a clean clone of d72cb71, release 1.7, with
 sign-off's slack and hold: its layout is byte-equal to 41a's, and releases
 1.2 to 1.6 came out byte-equal to the build of 7650c54 in the same run, so
 they have no rows of their own.
+
+Run 44 (runs/44_refetch_and_workload.rst) is release 1.7's derivative with
+the mended refetch, laid out from synthesis with release 1.7's settings, with
+the flow's figures after the route. Run 45 is one `make signoff` from a clean
+clone of c583165, release 1.8, with sign-off's slack and hold; its layout is
+byte-equal to run 44's.

@@ -220,16 +220,16 @@ bancroft_ras_single_port,bench_fill_pixels_per_cycle,22.834
 bancroft_ras_single_port,bench_heavy_drain_pixels_per_cycle,7.2581
 bancroft_ras_single_port,bench_queue_tile_ends_held,7
 bancroft_ras_single_port,bench_spill_first_tile_latency_cycles,1973
-bancroft_ras_single_port,cell_area_um2,1.10316e+06
+bancroft_ras_single_port,cell_area_um2,1.10296e+06
 bancroft_ras_single_port,core_area_um2,4.69476e+06
 bancroft_ras_single_port,die_area_um2,4.69476e+06
 bancroft_ras_single_port,excepted_endpoints,12659
 bancroft_ras_single_port,exceptions,15
-bancroft_ras_single_port,hold_slack_ns,0.058839
+bancroft_ras_single_port,hold_slack_ns,0.061283
 bancroft_ras_single_port,max_delays_ns,8
 bancroft_ras_single_port,period_ns,8
-bancroft_ras_single_port,power_mw,48.7005
-bancroft_ras_single_port,setup_slack_ns,0.353799
-bancroft_ras_single_port,synth_cells,43449
-bancroft_ras_single_port,timed_endpoints,61828
-bancroft_ras_single_port,wire_length_um,4.6238e+06
+bancroft_ras_single_port,power_mw,49.4206
+bancroft_ras_single_port,setup_slack_ns,0.373306
+bancroft_ras_single_port,synth_cells,43876
+bancroft_ras_single_port,timed_endpoints,61830
+bancroft_ras_single_port,wire_length_um,4.59615e+06
