@@ -29,9 +29,9 @@ meshes do.
 One `make signoff SIGNOFF_RECORD=--record` from a clean clone of commit
 c583165 (run 45) gave SIGNOFF PASS on signoff/bancroft_ras_single_port.toml
 (30 checks, setup +0.373 ns, hold +0.061 ns, 49.42 mW, IR drop 0.099%), with
-the old refetch among the faults that the bench must fail.
-The release bars (`signoff run --release`) follow it in the same run; their
-outcome is in the run record.
+the old refetch among the faults that the bench must fail, and `signoff run
+--release` PASS on it (31 checks). `make single-port-path-slews` listed no
+setup path under 0.3 ns.
 Every project check passed on the derivative but the workload sweep, which
 is open as listed (runs/excerpts/45_project_checks.txt). The layouts of
 releases 1.2 to 1.7, their ECO scripts and the comparison of two builds

@@ -127,7 +127,7 @@ Run 45: the release run
 
 `make signoff SIGNOFF_RECORD=--record` in a clean clone of c583165, at the
 project's default of 8 threads for the layout tool and 7 for each sign-off
-run, beside a CI run and other work. The derivative's layout came out
+run, beside CI runs and other work. The derivative's layout came out
 byte-equal to run 44's (DEF, placement and netlists), so run 44's picture
 and flow figures stand for it.
 
@@ -142,8 +142,9 @@ and flow figures stand for it.
   The mutant check caught 28 of 30 (survivors 16 and 31, rows M3 and M2 as
   in release 1.7) and 20 of 20 in control logic. The RTL check left 103 of
   33,335 compare points to random cycles (72 in release 1.7).
-- `signoff run --release` on the same layout, after the first run: still
-  running when this record was committed.
+- `signoff run --release` on the same layout (70 minutes): SIGNOFF PASS, 31
+  checks, `record` among them (21 of 21 items), against the 19 rows that the
+  first run wrote to runs/signoff.csv (runs/excerpts/45_signoff_verdicts.txt).
 - Every project check passed but the sweep, which is open as listed
   (runs/excerpts/45_project_checks.txt): ECO 2's model self-test, latency at
   8.0 ns (9 and 5 cycles), the property check (13 of 13) and its self-test,
@@ -152,8 +153,15 @@ and flow figures stand for it.
   49.62%) and its self-test (14 cases), the spare reach report (772 spares in
   13 clusters), and `make workload-sweep-open`, which gave the same 6 of
   1,600 instances below 8 as the working build, figure for figure.
-- `make single-port-path-slews`, which follows the release bars: not run
-  when this record was committed.
+- `make single-port-path-slews` found no setup path under 0.3 ns
+  (runs/excerpts/45_path_slews.txt):
+
+      path_slews: func, worst setup slack 0.373 ns, as sign-off's
+      path_slews: func, 0 endpoints under 0.3 ns
+      path_slews: done, 0 weak stages
+
+The whole `make signoff` took 164 minutes and ended with exit 0, listing the
+open row of signoff/pending.
 
 The hand-off views were made in the release clone after the first sign-off
 run, from the release commit, and their summaries are in
