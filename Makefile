@@ -558,15 +558,15 @@ floorplan-grade: grade-copy
 grade-bench: grade-copy
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/ci/grade125/bench
 
-# CPU time of the grade's bench runs together, against the sign-off's guidance of 40 s
-bench-cpu-grade: grade-bench
-	$(PYTHON) scripts/bench_cpu.py build/ci/grade125/bench/bench
+# CPU time of the grade's bench runs together, against the sign-off's guidance of 40 s. Over it, the check passes
+# as open only while signoff/pending lists BENCH_CPU_PENDING; a run that fails always fails it.
+BENCH_CPU_PENDING = bench_cpu:grade
 
-bench-cpu-selftest: grade-bench
-	@echo "bench-cpu-selftest: a limit of 5 s must fail"
-	@if $(PYTHON) scripts/bench_cpu.py build/ci/grade125/bench/bench --limit 5; then \
-	  echo "bench-cpu-selftest: FAIL, a 5 s limit passed"; exit 1; fi
-	@echo "bench-cpu-selftest: pass"
+bench-cpu-grade: grade-bench
+	$(PYTHON) scripts/bench_cpu.py build/ci/grade125/bench/bench --pending signoff/pending --key $(BENCH_CPU_PENDING)
+
+bench-cpu-selftest:
+	SELFTEST_DIR=$(CI_BUILD)/bench_cpu_selftest PYTHON=$(PYTHON) tests/bench_cpu_selftest.sh
 
 grade-early: grade-place
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base/3_place.def \
@@ -1101,7 +1101,7 @@ workload-sweep-open:
 # took the place of the northwest derivative's, which `make ci-northwest` still runs, as `make ci-spares` runs the
 # grade's base with spares, to keep CI near 20 minutes.
 ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power eco1-model-check eco1-bench \
-  grade-bench bench-cpu-grade single-port-early single-port-equiv single-port-floorplan single-port-spare-reach-selftest \
+  grade-bench bench-cpu-grade bench-cpu-selftest single-port-early single-port-equiv single-port-floorplan single-port-spare-reach-selftest \
   single-port-property single-port-property-selftest eco2-model-check single-port-bench
 	@echo "ci: all steps passed"
 
