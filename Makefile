@@ -472,7 +472,7 @@ GRADE_SIGNOFF_CHECKS = latency-grade signoff-grade-run power-sources-grade scan-
   clock-arrival-grade floorplan-grade signoff-grade-revb-run scan-sim-grade-revb xsim-grade-revb \
   clock-arrival-grade-revb floorplan-grade-revb
 
-.PHONY: bench-cpu-grade bench-cpu-selftest views-grade release-grade release-grade-revb grade grade-copy grade-place grade-bench grade-early grade-equiv grade-floorplan signoff-grade \
+.PHONY: bench-cpu-grade bench-cpu-selftest ci-bench-cpu ci-benches views-grade release-grade release-grade-revb grade grade-copy grade-place grade-bench grade-early grade-equiv grade-floorplan signoff-grade \
   signoff-grade-run signoff-grade-revb-run latency-grade power-sources-grade scan-sim-grade xsim-grade \
   clock-arrival-grade floorplan-grade scan-sim-grade-revb xsim-grade-revb clock-arrival-grade-revb floorplan-grade-revb
 
@@ -556,14 +556,42 @@ floorplan-grade: grade-copy
 
 # CI's share of the grade: the bench at 8.0 ns, placement, the early sign-off, equivalence and the floorplan check
 grade-bench: grade-copy
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/ci/grade125/bench
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(GRADE_BENCH_DIR)
 
 # CPU time of the grade's bench runs together, against the sign-off's guidance of 40 s. Over it, the check passes
 # as open only while signoff/pending lists BENCH_CPU_PENDING; a run that fails always fails it.
 BENCH_CPU_PENDING = bench_cpu:grade
 
+GRADE_BENCH_DIR = build/ci/grade125/bench
+
 bench-cpu-grade: grade-bench
-	$(PYTHON) scripts/bench_cpu.py build/ci/grade125/bench/bench --pending signoff/pending --key $(BENCH_CPU_PENDING)
+	$(PYTHON) scripts/bench_cpu.py $(GRADE_BENCH_DIR)/bench --pending signoff/pending --key $(BENCH_CPU_PENDING)
+
+# CI's share: the same on the folder that ci-benches wrote, run after the benches have ended
+ci-bench-cpu: ci-benches
+	$(PYTHON) scripts/bench_cpu.py $(GRADE_BENCH_DIR)/bench --pending signoff/pending --key $(BENCH_CPU_PENDING)
+
+# The benches of ECO 1, the grade and the single-port derivative side by side (each the same sign-off run as
+# eco1-bench, grade-bench and single-port-bench, with CI_BENCH_THREADS threads), once their copies are made; each
+# log is printed when all have ended
+CI_BENCH_THREADS ?= 5
+
+ci-benches: eco1-copy grade-copy single-port-copy
+	@mkdir -p $(CI_BUILD)/logs
+	@failed=""; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_BENCH_THREADS) --out $(CI_BUILD)/eco1_bench \
+	  > $(CI_BUILD)/logs/eco1_bench.log 2>&1 & eco1=$$!; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_BENCH_THREADS) --out $(GRADE_BENCH_DIR) \
+	  > $(CI_BUILD)/logs/grade_bench.log 2>&1 & grade=$$!; \
+	signoff run $(SP_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_BENCH_THREADS) --out build/ci/single_port/bench \
+	  > $(CI_BUILD)/logs/single_port_bench.log 2>&1 & single_port=$$!; \
+	wait $$eco1 || failed="$$failed eco1-bench"; \
+	wait $$grade || failed="$$failed grade-bench"; \
+	wait $$single_port || failed="$$failed single-port-bench"; \
+	for name in eco1_bench grade_bench single_port_bench; do \
+	  echo "ci-benches: $$name"; cat $(CI_BUILD)/logs/$$name.log; done; \
+	if [ -n "$$failed" ]; then echo "ci-benches: failed:$$failed"; exit 1; fi; \
+	echo "ci-benches: pass"
 
 bench-cpu-selftest:
 	SELFTEST_DIR=$(CI_BUILD)/bench_cpu_selftest PYTHON=$(PYTHON) tests/bench_cpu_selftest.sh
@@ -1095,14 +1123,15 @@ workload-sweep-open:
 	fi
 
 # Continuous integration: function, latency, flow through placement, equivalence, early sign-off, floorplan, the
-# model and bench of the ECO 1 copy, the 125 MHz grade's bench and its CPU time, the placement of the single-port
-# derivative with its equivalence proof, early sign-off, floorplan check and spare reach self-test, the one-port
-# property check with its self-test, ECO 2's model and the derivative's bench. The single-port derivative's placement
+# model of the ECO 1 copy, the benches of the ECO 1 copy, the 125 MHz grade and the single-port derivative side by
+# side, the grade's bench CPU time with its self-test, the placement of the single-port derivative with its
+# equivalence proof, early sign-off, floorplan check and spare reach self-test, the one-port property check with its
+# self-test and ECO 2's model. The single-port derivative's placement
 # took the place of the northwest derivative's, which `make ci-northwest` still runs, as `make ci-spares` runs the
 # grade's base with spares, to keep CI near 20 minutes.
-ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power eco1-model-check eco1-bench \
-  grade-bench bench-cpu-grade bench-cpu-selftest single-port-early single-port-equiv single-port-floorplan single-port-spare-reach-selftest \
-  single-port-property single-port-property-selftest eco2-model-check single-port-bench
+ci: model-check ci-function latency ci-flow equiv ci-early ci-floorplan ci-power eco1-model-check ci-benches \
+  ci-bench-cpu bench-cpu-selftest single-port-early single-port-equiv single-port-floorplan \
+  single-port-spare-reach-selftest single-port-property single-port-property-selftest eco2-model-check
 	@echo "ci: all steps passed"
 
 .PHONY: ci-spares ci-northwest northwest-spare-reach-selftest single-port-spare-reach-selftest single-port-bench
