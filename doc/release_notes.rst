@@ -50,8 +50,10 @@ machine gave 64.81 s, and the step run again on that clone's bench gave
 bench are unchanged since the step gave 23.0 s on another machine, so the
 total follows the machine. The step now passes as open while signoff/pending
 lists `bench_cpu:grade`, still fails on any run that does not pass, and has
-a self-test of its own (`make bench-cpu-selftest`, in CI). Nothing in the
-design, layouts or release 1.8's record changed.
+a self-test of its own (`make bench-cpu-selftest`, in CI). CI now runs the
+benches of ECO 1, the grade and the single-port derivative side by side
+(`make ci-benches`), and took 25.0 minutes on a clean clone of fc93f0f.
+Nothing in the design, layouts or release 1.8's record changed.
 
 Release 1.7 (d72cb71)
 ---------------------
