@@ -353,7 +353,9 @@ Core reset alone
    first tile after the reset uses it, provided that the ring is out of
    reset and `clk_ring` runs. If you stop `clk_ring` during the reset, the
    core fetches the configuration within 20 `clk_ring` cycles of its
-   restart. A tile that the drain starts before then is weighted with 16.
+   restart. A tile that the drain starts before then is weighted with 16,
+   or with the held configuration if an update's transfer was under way
+   when `clk_ring` stopped, since that transfer serves the fetch.
    You must restart both streams at the start of a tile, and send again the
    mesh and the records of every tile whose `pix_tlast` beat was not
    accepted before the reset. The ring keeps working, and a capture reads
